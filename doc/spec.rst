@@ -1,0 +1,565 @@
+=====================================================
+MLPPP bundle engine: specification
+=====================================================
+
+1. Design
+=========
+
+The block ``mlppp`` is the multilink PPP bundle engine of the line-card chip.
+On transmit it takes packets from the traffic manager, cuts each one into
+fragments with RFC 1990 long-sequence headers and spreads the fragments over
+the member links of the packet's bundle. On receive it takes fragments from the
+framer, puts them back in sequence order per bundle, declares lost fragments and
+hands whole packets back to the traffic manager. It serves up to 64 member links
+in 16 bundles at 6.4 Gbps each way.
+
+The block is built on IHP SG13G2 with the kit's standard cells and twelve
+single-port SRAMs of the new memory release. It is one flat level, with top
+module ``mlppp`` and about 100,000 placed instances. The core clock is 128 MHz
+(7.8125 ns).
+
+The member-link count is the top parameter ``LINKS``, 64 by default and legal
+from 24 to 64. Link numbers are 6 bits wide everywhere inside the block. Links
+at or above ``LINKS`` do not exist: their registers read as zero and ignore
+writes, and the framer must not use their numbers.
+
+2. Units and data flow
+======================
+
+The block is divided into the units below, one module per file. The top module
+instantiates each unit once, as ``u_`` followed by the unit name, and holds the
+wiring between them. That wiring is the binding definition of every unit
+boundary.
+
+.. list-table:: Units
+   :header-rows: 1
+
+   * - Unit
+     - Clock
+     - Function
+   * - tx_ingress
+     - clk_core
+     - AXI4-Stream slave, payload writes, packet records and payload space
+   * - tx_divider
+     - clk_core
+     - Fragment share, one result every 8 cycles
+   * - tx_balancer
+     - clk_core
+     - Link backlogs, link choice, trim, sequence, header write, enqueue
+   * - tx_link_queues
+     - clk_core
+     - 16 descriptors per link on two 512x32 macros
+   * - tx_scheduler
+     - clk_core
+     - Deficit round robin over links with queued fragments, prefetch
+   * - tx_fragmenter
+     - clk_core
+     - Header and payload reads, framer beats, fragment completion
+   * - tx_buffer
+     - clk_core
+     - Four 512x64 banks, read priority, bank multiplexer, latency monitor
+   * - tx_egress
+     - clk_fr
+     - Egress FIFO read side, framer transmit port
+   * - rx_ingress
+     - clk_fr
+     - Framer receive port, receive FIFO write side
+   * - rx_parser
+     - clk_core
+     - Header check, link lookup, chunk allocation, payload writes
+   * - rx_resequencer
+     - clk_core
+     - Latest sequence per link, bundle minimum, reorder window, loss
+   * - rx_reassembler
+     - clk_core
+     - Release of whole packets, MRRU check, byte realigner, AXI4-Stream master
+   * - rx_buffer
+     - clk_core
+     - Four 512x64 banks of 64-byte chunks, free list, chunk links
+   * - ctrl_axil
+     - clk_axil
+     - AXI4-Lite slave
+   * - ctrl_regs
+     - clk_core
+     - Link table, bundle settings, counters, status
+
+Wrappers hold every SRAM (``sram_512x64``, ``sram_512x32``), clock gate
+(``clock_gate``) and synchronizer (``sync_bit``, ``reset_sync``), and the
+Gray-coded ``async_fifo``. Each SRAM wrapper ties the BIST pins off and A_DLY
+high, writes all bits (A_BM all ones), and registers A_DOUT in flops placed at
+the macro pins. Its read data is therefore valid two edges after the request:
+the macro captures the request at the first edge and the wrapper flops capture
+A_DOUT at the second. The macro instance inside a wrapper is ``u_macro``.
+
+3. Transmit path
+================
+
+3.1 Ingress and payload space
+-----------------------------
+
+Packets arrive on tm_tx_ with their bundle in tm_tx_tuser, which is read on the
+first beat. Every beat but the last carries 8 bytes. The last beat (tm_tx_tlast)
+carries 1 to 8 bytes in its low lanes, and tm_tx_tkeep has the form
+``2**n - 1``. Byte 0 of a beat is tm_tx_tdata[7:0].
+
+The transmit buffer holds 2,048 words of 64 bits. Words 0 to 255 are the header
+area, one word per header slot. Words 256 to 2,047 are the payload area, used as
+a ring of 1,792 words. Each packet starts on a new word, so its bytes fill words
+from byte lane 0 upward.
+
+tx_ingress writes each beat into the ring at its write pointer and counts the
+packet's bytes. At tlast it allocates a packet record and passes (record,
+bundle, start word, length) to tx_divider. There are 64 packet records. Each
+holds the bundle, the start word, the length, the number of its fragments that
+are queued but not yet read, and a flag that the packet has been cut.
+
+A packet whose length exceeds the bundle's MRRU, or the 14,336 bytes of the
+payload area, is discarded. Its beats are accepted up to tlast and the write
+pointer returns to the packet's start. TX_DROP_SIZE counts it.
+
+Payload space returns in record order. A record is finished when it has been
+cut and its count of unread fragments is zero. The oldest record, once
+finished, returns its words to the ring and frees the record. tm_tx_tready is
+low while the ring has no free word, while no record is free at the last beat,
+and while the core domain is in reset. The ring's free words are readable in
+TX_PAYLOAD_FREE.
+
+Note that a slow link holds back the space of every newer packet until its own
+fragment has been read. This is the cost of in-order release, which keeps the
+ring contiguous.
+
+3.2 Share
+---------
+
+For a packet of L bytes in bundle b with A active links (enabled links mapped to
+b, from cfg_bundle_links), the share is::
+
+    q      = floor(L / A),  r = L mod A
+    share0 = q + (r != 0 ? 1 : 0)
+    share  = min(max(8 * ceil(share0 / 8), 64), 512)
+
+tx_divider computes q and r by radix-2 non-restoring division with a redundant
+binary partial remainder, after the method of "Integer Divider Using Absolute
+Value Computation of Redundant Binary Numbers". Two quotient bits are taken per
+cycle, so the 14-bit quotient takes 7 cycles and the sign and zero test of the
+remainder one more. A new packet is taken every 8 cycles.
+
+A packet whose bundle has no active link when it reaches the divider is
+discarded: its record is marked cut with no fragments and TX_DROP_NOLINK
+counts it.
+
+3.3 Link choice, trim and sequence
+----------------------------------
+
+tx_balancer cuts one packet at a time into fragments, taking one decision every
+four cycles. Each link l has a backlog B[l], the bytes enqueued on it and not yet
+read by tx_fragmenter. Each bundle has a backlog sum S[b] and its active-link
+count A[b]. The bundle mean is ``M[b] = floor(S[b] * R(A[b]) / 2**16)``, where
+R(n) is ``ceil(2**16 / n)``, a constant table, computed in two pipeline stages
+that complete before the decision's third cycle.
+
+A link is eligible for bundle b when it is enabled, mapped to b and its queue is
+not full, and a header slot is free.
+
+.. list-table:: Decision cycles
+   :header-rows: 1
+
+   * - Cycle
+     - Work
+   * - 1
+     - Keys of the eligible links, first three levels of the 64-way minimum
+   * - 2
+     - Last three levels, winner registered
+   * - 3
+     - Trim, fragment length, B and E bits, sequence number
+   * - 4
+     - Backlog and sum update, header write, descriptor enqueue
+
+The key of link l is ``{B[l], (l - p[b] - 1) mod 64}``, where p[b] is the
+bundle's previous winner (0 after reset). The link with the smallest key wins.
+Equal backlogs therefore go to the next eligible link after the previous winner
+in link order, which spreads light traffic over every link of the bundle.
+
+With the packet's remaining bytes R and share F::
+
+    trim   = 8 * floor(max(B[w] - M[b], 0) / 8)
+    length = max(F - trim, 64)
+    if R <= length: the fragment carries R bytes and is the packet's last (E)
+
+The first fragment of a packet carries B. Every fragment but the last is a
+multiple of 8 bytes, so every fragment starts on a word boundary of the payload.
+The trim is non-zero only when the winner's backlog is above the bundle mean,
+which happens when the less-backlogged links of the bundle are not eligible.
+
+Each bundle has a 24-bit sequence number, zero after a core reset and
+incremented by one for every fragment of the bundle.
+
+In cycle 4, B[w] and S[b] grow by the length. Drains from tx_fragmenter in the
+same cycle are merged into the same update, so neither is lost. The update is
+never pipelined, because two decisions would then see the same state.
+
+If a bundle loses its last active link while a packet is being cut, the rest of
+the packet is dropped: the record is marked cut and TX_DROP_NOLINK counts the
+packet. The fragments already enqueued are still sent.
+
+3.4 Header word and descriptor
+------------------------------
+
+Each fragment takes a header slot. The balancer allocates slots, and
+tx_fragmenter returns a slot when it has read the header word. The header word
+is written into the slot's word of the header area.
+
+.. list-table:: Header word
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 23:0
+     - Sequence number
+   * - 29:24
+     - Zero
+   * - 30
+     - E
+   * - 31
+     - B
+   * - 37:32
+     - Packet record
+   * - 41:38
+     - Bundle
+   * - 63:42
+     - Zero
+
+.. list-table:: Link-queue descriptor
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 7:0
+     - Header slot
+   * - 18:8
+     - First payload word (256 to 2,047)
+   * - 28:19
+     - Length in bytes (1 to 512)
+   * - 31:29
+     - Zero
+
+A fragment's payload occupies ceil(length / 8) words from the first payload
+word, wrapping from word 2,047 to word 256.
+
+3.5 Link queues and scheduler
+-----------------------------
+
+Each link has a queue of 16 descriptors. Links 0 to 31 use link-queue macro 0
+and links 32 to 63 macro 1, at address ``16 * (l mod 32) + index``. Head and tail
+pointers are flops. Enqueues from the balancer are posted into a write queue of
+four entries per macro, so the balancer never waits. A queue counts as full
+from its sixteenth enqueue, posted or written, and a descriptor can be
+dequeued only once it is written in the macro. On each macro a scheduler read
+goes first, and a posted write takes every cycle with no read.
+
+tx_scheduler serves the links that have queued descriptors by deficit round
+robin. Link l has quantum ``512 * 2**class[l]`` bytes (class 0 to 3). When the
+round reaches a link with a descriptor, its deficit grows by its quantum, and it
+sends fragments while its deficit is positive, each taking its length from the
+deficit. The deficit of a link with an empty queue returns to zero. A link that
+is not ready is skipped in the same cycle, so the scheduler is work-conserving.
+The scheduler prefetches the next descriptor while tx_fragmenter reads the
+current fragment, so two fragments are in flight and the buffer reads go back to
+back.
+
+3.6 Fragmenter and buffer read
+------------------------------
+
+For each descriptor, tx_fragmenter reads the header word and then the payload
+words, one read per cycle. It forms the line header from the header word and
+writes the beats into the egress FIFO:
+
+.. list-table:: First beat of a fragment on fr_tx_
+   :header-rows: 1
+
+   * - Byte
+     - Value
+   * - 0, 1
+     - FF 03 (address and control)
+   * - 2, 3
+     - 00 3D (protocol)
+   * - 4
+     - B in bit 7, E in bit 6, zero below
+   * - 5, 6, 7
+     - Sequence number, most significant byte first
+
+The payload beats follow with no shift. The last beat's keep covers the bytes
+left. fr_tx_sof marks the header beat and fr_tx_eof the last beat, and every beat
+carries the link in fr_tx_link (upper two bits zero).
+
+The egress FIFO holds 32 beats of 82 bits (data, keep, sof, eof, link).
+tx_fragmenter issues a read only while the FIFO's free entries, less the reads
+already in flight, are above zero, so read data always finds room.
+
+When the fragment's last word has been read, tx_fragmenter reports the fragment
+done (link, bundle, bytes, slot, record). The balancer debits B[l] and S[b] of
+that bundle (from the header word, not the link table, so a link moved to
+another bundle is debited from the bundle that queued its bytes) and frees the
+slot, and tx_ingress decrements the record's count.
+
+The transmit buffer read takes four cycles from the request register in
+tx_fragmenter to the data in its input register.
+
+.. list-table:: Transmit buffer read
+   :header-rows: 1
+
+   * - Edge
+     - Event
+   * - 0
+     - Request register in tx_fragmenter (word address)
+   * - 1
+     - Bank decode and address at the macro pins, captured by the SRAM
+   * - 2
+     - A_DOUT captured in the wrapper's flops
+   * - 3
+     - Bank multiplexer output registered in tx_buffer
+   * - 4
+     - Data in the tx_fragmenter input register
+
+Words are interleaved over the four banks by the two low bits of the word
+address. A read always takes its bank at edge 1. Payload and header writes wait
+in write queues of four entries each and take a bank in a cycle with no read of
+it, header writes first. tx_buffer time-stamps each read request and, when
+tx_fragmenter signals that the data has entered its input register, measures the
+cycles between. The largest value since reset (or since the last clear) is held
+in TX_READ_LATENCY.
+
+3.7 Framer reset on transmit
+----------------------------
+
+The egress FIFO's core side is held in reset while rst_fr_n or rst_core_n is
+asserted. While it is, tx_fragmenter abandons the fragment in flight: it lets
+the reads already issued return, discards their data, and reports the fragment
+done so that its backlog, slot and record count are released. TX_DROP_RESET
+counts it. It then takes no new descriptor until the FIFO is out of reset.
+Descriptors remain queued and are sent after the reset, with their original
+sequence numbers.
+
+4. Receive path
+===============
+
+4.1 Fragment format and parser
+------------------------------
+
+A fragment arrives on fr_rx_ as beats from fr_rx_sof to fr_rx_eof. The first
+beat is the 8-byte line header in the layout of section 3.6. The payload
+follows, 1 to 2,047 bytes, with full beats except the last.
+
+rx_parser checks the header. A fragment is dropped, with no other effect, when
+bytes 0 to 3 are not FF 03 00 3D, when its payload is empty or longer than
+2,047 bytes, or when a beat without sof arrives outside a fragment (RX_BAD_HEADER
+counts each). A fragment on a link that is not enabled is dropped and counted in
+RX_NO_LINK. Otherwise the link's bundle b is read from the link table and the
+fragment goes to the window rules of section 4.2. RX_FRAGMENTS of b counts it.
+
+4.2 Window rules
+----------------
+
+Sequence numbers are 24 bits, and a precedes b when ``(b - a) mod 2**24`` lies
+in 1 to 2**23 - 1.
+
+Each bundle has a state (unsynchronized, hunting or running), a head H, and 64
+slots. A fragment of sequence s belongs in slot ``s mod 64`` and a slot holds at
+most one fragment, with s in H to H + 63. Valid, B and E bits for every slot are
+flops, and the slot record (first chunk, length) is in the reorder macros, at
+address ``64 * (b mod 8) + slot`` of macro ``b / 8``. Each bundle counts the
+chunks it holds, against its chunk limit CHUNK_LIMIT. Each link has its latest
+sequence and a valid bit.
+
+A chunk is 64 bytes, and a fragment of n bytes takes ceil(n / 64) chunks. The
+pool has 256 chunks.
+
+For a fragment on link l of bundle b, with sequence s:
+
+1. The link's latest sequence becomes s and its valid bit is set, at the same
+   edge at which the fragment's outcome is applied to the window.
+2. Unsynchronized: with B, H becomes s, the state becomes running, and the
+   fragment is stored. Without B, it is dropped (RX_DROP_ARRIVAL).
+3. Hunting or running, with ``d = (s - H) mod 2**24``:
+
+   - d at or above 2**23 (late): dropped (RX_DROP_ARRIVAL).
+   - d below 64 and the slot valid (duplicate): dropped (RX_DROP_ARRIVAL).
+   - d below 64 and the slot empty: stored, if the chunk rules allow.
+   - d from 64 to 2**23 - 1 (beyond the window): the overflow rule.
+
+4. Chunk rules: the chunks b holds plus the fragment's must not exceed
+   CHUNK_LIMIT of b, or the overflow rule applies. The pool must have the
+   fragment's chunks free, or the pool rule applies.
+5. Overflow rule: if b's head packet is complete or being sent, the fragment
+   waits. Otherwise b takes one loss step and the fragment is evaluated again.
+6. Pool rule: if any bundle's head packet is complete or being sent, the
+   fragment waits. Otherwise the bundle holding the most chunks (the lowest
+   number among equals) takes one loss step and the fragment is evaluated again.
+
+A waiting fragment stalls rx_parser. The receive FIFO then fills and
+fr_rx_ready falls, which is the only way the receive path pushes back on the
+framer.
+
+A loss step on b discards the fragment in slot H, if there is one (its chunks
+return to the pool and RX_DISCARD counts it), or else counts sequence H in
+RX_LOST. H then moves on by one and the state becomes hunting. In the hunting
+state, a fragment at H without B is discarded and H moves on, and a fragment at H
+with B makes the state running.
+
+The bundle minimum M is the serial minimum of the latest sequences of b's
+enabled links, and is defined only when every enabled link of b has its valid
+bit set. While slot H is empty and H precedes M, b takes loss steps: every link
+has passed H, so the fragment can no longer arrive.
+
+The head packet is complete when the state is running, slot H holds a fragment
+with B, and every slot from H to the first slot with E holds a fragment.
+
+4.3 Release
+-----------
+
+rx_reassembler releases one complete head packet at a time, taking the bundles in
+turn. It adds up the fragments' lengths first. If the total exceeds the bundle's
+MRRU, the packet is discarded and RX_DROP_MRRU counts it. Otherwise the packet
+is sent on tm_rx_ with tm_rx_tuser set to the bundle, its fragments' bytes
+concatenated with no gap by the byte realigner, and RX_PACKETS counts it. Each
+chunk returns to the pool once read. H moves past the packet's last fragment
+when that fragment has been read.
+
+A packet never starts on tm_rx_ before it is complete, and tm_rx_tvalid never
+falls inside a packet. tm_rx_tready may fall at any time.
+
+4.4 Link changes and resets on receive
+--------------------------------------
+
+When a link is added to bundle b (enabled, or moved into b while enabled), its
+valid bit is cleared, b becomes unsynchronized and every fragment that b holds is
+discarded (RX_DISCARD). When a link leaves b (disabled, or moved away), its valid
+bit is cleared and b keeps its state.
+
+A core reset makes every bundle unsynchronized, clears every valid bit and
+returns every chunk to the pool.
+
+4.5 Sizing the chunk limit
+--------------------------
+
+A packet of P bytes cut into k fragments takes at most ``ceil(P / 64) + k - 1``
+chunks. Software must set CHUNK_LIMIT of a bundle to at least
+``2 * ceil(MRRU / 65) + 1``, which covers every packet up to the MRRU whose
+fragments, but the last, carry at least 64 bytes. A packet that needs more than
+the limit is lost by the overflow rule. The sum of the limits may exceed 256,
+because the pool rule keeps the pool from locking up.
+
+5. Memories
+===========
+
+The withdrawn shape RM_IHPSG13_1P_1024x64_c2_bm_bist is not used. The flow's
+setup removes it from a run-time copy of the kit's memory list, and the build
+fails if the netlist or the GDS holds an instance of it.
+
+.. list-table:: Memory instances
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Use
+   * - u_tx_buffer/u_bank0..3/u_macro
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - Transmit buffer, word address bits 1:0 select the bank
+   * - u_rx_buffer/u_bank0..3/u_macro
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - Receive buffer, 256 chunks of 8 words, word address bits 1:0 select the bank
+   * - u_tx_link_queues/u_ram0..1/u_macro
+     - RM_IHPSG13_1P_512x32_c2_bm_bist
+     - Link queues, links 0 to 31 and 32 to 63
+   * - u_rx_resequencer/u_ram0..1/u_macro
+     - RM_IHPSG13_1P_512x32_c2_bm_bist
+     - Slot records, bundles 0 to 7 and 8 to 15
+
+At the slow corner A_CLK to A_DOUT is 6.48 to 6.52 ns of the 7.81 ns period,
+so A_DOUT goes straight to a flop beside the pin.
+
+6. Clocks, resets and modes
+===========================
+
+.. list-table:: Clocks
+   :header-rows: 1
+
+   * - Clock
+     - Frequency
+     - Source
+     - Domain
+   * - clk_core
+     - 128 MHz
+     - Chip clock generator, southwest corner
+     - Datapath, memories, registers
+   * - clk_axil
+     - 64 MHz
+     - Core clock divided by two in the chip clock generator, rising edges aligned
+     - ctrl_axil
+   * - clk_fr
+     - 100 MHz
+     - Framer, asynchronous
+     - tx_egress, rx_ingress, FIFO sides
+   * - clk_scan
+     - 25 MHz
+     - Tester, on all three clock pins in shift mode
+     - Every flop
+
+clk_axil and clk_core are timed as synchronous clocks, and ctrl_axil reaches
+ctrl_regs over timed paths with a four-phase request and acknowledge. clk_fr
+crosses only through the two asynchronous FIFOs and two-flop synchronizers.
+
+Each of rst_core_n, rst_axil_n and rst_fr_n is synchronized into every domain
+whose flops it clears, for assertion as well as release, by ``reset_sync``. Every
+flop of a domain is therefore cleared at one clock edge, which static timing
+checks, and a reset never clears a flop while the logic that samples it is
+running in another domain. The reset of a domain takes effect two cycles of its
+clock after the pin falls, and ends two cycles after the pin rises. The clock of
+a domain must run while its reset is asserted.
+
+The resets act as follows.
+
+.. list-table:: Reset of one domain alone
+   :header-rows: 1
+
+   * - Reset
+     - Effect
+   * - rst_core_n
+     - Clears every core register, the link table, the counters and both
+       buffers' state. Both FIFOs are reset on both sides. tm_tx_tready,
+       fr_rx_ready and the AXI4-Lite ready signals are low until the core
+       domain is out of reset.
+   * - rst_axil_n
+     - Clears ctrl_axil. A request in progress is abandoned before the core
+       domain acts on it, or completes whole. No register is written in part.
+   * - rst_fr_n
+     - Clears tx_egress and rx_ingress and resets both FIFOs on both sides. The
+       fragment being sent is dropped and counted (section 3.7). Fragments in
+       the receive FIFO are lost, and the resequencer treats them as lost
+       fragments. fr_tx_valid and fr_rx_ready are low until both sides of each
+       FIFO are out of reset.
+
+There are two modes. In ``func`` the clocks run as above. In ``shift`` the
+tester drives the 25 MHz scan clock on clk_core, clk_axil and clk_fr, scan_en
+and scan_mode are high, scan_mode bypasses the reset synchronizers and enables
+every clock gate. Each scan chain stays within one clock domain.
+
+7. Verification
+===============
+
+A transaction-level reference model in SystemVerilog, written from this
+specification, predicts what leaves tm_rx_ and fr_tx_ and the counters. The
+self-checking top-level testbench is written from this specification and the
+interface description by an author other than the RTL's. It prints
+``FIGURE tx_mbps``, ``FIGURE rx_mbps`` and ``FIGURE tx_buffer_read_cycles`` in its
+sustained workload.
+
+Throughput is counted in member-link bytes from the keep signals, over a window
+of at least 100,000 core cycles in steady state, with 64-byte shares. The
+transmit figure is the bytes accepted on fr_tx_. The receive figure is the bytes
+accepted on fr_rx_, and it counts only if every fragment of the window leaves on
+tm_rx_, the drop counters stay at zero, and the receive pool holds no fewer free
+chunks at the window's end than at its start.
+
+The receive rules of section 4.2 are model-checked, as "Receive model"
+describes.
