@@ -1,0 +1,49 @@
+// ============================================================================
+// sram_512x64.sv : 512x64 single-port SRAM with registered read data
+// ============================================================================
+
+module sram_512x64 (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        request,
+  input  logic        write,
+  input  logic [8:0]  addr,
+  input  logic [63:0] wdata,
+  output logic [63:0] rdata
+);
+
+  logic [63:0] macro_dout;
+
+  // macro
+  RM_IHPSG13_1P_512x64_c2_bm_bist u_macro (
+    .A_CLK       (clk),
+    .A_MEN       (request),
+    .A_WEN       (request & write),
+    .A_REN       (request & ~write),
+    .A_ADDR      (addr),
+    .A_DIN       (wdata),
+    .A_DLY       (1'b1),
+    .A_DOUT      (macro_dout),
+    .A_BM        ({64{1'b1}}),
+    .A_BIST_CLK  (1'b0),
+    .A_BIST_EN   (1'b0),
+    .A_BIST_MEN  (1'b0),
+    .A_BIST_WEN  (1'b0),
+    .A_BIST_REN  (1'b0),
+    .A_BIST_ADDR (9'd0),
+    .A_BIST_DIN  ({64{1'b0}}),
+    .A_BIST_BM   ({64{1'b0}})
+  );
+
+  // The macro holds A_DOUT from one read to the next, so these flops load on
+  // every edge. A load enable would put a multiplexer on the A_DOUT path,
+  // which leaves too little of the cycle for the wire to the flops.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rdata <= '0;
+    end else begin
+      rdata <= macro_dout;
+    end
+  end
+
+endmodule
