@@ -74,7 +74,7 @@ the clock of each interface.
    * - tm_rx_tvalid, tm_rx_tready
      - out, in
      - 1, 1
-     - Handshake; tvalid never falls inside a packet
+     - Handshake; a packet starts only when it is complete (specification, section 4.3)
    * - fr_tx_data, fr_tx_keep
      - out
      - 64, 8

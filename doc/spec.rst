@@ -350,7 +350,13 @@ A fragment arrives on fr_rx_ as beats from fr_rx_sof to fr_rx_eof. The first
 beat is the 8-byte line header in the layout of section 3.6. The payload
 follows, 1 to 2,047 bytes, with full beats except the last.
 
-rx_parser checks the header. A fragment is dropped, with no other effect, when
+rx_parser checks the header, then writes the payload into chunks that it takes
+from the pool as the beats arrive, because the header carries no length. The
+window decision of section 4.2 is made at the fragment's last beat, when its
+length is known. A fragment that is dropped returns its chunks to the pool. While
+the parser waits for a free chunk in mid-fragment, the pool rule applies.
+
+A fragment is dropped, with no other effect, when
 bytes 0 to 3 are not FF 03 00 3D, when its payload is empty or longer than
 2,047 bytes, or when a beat without sof arrives outside a fragment (RX_BAD_HEADER
 counts each). A fragment on a link that is not enabled is dropped and counted in
@@ -408,8 +414,11 @@ with B makes the state running.
 
 The bundle minimum M is the serial minimum of the latest sequences of b's
 enabled links, and is defined only when every enabled link of b has its valid
-bit set. While slot H is empty and H precedes M, b takes loss steps: every link
-has passed H, so the fragment can no longer arrive.
+bit set. Let G be the first empty slot at or after H. While G precedes M, b takes
+loss steps: every link has passed G, so that fragment can no longer arrive, and
+the head packet, which would need it, is lost with it. The test that G precedes
+M is made link by link: G precedes M exactly when every enabled link's latest
+sequence lies 1 to 2**23 - 1 ahead of G, so no 64-way minimum tree is needed.
 
 The head packet is complete when the state is running, slot H holds a fragment
 with B, and every slot from H to the first slot with E holds a fragment.
@@ -425,8 +434,12 @@ concatenated with no gap by the byte realigner, and RX_PACKETS counts it. Each
 chunk returns to the pool once read. H moves past the packet's last fragment
 when that fragment has been read.
 
-A packet never starts on tm_rx_ before it is complete, and tm_rx_tvalid never
-falls inside a packet. tm_rx_tready may fall at any time.
+A packet never starts on tm_rx_ before it is complete, so tm_rx_ never waits
+inside a packet for a fragment. tm_rx_tvalid can fall inside a packet only while
+the realigner catches up after fragments whose length is not a multiple of 8
+bytes. With such fragments each one costs at most one extra buffer read, and a
+packet of 64-byte fragments leaves without a gap. tm_rx_tready may fall at any
+time.
 
 4.4 Link changes and resets on receive
 --------------------------------------

@@ -83,14 +83,14 @@ module mlppp #(
   logic core_rst_n;
   logic axil_rst_n;
   logic fr_rst_n;
+  logic fr_seen_core_n;
+  logic core_seen_fr_n;
   logic fifo_core_rst_n;
   logic fifo_fr_rst_n;
-  logic fifo_raw_rst_n;
   logic core_ready_axil;
   logic axil_ready_core;
 
-  assign fifo_raw_rst_n = rst_core_n & rst_fr_n;
-
+  // Own domain
   reset_sync u_core_reset (
     .clk       (clk_core),
     .rst_in_n  (rst_core_n),
@@ -112,35 +112,38 @@ module mlppp #(
     .rst_out_n (fr_rst_n)
   );
 
-  // FIFO sides stay in reset while either domain is
-  reset_sync u_fifo_core_reset (
+  // Other domains, for the FIFOs and the register handshake
+  reset_sync u_fr_reset_core (
     .clk       (clk_core),
-    .rst_in_n  (fifo_raw_rst_n),
+    .rst_in_n  (rst_fr_n),
     .scan_mode (scan_mode),
-    .rst_out_n (fifo_core_rst_n)
+    .rst_out_n (fr_seen_core_n)
   );
 
-  reset_sync u_fifo_fr_reset (
+  reset_sync u_core_reset_fr (
     .clk       (clk_fr),
-    .rst_in_n  (fifo_raw_rst_n),
+    .rst_in_n  (rst_core_n),
     .scan_mode (scan_mode),
-    .rst_out_n (fifo_fr_rst_n)
+    .rst_out_n (core_seen_fr_n)
   );
 
-  // Reset state seen across the core and AXI4-Lite domains
-  reset_sync u_core_ready_axil (
+  reset_sync u_core_reset_axil (
     .clk       (clk_axil),
     .rst_in_n  (rst_core_n),
     .scan_mode (scan_mode),
     .rst_out_n (core_ready_axil)
   );
 
-  reset_sync u_axil_ready_core (
+  reset_sync u_axil_reset_core (
     .clk       (clk_core),
     .rst_in_n  (rst_axil_n),
     .scan_mode (scan_mode),
     .rst_out_n (axil_ready_core)
   );
+
+  // Each FIFO side is held while either domain is in reset
+  assign fifo_core_rst_n = core_rst_n & fr_seen_core_n;
+  assign fifo_fr_rst_n   = fr_rst_n & core_seen_fr_n;
 
   // --------------------------------------------------------------------------
   // Configuration, counters and status
@@ -592,59 +595,66 @@ module mlppp #(
   // parser to resequencer: one fragment decision at a time
   logic        fragment_valid;
   logic        fragment_ready;
+  logic        fragment_stored;
   logic [5:0]  fragment_link;
   logic [3:0]  fragment_bundle;
   logic [23:0] fragment_sequence;
   logic        fragment_begin;
   logic        fragment_end;
   logic [10:0] fragment_length;
-  logic        fragment_store;
   logic [7:0]  fragment_first_chunk;
+  logic [7:0]  fragment_last_chunk;
+  logic [5:0]  fragment_chunks;
+  logic        chunk_pool_request;
 
-  // chunk allocation and payload writes
+  // chunk allocation, drop returns and payload writes
   logic        chunk_alloc_valid;
   logic        chunk_alloc_ready;
   logic [7:0]  chunk_alloc_id;
-  logic        chunk_link_valid;
-  logic [7:0]  chunk_link_from;
-  logic [7:0]  chunk_link_to;
+  logic        chunk_drop_valid;
+  logic        chunk_drop_ready;
+  logic [7:0]  chunk_drop_first;
+  logic [7:0]  chunk_drop_last;
+  logic [5:0]  chunk_drop_count;
   logic        rx_write_valid;
   logic        rx_write_ready;
   logic [10:0] rx_write_addr;
   logic [63:0] rx_write_data;
 
-  // reassembler reads and chunk frees
+  // reassembler reads and chunk returns
   logic        rx_read_valid;
-  logic        rx_read_ready;
   logic [10:0] rx_read_addr;
   logic        rx_read_data_valid;
   logic [63:0] rx_read_data;
   logic        chunk_next_valid;
   logic [7:0]  chunk_next_from;
   logic [7:0]  chunk_next_id;
-  logic        chunk_free_valid;
-  logic [7:0]  chunk_free_id;
+  logic        release_free_valid;
+  logic [7:0]  release_free_first;
+  logic [7:0]  release_free_last;
+  logic [5:0]  release_free_count;
+  logic [3:0]  release_free_bundle;
 
   // resequencer and reassembler
-  logic [BUNDLES-1:0]   bundle_complete;
-  logic [BUNDLES-1:0]   bundle_sending;
-  logic [BUNDLES*9-1:0] bundle_chunks;
   logic        release_valid;
   logic        release_ready;
   logic [3:0]  release_bundle;
-  logic        release_discard;
+  logic [5:0]  release_slot;
+  logic [6:0]  release_count;
+  logic        advance_valid;
+  logic [3:0]  advance_bundle;
+  logic [6:0]  advance_count;
   logic        slot_read_valid;
+  logic        slot_read_ready;
   logic [3:0]  slot_read_bundle;
   logic [5:0]  slot_read_index;
   logic        slot_data_valid;
   logic [31:0] slot_data;
-  logic        advance_valid;
-  logic [3:0]  advance_bundle;
-  logic [6:0]  advance_count;
   logic        discard_valid;
   logic        discard_ready;
   logic [3:0]  discard_bundle;
   logic [5:0]  discard_slot;
+  logic        discard_free_pending;
 
   rx_ingress u_rx_ingress (
     .clk           (clk_fr),
@@ -684,6 +694,7 @@ module mlppp #(
   ) u_rx_parser (
     .clk                  (clk_core),
     .rst_n                (core_rst_n),
+    .fifo_rst_n           (fifo_core_rst_n),
     .cfg_link_enable      (cfg_link_enable),
     .cfg_link_bundle      (cfg_link_bundle),
     .fifo_rd_valid        (rx_fifo_rd_valid),
@@ -691,20 +702,25 @@ module mlppp #(
     .fifo_rd_data         (rx_fifo_rd_data),
     .fragment_valid       (fragment_valid),
     .fragment_ready       (fragment_ready),
+    .fragment_stored      (fragment_stored),
     .fragment_link        (fragment_link),
     .fragment_bundle      (fragment_bundle),
     .fragment_sequence    (fragment_sequence),
     .fragment_begin       (fragment_begin),
     .fragment_end         (fragment_end),
     .fragment_length      (fragment_length),
-    .fragment_store       (fragment_store),
     .fragment_first_chunk (fragment_first_chunk),
+    .fragment_last_chunk  (fragment_last_chunk),
+    .fragment_chunks      (fragment_chunks),
+    .pool_request         (chunk_pool_request),
     .chunk_alloc_valid    (chunk_alloc_valid),
     .chunk_alloc_ready    (chunk_alloc_ready),
     .chunk_alloc_id       (chunk_alloc_id),
-    .chunk_link_valid     (chunk_link_valid),
-    .chunk_link_from      (chunk_link_from),
-    .chunk_link_to        (chunk_link_to),
+    .drop_free_valid      (chunk_drop_valid),
+    .drop_free_ready      (chunk_drop_ready),
+    .drop_free_first      (chunk_drop_first),
+    .drop_free_last       (chunk_drop_last),
+    .drop_free_count      (chunk_drop_count),
     .write_valid          (rx_write_valid),
     .write_ready          (rx_write_ready),
     .write_addr           (rx_write_addr),
@@ -718,94 +734,103 @@ module mlppp #(
   rx_resequencer #(
     .LINKS (LINKS)
   ) u_rx_resequencer (
-    .clk                  (clk_core),
-    .rst_n                (core_rst_n),
-    .cfg_link_enable      (cfg_link_enable),
-    .cfg_link_bundle      (cfg_link_bundle),
-    .cfg_link_added       (cfg_link_added),
-    .cfg_link_removed     (cfg_link_removed),
-    .cfg_chunk_limit      (cfg_chunk_limit),
-    .pool_free            (stat_pool_free),
-    .fragment_valid       (fragment_valid),
-    .fragment_ready       (fragment_ready),
-    .fragment_link        (fragment_link),
-    .fragment_bundle      (fragment_bundle),
-    .fragment_sequence    (fragment_sequence),
-    .fragment_begin       (fragment_begin),
-    .fragment_end         (fragment_end),
-    .fragment_length      (fragment_length),
-    .fragment_store       (fragment_store),
-    .fragment_first_chunk (fragment_first_chunk),
-    .bundle_complete      (bundle_complete),
-    .bundle_sending       (bundle_sending),
-    .bundle_chunks        (bundle_chunks),
-    .release_valid        (release_valid),
-    .release_ready        (release_ready),
-    .release_bundle       (release_bundle),
-    .release_discard      (release_discard),
-    .slot_read_valid      (slot_read_valid),
-    .slot_read_bundle     (slot_read_bundle),
-    .slot_read_index      (slot_read_index),
-    .slot_data_valid      (slot_data_valid),
-    .slot_data            (slot_data),
-    .advance_valid        (advance_valid),
-    .advance_bundle       (advance_bundle),
-    .advance_count        (advance_count),
-    .discard_valid        (discard_valid),
-    .discard_ready        (discard_ready),
-    .discard_bundle       (discard_bundle),
-    .discard_slot         (discard_slot),
-    .stat_rx_state        (stat_rx_state),
+    .clk                    (clk_core),
+    .rst_n                  (core_rst_n),
+    .cfg_link_enable        (cfg_link_enable),
+    .cfg_link_bundle        (cfg_link_bundle),
+    .cfg_link_added         (cfg_link_added),
+    .cfg_link_removed       (cfg_link_removed),
+    .cfg_chunk_limit        (cfg_chunk_limit),
+    .pool_free              (stat_pool_free),
+    .fragment_valid         (fragment_valid),
+    .fragment_ready         (fragment_ready),
+    .fragment_stored        (fragment_stored),
+    .fragment_link          (fragment_link),
+    .fragment_bundle        (fragment_bundle),
+    .fragment_sequence      (fragment_sequence),
+    .fragment_begin         (fragment_begin),
+    .fragment_end           (fragment_end),
+    .fragment_length        (fragment_length),
+    .fragment_first_chunk   (fragment_first_chunk),
+    .fragment_last_chunk    (fragment_last_chunk),
+    .fragment_chunks        (fragment_chunks),
+    .pool_request           (chunk_pool_request),
+    .release_free_valid     (release_free_valid),
+    .release_free_bundle    (release_free_bundle),
+    .release_free_count     (release_free_count),
+    .free_pending           (discard_free_pending),
+    .release_valid          (release_valid),
+    .release_ready          (release_ready),
+    .release_bundle         (release_bundle),
+    .release_slot           (release_slot),
+    .release_count          (release_count),
+    .advance_valid          (advance_valid),
+    .advance_bundle         (advance_bundle),
+    .advance_count          (advance_count),
+    .slot_read_valid        (slot_read_valid),
+    .slot_read_ready        (slot_read_ready),
+    .slot_read_bundle       (slot_read_bundle),
+    .slot_read_index        (slot_read_index),
+    .slot_data_valid        (slot_data_valid),
+    .slot_data              (slot_data),
+    .discard_valid          (discard_valid),
+    .discard_ready          (discard_ready),
+    .discard_bundle         (discard_bundle),
+    .discard_slot           (discard_slot),
+    .stat_rx_state          (stat_rx_state),
     .ev_drop_arrival_valid  (ev_rx_drop_arrival_valid),
     .ev_drop_arrival_bundle (ev_rx_drop_arrival_bundle),
-    .ev_lost_valid        (ev_rx_lost_valid),
-    .ev_lost_bundle       (ev_rx_lost_bundle)
+    .ev_lost_valid          (ev_rx_lost_valid),
+    .ev_lost_bundle         (ev_rx_lost_bundle)
   );
 
   rx_reassembler u_rx_reassembler (
-    .clk                  (clk_core),
-    .rst_n                (core_rst_n),
-    .cfg_mrru             (cfg_mrru),
-    .bundle_complete      (bundle_complete),
-    .bundle_sending       (bundle_sending),
-    .release_valid        (release_valid),
-    .release_ready        (release_ready),
-    .release_bundle       (release_bundle),
-    .release_discard      (release_discard),
-    .slot_read_valid      (slot_read_valid),
-    .slot_read_bundle     (slot_read_bundle),
-    .slot_read_index      (slot_read_index),
-    .slot_data_valid      (slot_data_valid),
-    .slot_data            (slot_data),
-    .advance_valid        (advance_valid),
-    .advance_bundle       (advance_bundle),
-    .advance_count        (advance_count),
-    .discard_valid        (discard_valid),
-    .discard_ready        (discard_ready),
-    .discard_bundle       (discard_bundle),
-    .discard_slot         (discard_slot),
-    .read_valid           (rx_read_valid),
-    .read_ready           (rx_read_ready),
-    .read_addr            (rx_read_addr),
-    .read_data_valid      (rx_read_data_valid),
-    .read_data            (rx_read_data),
-    .chunk_next_valid     (chunk_next_valid),
-    .chunk_next_from      (chunk_next_from),
-    .chunk_next_id        (chunk_next_id),
-    .chunk_free_valid     (chunk_free_valid),
-    .chunk_free_id        (chunk_free_id),
-    .tm_rx_tdata          (tm_rx_tdata),
-    .tm_rx_tkeep          (tm_rx_tkeep),
-    .tm_rx_tlast          (tm_rx_tlast),
-    .tm_rx_tuser          (tm_rx_tuser),
-    .tm_rx_tvalid         (tm_rx_tvalid),
-    .tm_rx_tready         (tm_rx_tready),
-    .ev_packet_valid      (ev_rx_packet_valid),
-    .ev_packet_bundle     (ev_rx_packet_bundle),
-    .ev_drop_mrru_valid   (ev_rx_drop_mrru_valid),
-    .ev_drop_mrru_bundle  (ev_rx_drop_mrru_bundle),
-    .ev_discard_valid     (ev_rx_discard_valid),
-    .ev_discard_bundle    (ev_rx_discard_bundle)
+    .clk                 (clk_core),
+    .rst_n               (core_rst_n),
+    .cfg_mrru            (cfg_mrru),
+    .release_valid       (release_valid),
+    .release_ready       (release_ready),
+    .release_bundle      (release_bundle),
+    .release_slot        (release_slot),
+    .release_count       (release_count),
+    .advance_valid       (advance_valid),
+    .advance_bundle      (advance_bundle),
+    .advance_count       (advance_count),
+    .slot_read_valid     (slot_read_valid),
+    .slot_read_ready     (slot_read_ready),
+    .slot_read_bundle    (slot_read_bundle),
+    .slot_read_index     (slot_read_index),
+    .slot_data_valid     (slot_data_valid),
+    .slot_data           (slot_data),
+    .discard_valid       (discard_valid),
+    .discard_ready       (discard_ready),
+    .discard_bundle      (discard_bundle),
+    .discard_slot        (discard_slot),
+    .free_pending        (discard_free_pending),
+    .read_valid          (rx_read_valid),
+    .read_addr           (rx_read_addr),
+    .read_data_valid     (rx_read_data_valid),
+    .read_data           (rx_read_data),
+    .chunk_next_valid    (chunk_next_valid),
+    .chunk_next_from     (chunk_next_from),
+    .chunk_next_id       (chunk_next_id),
+    .release_free_valid  (release_free_valid),
+    .release_free_first  (release_free_first),
+    .release_free_last   (release_free_last),
+    .release_free_count  (release_free_count),
+    .release_free_bundle (release_free_bundle),
+    .tm_rx_tdata         (tm_rx_tdata),
+    .tm_rx_tkeep         (tm_rx_tkeep),
+    .tm_rx_tlast         (tm_rx_tlast),
+    .tm_rx_tuser         (tm_rx_tuser),
+    .tm_rx_tvalid        (tm_rx_tvalid),
+    .tm_rx_tready        (tm_rx_tready),
+    .ev_packet_valid     (ev_rx_packet_valid),
+    .ev_packet_bundle    (ev_rx_packet_bundle),
+    .ev_drop_mrru_valid  (ev_rx_drop_mrru_valid),
+    .ev_drop_mrru_bundle (ev_rx_drop_mrru_bundle),
+    .ev_discard_valid    (ev_rx_discard_valid),
+    .ev_discard_bundle   (ev_rx_discard_bundle)
   );
 
   rx_buffer u_rx_buffer (
@@ -814,20 +839,23 @@ module mlppp #(
     .chunk_alloc_valid  (chunk_alloc_valid),
     .chunk_alloc_ready  (chunk_alloc_ready),
     .chunk_alloc_id     (chunk_alloc_id),
-    .chunk_link_valid   (chunk_link_valid),
-    .chunk_link_from    (chunk_link_from),
-    .chunk_link_to      (chunk_link_to),
+    .drop_free_valid    (chunk_drop_valid),
+    .drop_free_ready    (chunk_drop_ready),
+    .drop_free_first    (chunk_drop_first),
+    .drop_free_last     (chunk_drop_last),
+    .drop_free_count    (chunk_drop_count),
+    .release_free_valid (release_free_valid),
+    .release_free_first (release_free_first),
+    .release_free_last  (release_free_last),
+    .release_free_count (release_free_count),
     .chunk_next_valid   (chunk_next_valid),
     .chunk_next_from    (chunk_next_from),
     .chunk_next_id      (chunk_next_id),
-    .chunk_free_valid   (chunk_free_valid),
-    .chunk_free_id      (chunk_free_id),
     .write_valid        (rx_write_valid),
     .write_ready        (rx_write_ready),
     .write_addr         (rx_write_addr),
     .write_data         (rx_write_data),
     .read_valid         (rx_read_valid),
-    .read_ready         (rx_read_ready),
     .read_addr          (rx_read_addr),
     .read_data_valid    (rx_read_data_valid),
     .read_data          (rx_read_data),
