@@ -246,7 +246,7 @@ written as 64.
    * - AW before W, or W before AW
      - Either order; the write is performed once both have arrived
    * - Counter event and counter read in the same cycle
-     - The read returns the value before the event
+     - The read returns the value before the event, and every read taken in a later cycle includes it
    * - Two events on one counter in one cycle
      - Both are counted
    * - LINK_CFG write while the link carries traffic

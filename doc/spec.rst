@@ -528,7 +528,10 @@ flop of a domain is therefore cleared at one clock edge, which static timing
 checks, and a reset never clears a flop while the logic that samples it is
 running in another domain. The reset of a domain takes effect two cycles of its
 clock after the pin falls, and ends two cycles after the pin rises. The clock of
-a domain must run while its reset is asserted.
+a domain must run while its reset is asserted, and each reset pin must stay low
+for at least four cycles of the slowest clock that it reaches (62.5 ns for
+rst_core_n and rst_axil_n, 40 ns for rst_fr_n). A shorter pulse can be seen by
+one side of a FIFO and missed by the other.
 
 The resets act as follows.
 
@@ -541,7 +544,10 @@ The resets act as follows.
      - Clears every core register, the link table, the counters and both
        buffers' state. Both FIFOs are reset on both sides. tm_tx_tready,
        fr_rx_ready and the AXI4-Lite ready signals are low until the core
-       domain is out of reset.
+       domain is out of reset. tx_egress still passes the one or two beats
+       that it holds, so the framer can see a fragment end without fr_tx_eof,
+       and must drop a fragment whose fr_tx_eof does not come before the next
+       fr_tx_sof.
    * - rst_axil_n
      - Clears ctrl_axil. A request in progress is abandoned before the core
        domain acts on it, or completes whole. No register is written in part.

@@ -67,9 +67,13 @@ module ctrl_regs #(
 
   localparam int BUNDLES  = 16;
   localparam int COUNTERS = 11;
-  localparam int SOURCES  = 12;
-  localparam int GROUPS   = 4;
-  localparam int GROUP_BUNDLES = BUNDLES / GROUPS;
+  localparam int NOLINK   = 3;
+
+  // low counter bits, wide enough for 24 cycles at two events per cycle on
+  // TX_DROP_NOLINK and one elsewhere
+  function automatic int low_bits(int kind);
+    return (kind == NOLINK) ? 6 : 5;
+  endfunction
 
   localparam logic [31:0] ID_VALUE = 32'h4D4C_5050;
 
@@ -106,8 +110,9 @@ module ctrl_regs #(
   logic [9:0]                request_addr;
   logic [31:0]               request_wdata;
   logic [3:0]                request_wstrb;
-  logic [BUNDLES-1:0]        read_bundle_hot;
-  logic [COUNTERS-1:0]       read_counter_hot;
+  logic                      read_counter;
+  logic [3:0]                read_bundle;
+  logic [3:0]                read_kind;
 
   assign take = reg_req & ~reg_ack & axil_ready & ~stage_one & ~stage_two;
 
@@ -127,19 +132,17 @@ module ctrl_regs #(
       request_addr     <= '0;
       request_wdata    <= '0;
       request_wstrb    <= '0;
-      read_bundle_hot  <= '0;
-      read_counter_hot <= '0;
+      read_counter     <= 1'b0;
+      read_bundle      <= '0;
+      read_kind        <= '0;
     end else if (take) begin
       request_write <= reg_write;
       request_addr  <= reg_addr;
       request_wdata <= reg_wdata;
       request_wstrb <= reg_wstrb;
-      for (int bundle = 0; bundle < BUNDLES; bundle++) begin
-        read_bundle_hot[bundle] <= ~reg_write & (reg_addr[9:8] == PAGE_COUNTERS) & (reg_addr[7:4] == 4'(bundle));
-      end
-      for (int counter = 0; counter < COUNTERS; counter++) begin
-        read_counter_hot[counter] <= (reg_addr[3:0] == 4'(counter));
-      end
+      read_counter  <= ~reg_write & (reg_addr[9:8] == PAGE_COUNTERS) & (32'(reg_addr[3:0]) < COUNTERS);
+      read_bundle   <= reg_addr[7:4];
+      read_kind     <= reg_addr[3:0];
     end
   end
 
@@ -147,90 +150,107 @@ module ctrl_regs #(
   // Counter events
   // ==========================================================================
 
-  // The events are registered before they are decoded, so that the counter
-  // adders start from flops.
-  logic [SOURCES-1:0]            event_valid;
-  logic [SOURCES*4-1:0]          event_bundle;
-  logic                          bad_header_event;
-  logic                          no_link_event;
-  logic [BUNDLES-1:0]            bundle_event;
-  logic [BUNDLES*COUNTERS*2-1:0] counter_step;
+  // The events are registered before they are decoded. TX_DROP_NOLINK has a
+  // second source, the balancer, which may name the same bundle as the first.
+  logic [COUNTERS-1:0]       kind_valid;
+  logic [COUNTERS-1:0][3:0]  kind_bundle;
+  logic                      second_valid;
+  logic [3:0]                second_bundle;
+  logic                      bad_header_event;
+  logic                      no_link_event;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      event_valid      <= '0;
-      event_bundle     <= '0;
+      kind_valid       <= '0;
+      kind_bundle      <= '0;
+      second_valid     <= 1'b0;
+      second_bundle    <= '0;
       bad_header_event <= 1'b0;
       no_link_event    <= 1'b0;
     end else begin
-      event_valid <= {ev_rx_drop_mrru_valid,
-                      ev_rx_discard_valid,
-                      ev_rx_drop_arrival_valid,
-                      ev_rx_lost_valid,
-                      ev_rx_packet_valid,
-                      ev_rx_fragment_valid,
-                      ev_tx_drop_reset_valid,
-                      ev_tx_nolink_balancer_valid,
-                      ev_tx_nolink_divider_valid,
-                      ev_tx_drop_size_valid,
-                      ev_tx_fragment_valid,
-                      ev_tx_packet_valid};
-      event_bundle <= {ev_rx_drop_mrru_bundle,
-                       ev_rx_discard_bundle,
-                       ev_rx_drop_arrival_bundle,
-                       ev_rx_lost_bundle,
-                       ev_rx_packet_bundle,
-                       ev_rx_fragment_bundle,
-                       ev_tx_drop_reset_bundle,
-                       ev_tx_nolink_balancer_bundle,
-                       ev_tx_nolink_divider_bundle,
-                       ev_tx_drop_size_bundle,
-                       ev_tx_fragment_bundle,
-                       ev_tx_packet_bundle};
+      kind_valid <= {ev_rx_drop_mrru_valid,
+                     ev_rx_discard_valid,
+                     ev_rx_drop_arrival_valid,
+                     ev_rx_lost_valid,
+                     ev_rx_packet_valid,
+                     ev_rx_fragment_valid,
+                     ev_tx_drop_reset_valid,
+                     ev_tx_nolink_divider_valid,
+                     ev_tx_drop_size_valid,
+                     ev_tx_fragment_valid,
+                     ev_tx_packet_valid};
+      kind_bundle <= {ev_rx_drop_mrru_bundle,
+                      ev_rx_discard_bundle,
+                      ev_rx_drop_arrival_bundle,
+                      ev_rx_lost_bundle,
+                      ev_rx_packet_bundle,
+                      ev_rx_fragment_bundle,
+                      ev_tx_drop_reset_bundle,
+                      ev_tx_nolink_divider_bundle,
+                      ev_tx_drop_size_bundle,
+                      ev_tx_fragment_bundle,
+                      ev_tx_packet_bundle};
+      second_valid     <= ev_tx_nolink_balancer_valid;
+      second_bundle    <= ev_tx_nolink_balancer_bundle;
       bad_header_event <= ev_rx_bad_header;
       no_link_event    <= ev_rx_no_link;
     end
   end
 
-  // source of each counter, in the order of event_valid
-  function automatic int source_of(int counter);
-    case (counter)
-      0:       return 0;
-      1:       return 1;
-      2:       return 2;
-      3:       return 3;
-      4:       return 5;
-      5:       return 6;
-      6:       return 7;
-      7:       return 8;
-      8:       return 9;
-      9:       return 10;
-      default: return 11;
-    endcase
-  endfunction
+  // ==========================================================================
+  // Service turn
+  // ==========================================================================
 
-  // steps of 0 to 2, the second nolink source added to TX_DROP_NOLINK
+  // Each counter keeps its low bits in a small counter of its own. A carry out
+  // of them sets a flag, and the adder of the kind adds the flag into the high
+  // bits when the bundle's turn comes. A counter read takes the turn for its
+  // own bundle and the rotation waits a cycle, so every bundle is served at
+  // least once in 24 cycles and its low bits never carry twice in between.
+  logic [3:0]          turn;
+  logic                read_turn;
+  logic [3:0]          service_bundle;
+  logic [BUNDLES-1:0]  service_hot;
+
+  assign read_turn      = stage_one & read_counter;
+  assign service_bundle = read_turn ? read_bundle : turn;
+
   always_comb begin
     for (int bundle = 0; bundle < BUNDLES; bundle++) begin
-      for (int counter = 0; counter < COUNTERS; counter++) begin
-        counter_step[(bundle*COUNTERS+counter)*2 +: 2] =
-          {1'b0, event_valid[source_of(counter)] & (event_bundle[source_of(counter)*4 +: 4] == 4'(bundle))};
-      end
-      counter_step[(bundle*COUNTERS+3)*2 +: 2] =
-          {1'b0, event_valid[3] & (event_bundle[3*4 +: 4] == 4'(bundle))}
-        + {1'b0, event_valid[4] & (event_bundle[4*4 +: 4] == 4'(bundle))};
-      bundle_event[bundle] = |counter_step[bundle*COUNTERS*2 +: COUNTERS*2];
+      service_hot[bundle] = (service_bundle == 4'(bundle));
     end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      turn <= '0;
+    end else if (!read_turn) begin
+      turn <= turn + 4'd1;
+    end
+  end
+
+  // ==========================================================================
+  // Shared adders
+  // ==========================================================================
+
+  logic [BUNDLES-1:0][COUNTERS-1:0][31:0] counter_value;
+  logic [BUNDLES-1:0][COUNTERS-1:0]       counter_carry;
+  logic [COUNTERS-1:0][31:0]              service_word;
+  logic [COUNTERS-1:0]                    service_carry;
+  logic [COUNTERS-1:0][31:0]              service_sum;
+
+  // The adder adds the flag rather than a constant one, so that a high gate
+  // that the reset holds open loads zero at the edge that ends the reset.
+  for (genvar kind = 0; kind < COUNTERS; kind++) begin : g_adders
+    localparam int LOW = low_bits(kind);
+
+    assign service_word[kind]  = counter_value[service_bundle][kind];
+    assign service_carry[kind] = counter_carry[service_bundle][kind];
+    assign service_sum[kind]   = service_word[kind] + (32'(service_carry[kind]) << LOW);
   end
 
   // ==========================================================================
   // Counters
   // ==========================================================================
-
-  logic [BUNDLES*COUNTERS*32-1:0] counter_value;
-  logic [31:0]                    bad_header_count;
-  logic [31:0]                    no_link_count;
-  logic                           global_clk;
 
   // The gates are also open while the reset is asserted, so that a simulation
   // that starts in reset, with no falling edge on rst_n, still clears these
@@ -239,47 +259,120 @@ module ctrl_regs #(
 
   assign in_reset = ~rst_n;
 
-  // one gated clock per bundle
   for (genvar bundle = 0; bundle < BUNDLES; bundle++) begin : g_counters
-    logic                   counter_clk;
-    logic [COUNTERS*32-1:0] count;
+    logic [COUNTERS-1:0] counter_clk;
+    logic [COUNTERS-1:0] high_clk;
+    logic                second_hit;
 
-    clock_gate u_gate (
-      .clk         (clk),
-      .enable      (bundle_event[bundle] | in_reset),
-      .test_enable (scan_mode),
-      .gated_clk   (counter_clk)
-    );
+    assign second_hit = second_valid & (second_bundle == 4'(bundle));
 
-    always_ff @(posedge counter_clk or negedge rst_n) begin
-      if (!rst_n) begin
-        count <= '0;
-      end else begin
-        for (int counter = 0; counter < COUNTERS; counter++) begin
-          count[counter*32 +: 32] <= count[counter*32 +: 32]
-                                   + 32'(counter_step[(bundle*COUNTERS+counter)*2 +: 2]);
+    for (genvar kind = 0; kind < COUNTERS; kind++) begin : g_kind
+      localparam int LOW = low_bits(kind);
+
+      logic            first_hit;
+      logic [1:0]      step;
+      logic [LOW-1:0]  low;
+      logic [LOW-1:0]  low_next;
+      logic            low_carry;
+      logic [31-LOW:0] high;
+      logic            carry;
+      logic            serve;
+
+      assign first_hit = kind_valid[kind] & (kind_bundle[kind] == 4'(bundle));
+
+      if (kind == NOLINK) begin : g_two_sources
+        assign step = {1'b0, first_hit} + {1'b0, second_hit};
+      end else begin : g_one_source
+        assign step = {1'b0, first_hit};
+      end
+
+      assign {low_carry, low_next} = {1'b0, low} + (LOW + 1)'(step);
+      assign serve = service_hot[bundle] & carry;
+
+      // low bits
+      clock_gate u_low_gate (
+        .clk         (clk),
+        .enable      ((step != 2'd0) | in_reset),
+        .test_enable (scan_mode),
+        .gated_clk   (counter_clk[kind])
+      );
+
+      always_ff @(posedge counter_clk[kind] or negedge rst_n) begin
+        if (!rst_n) begin
+          low <= '0;
+        end else begin
+          low <= low_next;
         end
       end
-    end
 
-    assign counter_value[bundle*COUNTERS*32 +: COUNTERS*32] = count;
+      // high bits
+      clock_gate u_high_gate (
+        .clk         (clk),
+        .enable      (serve | in_reset),
+        .test_enable (scan_mode),
+        .gated_clk   (high_clk[kind])
+      );
+
+      always_ff @(posedge high_clk[kind] or negedge rst_n) begin
+        if (!rst_n) begin
+          high <= '0;
+        end else begin
+          high <= service_sum[kind][31:LOW];
+        end
+      end
+
+      // carry flag
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          carry <= 1'b0;
+        end else begin
+          carry <= low_carry | (carry & ~service_hot[bundle]);
+        end
+      end
+
+      assign counter_value[bundle][kind] = {high, low};
+      assign counter_carry[bundle][kind] = carry;
+
+      carry_kept : assert property (
+        @(posedge clk) disable iff (rst_n !== 1'b1)
+        !(low_carry && carry && !service_hot[bundle])
+      ) else $error("counter carry lost");
+    end
   end
 
-  // global counters
-  clock_gate u_global_gate (
+  // global counters, each with its own gate
+  logic        bad_header_clk;
+  logic        no_link_clk;
+  logic [31:0] bad_header_count;
+  logic [31:0] no_link_count;
+
+  clock_gate u_bad_header_gate (
     .clk         (clk),
-    .enable      (bad_header_event | no_link_event | in_reset),
+    .enable      (bad_header_event | in_reset),
     .test_enable (scan_mode),
-    .gated_clk   (global_clk)
+    .gated_clk   (bad_header_clk)
   );
 
-  always_ff @(posedge global_clk or negedge rst_n) begin
+  clock_gate u_no_link_gate (
+    .clk         (clk),
+    .enable      (no_link_event | in_reset),
+    .test_enable (scan_mode),
+    .gated_clk   (no_link_clk)
+  );
+
+  always_ff @(posedge bad_header_clk or negedge rst_n) begin
     if (!rst_n) begin
       bad_header_count <= '0;
-      no_link_count    <= '0;
     end else begin
       bad_header_count <= bad_header_count + 32'(bad_header_event);
-      no_link_count    <= no_link_count + 32'(no_link_event);
+    end
+  end
+
+  always_ff @(posedge no_link_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      no_link_count <= '0;
+    end else begin
+      no_link_count <= no_link_count + 32'(no_link_event);
     end
   end
 
@@ -287,26 +380,13 @@ module ctrl_regs #(
   // Read multiplexer
   // ==========================================================================
 
-  logic [GROUPS*32-1:0]  counter_group;
-  logic [GROUPS*32-1:0]  counter_group_next;
-  logic [31:0]           small_word;
-  logic [31:0]           small_word_next;
-  logic [5:0]            addr_link;
-  logic [3:0]            addr_bundle;
-
-  // counters: one-hot AND-OR in groups of four bundles
-  always_comb begin
-    counter_group_next = '0;
-    for (int group = 0; group < GROUPS; group++) begin
-      for (int member = 0; member < GROUP_BUNDLES; member++) begin
-        for (int counter = 0; counter < COUNTERS; counter++) begin
-          counter_group_next[group*32 +: 32] |=
-            counter_value[((group*GROUP_BUNDLES+member)*COUNTERS+counter)*32 +: 32]
-            & {32{read_bundle_hot[group*GROUP_BUNDLES+member] & read_counter_hot[counter]}};
-        end
-      end
-    end
-  end
+  logic [31:0] counter_word;
+  logic        counter_word_carry;
+  logic [31:0] counter_total;
+  logic [31:0] small_word;
+  logic [31:0] small_word_next;
+  logic [5:0]  addr_link;
+  logic [3:0]  addr_bundle;
 
   // everything else, also the old word of a write
   assign addr_link   = request_addr[5:0];
@@ -347,13 +427,20 @@ module ctrl_regs #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      counter_group <= '0;
-      small_word    <= '0;
+      counter_word       <= '0;
+      counter_word_carry <= 1'b0;
+      small_word         <= '0;
     end else if (stage_one) begin
-      counter_group <= counter_group_next;
-      small_word    <= small_word_next;
+      counter_word       <= read_counter ? service_word[read_kind] : '0;
+      counter_word_carry <= read_counter & service_carry[read_kind];
+      small_word         <= small_word_next;
     end
   end
+
+  // a carry still waiting for its turn is added here
+  assign counter_total = counter_word
+                       + ((read_kind == 4'(NOLINK)) ? 32'(counter_word_carry) << low_bits(NOLINK)
+                                                    : 32'(counter_word_carry) << low_bits(0));
 
   // ==========================================================================
   // Acknowledge
@@ -366,11 +453,7 @@ module ctrl_regs #(
     end else if (stage_two) begin
       reg_ack <= 1'b1;
       if (!request_write) begin
-        reg_rdata <= small_word
-                   | counter_group[0*32 +: 32]
-                   | counter_group[1*32 +: 32]
-                   | counter_group[2*32 +: 32]
-                   | counter_group[3*32 +: 32];
+        reg_rdata <= small_word | counter_total;
       end
     end else if (!reg_req || !axil_ready) begin
       reg_ack <= 1'b0;
