@@ -158,12 +158,12 @@ module ctrl_axil (
 
   // four-phase request held steady until acknowledged
   request_held : assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
     reg_req && !reg_ack |=> reg_req && $stable(reg_write) && $stable(reg_addr)
   );
 
   write_data_held : assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
     reg_req && reg_write && !reg_ack |=> $stable(reg_wdata) && $stable(reg_wstrb)
   );
 

@@ -519,25 +519,25 @@ module tx_balancer #(
   // Assertions
   // --------------------------------------------------------------------------
 
-  header_accepted : assert property (@(posedge clk) disable iff (!rst_n)
+  header_accepted : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     header_write_valid |-> header_write_ready);
 
-  slot_was_free : assert property (@(posedge clk) disable iff (!rst_n)
+  slot_was_free : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     update |-> slot_free[fragment_slot]);
 
-  slot_was_taken : assert property (@(posedge clk) disable iff (!rst_n)
+  slot_was_taken : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     drain_valid |-> !slot_free[drain_slot]);
 
-  queue_has_room : assert property (@(posedge clk) disable iff (!rst_n)
+  queue_has_room : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     update |-> !queue_full[fragment_link]);
 
-  backlog_covers_drain : assert property (@(posedge clk) disable iff (!rst_n)
+  backlog_covers_drain : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     drain_valid && !drain_on_winner |-> backlog[drain_link] >= 14'(drain_bytes));
 
-  sum_covers_drain : assert property (@(posedge clk) disable iff (!rst_n)
+  sum_covers_drain : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     drain_valid && !drain_on_bundle |-> bundle_sum[drain_bundle] >= 14'(drain_bytes));
 
-  whole_words : assert property (@(posedge clk) disable iff (!rst_n)
+  whole_words : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     update && !fragment_last |-> fragment_length[2:0] == 3'd0 && fragment_length >= 10'd64);
 
 endmodule

@@ -263,13 +263,13 @@ module tx_divider (
     ? (plus_a[DIGITS-1] | (~minus_a[DIGITS-1] & divisor_half[DIGITS-1]))
     : (minus_a[DIGITS-1] | (~plus_a[DIGITS-1] & divisor_half[DIGITS-1]));
 
-  digit_encoding : assert property (@(posedge clk) disable iff (!rst_n)
+  digit_encoding : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     busy |-> (remainder_plus & remainder_minus) == '0);
 
-  no_top_borrow : assert property (@(posedge clk) disable iff (!rst_n)
+  no_top_borrow : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     busy && step != 3'(LAST_STEP) |-> !top_borrow_a && !top_borrow_b);
 
-  share_held : assert property (@(posedge clk) disable iff (!rst_n)
+  share_held : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     share_valid && !share_ready |=> share_valid && $stable(share_bytes));
 
 endmodule

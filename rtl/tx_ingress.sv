@@ -400,20 +400,20 @@ module tx_ingress (
   // Assertions
   // --------------------------------------------------------------------------
 
-  keep_form : assert property (@(posedge clk) disable iff (!rst_n)
+  keep_form : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     beat_valid |-> (beat_last ? ((beat_keep & (beat_keep + 8'd1)) == 8'd0 && beat_keep != 8'd0)
                               : beat_keep == 8'hff));
 
-  ring_bound : assert property (@(posedge clk) disable iff (!rst_n)
+  ring_bound : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     free_words <= RING_WORDS);
 
-  count_no_underflow : assert property (@(posedge clk) disable iff (!rst_n)
+  count_no_underflow : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     done_valid && !(add_valid && add_record == done_record) |-> record_count[done_record] != 8'd0);
 
-  limit_floor : assert property (@(posedge clk) disable iff (!rst_n)
+  limit_floor : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     beat_valid && packet_first |-> limit >= 14'd64);
 
-  cut_once : assert property (@(posedge clk) disable iff (!rst_n)
+  cut_once : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     cut_divider_valid |-> !record_cut[cut_divider_record]);
 
 endmodule

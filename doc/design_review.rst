@@ -1,0 +1,159 @@
+=====================================================
+MLPPP bundle engine: design review
+=====================================================
+
+1. Findings
+===========
+
+The plan was reviewed before design work by reviewers who had no part in it,
+working concrete cases through it. Each finding below was shown with a failing
+case, and the plan was changed as stated. A second set of cases, found by
+reading the plan and the requirements, was checked against the design as it
+stood (S1 to S6). The last column names the testbench run (``+test=NAME``) or
+the flow run that covers the finding.
+
+.. list-table:: Review findings
+   :header-rows: 1
+   :widths: 5 8 37 35 15
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - high
+     - A fragment dropped for want of a chunk, or beyond the window, did not
+       update its link's latest sequence, so the bundle minimum froze and a
+       bundle could hold the whole pool.
+     - Every fragment updates its link's latest sequence. Per-bundle chunk
+       limit. A full window or a bundle at its limit declares the head lost.
+     - rx_loss, rx_pool, model
+   * - R2
+     - high
+     - The head packet streamed out before it was complete, so a later loss
+       or an oversize packet could not be discarded.
+     - A packet is released only when complete, and the MRRU is checked
+       before its first beat.
+     - rx_loss, config
+   * - R3
+     - high
+     - Payload space returned when E was read, but a fast link can read E
+       before a slow link reads B.
+     - Each packet record counts its unread fragments. Space returns at zero,
+       in record order.
+     - tx_balance, reset_fr
+   * - R4
+     - high
+     - After a reset the head was 0 while the far end was at 0xC00000, so
+       fragments were dropped for millions of sequence numbers.
+     - Unsynchronized state per bundle, set by the first fragment with B.
+       Valid bits keep unknown links out of the minimum.
+     - reset_core, config
+   * - R5
+     - high
+     - A packet for a bundle with no active link, an oversize packet or a
+       bundle losing its last link stalled the balancer for every bundle.
+     - Discard and count at the divider or ingress. Drains carry the bundle
+       of the packet record.
+     - tx_drops
+   * - R6
+     - medium
+     - A framer reset cleared one FIFO side while the other ran. A write
+       could be left half applied by an AXI4-Lite reset.
+     - Both FIFO sides reset while either reset is asserted. Writes are
+       registered whole in the core domain.
+     - reset_fr, reset_axil
+   * - R7
+     - medium
+     - A trim that is not a multiple of 8 made the next fragment start inside
+       a word. A peer's arbitrary lengths left gaps on receive.
+     - Trims rounded down to 8 bytes, never below 64. Byte realigner on
+       receive.
+     - tx_balance, rx_loss
+   * - R8
+     - medium
+     - A 4-byte header made beat counting report 6.4 Gbps for 6.04 Gbps of
+       bytes.
+     - 8-byte line header; throughput counted in bytes from keep.
+     - workload
+   * - R9
+     - high
+     - With the macros turned east, their Metal4 supply stripes run parallel
+       to Metal5 and got no via.
+     - TopMetal1 straps over each macro column with via stacks to Metal4.
+     - floorplan check (supply vias per macro)
+   * - R10
+     - high
+     - Room for a whole 516-byte fragment in the egress FIFO needed 65
+       entries of 82 bits.
+     - 32-entry cut-through FIFO with credit flow control.
+     - workload
+   * - R11
+     - medium
+     - Descriptor, header and payload reads in series gave 16 cycles per
+       fragment against 11.52 available.
+     - The descriptor carries the payload start and length, and the
+       scheduler prefetches.
+     - workload
+   * - R12
+     - medium
+     - The receive rate at fr_rx_ looked full while a shortfall downstream
+       filled the buffer.
+     - The receive figure counts only with every packet out, no drops and a
+       flat pool over the window.
+     - workload
+   * - R13
+     - low
+     - The A_DOUT budget left out flop setup, leaving less than the skew
+       allowed.
+     - Early clock branch for every SRAM clock pin, leading its A_DOUT flops
+       by 0.2 to 0.4 ns.
+     - Placed timing now; the clock-tree run is still to come
+   * - R14
+     - medium
+     - The single-port link-queue and reorder macros were written and read
+       by different units with no arbitration.
+     - Posted write queue for descriptors and stated arbitration on each
+       shared macro.
+     - workload, tx_balance
+   * - S1
+     - high
+     - With the pool oversubscribed, eight bundles each held chunks behind a
+       silent link and a fragment for a ninth bundle waited for good.
+     - Pool rule: if no head packet is complete, the bundle holding the most
+       chunks takes a loss step.
+     - rx_pool, model
+   * - S2
+     - high
+     - With tm_rx_ held back, a fragment beyond the window declared a
+       complete head packet lost.
+     - The overflow rule waits while the head packet is complete or being
+       sent, and fr_rx_ready falls instead.
+     - rx_pool, model
+   * - S3
+     - medium
+     - An asynchronous reset assertion cleared flops in mid-capture by
+       another domain.
+     - Reset assertion is synchronized too, in every domain that a reset
+       reaches.
+     - reset_axil, reset_fr
+   * - S4
+     - medium
+     - Links not yet heard from were left out of the minimum, so a fragment
+       in transit on a slow link was declared lost.
+     - No loss from the minimum until every enabled link of the bundle has a
+       valid latest sequence.
+     - config, model
+   * - S5
+     - medium
+     - A packet within the MRRU in 72-byte fragments needed more chunks than
+       the bundle's limit.
+     - Chunk-limit sizing rule in the specification, section 4.5.
+     - rx_pool
+   * - S6
+     - medium
+     - At moderate load every single-fragment packet went to the lowest
+       link of its bundle.
+     - Equal backlogs go to the next link after the bundle's previous winner.
+     - tx_balance

@@ -1,0 +1,83 @@
+# Sign-off configuration of the mlppp block
+
+include = "signoff/mlppp.limits.toml"
+design = "design.json"
+related_clocks = [["clk_core", "clk_axil"]]
+patience = 3
+
+[files]
+synth = "build/synth/synth.v"
+def = "build/place/3_place.def"
+
+# ============================================================================
+# Memories
+# ============================================================================
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+# ============================================================================
+# Modes
+# ============================================================================
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# Scan port budgets are the project's own: a quarter of the core period in
+# functional mode, a quarter of the scan period in shift mode.
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_ns = [0.0, 1.953125]
+output_ns = [0.0, 1.953125]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+# ============================================================================
+# Crossings
+# ============================================================================
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tx_fifo.wr_gray", "u_tx_fifo.rd_gray", "u_tx_fifo.wr_side_up", "u_tx_fifo.rd_side_up",
+        "u_rx_fifo.wr_gray", "u_rx_fifo.rd_gray", "u_rx_fifo.wr_side_up", "u_rx_fifo.rd_side_up"]
+reason = "Gray pointers and side-up flags of the two asynchronous FIFOs, each bit into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_tx_fifo.storage*", "u_tx_fifo.written*", "u_rx_fifo.storage*", "u_rx_fifo.written*"]
+reason = "FIFO words and their written flags, read only behind the synchronized write pointer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_axil_n", "rst_fr_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, each into a reset synchronizer in every domain that uses it"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_axil_n", "rst_fr_n"]
+modes = ["shift"]
+reason = "scan_mode bypasses the reset synchronizers, and the tester holds the resets inactive while it shifts"
+
+# ============================================================================
+# Scan
+# ============================================================================
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by placement"
