@@ -382,8 +382,10 @@ pool has 256 chunks.
 
 For a fragment on link l of bundle b, with sequence s:
 
-1. The link's latest sequence becomes s and its valid bit is set, at the same
-   edge at which the fragment's outcome is applied to the window.
+1. The link's latest sequence becomes s, at the same edge at which the
+   fragment's outcome is applied to the window. Its valid bit is set only if b
+   is synchronized and s does not precede H, or if this fragment synchronizes
+   b. A late fragment therefore never makes its link look ahead.
 2. Unsynchronized: with B, H becomes s, the state becomes running, and the
    fragment is stored. Without B, it is dropped (RX_DROP_ARRIVAL).
 3. Hunting or running, with ``d = (s - H) mod 2**24``:
@@ -413,15 +415,31 @@ state, a fragment at H without B is discarded and H moves on, and a fragment at 
 with B makes the state running.
 
 The bundle minimum M is the serial minimum of the latest sequences of b's
-enabled links, and is defined only when every enabled link of b has its valid
-bit set. Let G be the first empty slot at or after H. While G precedes M, b takes
+enabled links. It is defined only when b is hunting or running and every enabled
+link of b has its valid bit set. A link's valid bit is cleared whenever H passes
+its latest sequence, so that a silent link's old value can never wrap round and
+appear to lead. Let G be the first empty slot at or after H. While G precedes M, b takes
 loss steps: every link has passed G, so that fragment can no longer arrive, and
 the head packet, which would need it, is lost with it. The test that G precedes
 M is made link by link: G precedes M exactly when every enabled link's latest
 sequence lies 1 to 2**23 - 1 ahead of G, so no 64-way minimum tree is needed.
 
 The head packet is complete when the state is running, slot H holds a fragment
-with B, and every slot from H to the first slot with E holds a fragment.
+with B, and every slot from H to the first slot with E holds a fragment. A slot
+counts only once every payload word of its fragment is written into the receive
+buffer, and a hunting discard takes only such fragments.
+
+rx_resequencer applies at most one change to a bundle's window in a cycle, by
+fixed priority: the reassembler's head advance or discard first, then the
+parser's decision, then a loss step from the minimum rule. A parser decision
+whose window state changed in the cycle it was read is made again from the new
+state, and a minimum loss step that loses its cycle is dropped and found again
+on the bundle's next turn.
+
+A peer that gets more than 2**23 fragments ahead of H, after about 0.67 s of
+total loss at full rate, makes every later fragment look late until the
+sequence wraps. The design does not recover from this before the next link
+change or core reset.
 
 4.3 Release
 -----------
@@ -445,9 +463,13 @@ time.
 --------------------------------------
 
 When a link is added to bundle b (enabled, or moved into b while enabled), its
-valid bit is cleared, b becomes unsynchronized and every fragment that b holds is
-discarded (RX_DISCARD). When a link leaves b (disabled, or moved away), its valid
-bit is cleared and b keeps its state.
+valid bit is cleared. If b already has another enabled link, b keeps its window
+and state, and the minimum rule waits until the new link has a valid latest
+sequence, so fragments in transit on a slower link are not declared lost. If the
+link is b's first, b becomes unsynchronized and every fragment that it still
+holds is discarded (RX_DISCARD), after any packet of b being sent on tm_rx_ has
+ended. When a link leaves b (disabled, or moved away), its valid bit is cleared
+and b keeps its state.
 
 A core reset makes every bundle unsynchronized, clears every valid bit and
 returns every chunk to the pool.
@@ -456,9 +478,11 @@ returns every chunk to the pool.
 --------------------------
 
 A packet of P bytes cut into k fragments takes at most ``ceil(P / 64) + k - 1``
-chunks. Software must set CHUNK_LIMIT of a bundle to at least
-``2 * ceil(MRRU / 65) + 1``, which covers every packet up to the MRRU whose
-fragments, but the last, carry at least 64 bytes. A packet that needs more than
+chunks, and k is at most 64 because the window holds 64 fragments. Software
+sets CHUNK_LIMIT of a bundle to at least ``ceil(MRRU / 64) + k - 1`` for the
+largest fragment count that it must accept. For peers whose fragments, but the
+last, carry at least 64 bytes, k is at most ``ceil(MRRU / 64)``, so
+``2 * ceil(MRRU / 64) - 1`` is enough (47 for an MRRU of 1,500). A packet that needs more than
 the limit is lost by the overflow rule. The sum of the limits may exceed 256,
 because the pool rule keeps the pool from locking up.
 
