@@ -1,0 +1,75 @@
+# ==============================================================================
+# settings.tcl  Flow settings by stage
+# ==============================================================================
+
+# ==============================================================================
+# Setup
+# ==============================================================================
+
+set ::flow(threads)        [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
+set ::flow(site)           CoreSite
+set ::flow(signal_layers)  Metal2-Metal5
+set ::flow(track_layers)   {Metal1 Metal2 Metal3 Metal4 Metal5}
+set ::flow(track_x_pitch)  0.48
+set ::flow(track_y_pitch)  0.42
+set ::flow(withdrawn)      RM_IHPSG13_1P_1024x64_c2_bm_bist
+
+# Clock gates are instantiated by hand, and latches are never wanted.
+set ::flow(dont_use)       {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dlh* sg13g2_dll*}
+
+# ==============================================================================
+# Floorplan
+# ==============================================================================
+
+# The core is sized from the netlist: standard cells with their scan twins,
+# grown by the expected share of buffers, clock tree and hold repair, plus the
+# macros, over the utilisation target. CORE_WIDTH and CORE_HEIGHT override it.
+set ::floorplan(utilisation)      0.62
+set ::floorplan(utilisation_tol)  0.03
+set ::floorplan(aspect)           1.5
+set ::floorplan(aspect_tol)       0.01
+set ::floorplan(growth)           1.10
+set ::floorplan(core_margin_x)    10.08
+set ::floorplan(core_margin_y)    11.34
+
+set ::floorplan(column_channel)   80.0
+set ::floorplan(row_channel)      150.0
+set ::floorplan(east_strip)       300.0
+set ::floorplan(macro_halo)       10.0
+set ::floorplan(macro_orient)     R90
+
+set ::floorplan(pin_layers_h)     {Metal3 Metal5}
+set ::floorplan(pin_layers_v)     {Metal2 Metal4}
+set ::floorplan(corner_pins)      120.0
+set ::floorplan(centre_pins)      600.0
+
+# ==============================================================================
+# Power grid
+# ==============================================================================
+
+set ::pdn(rail_width)          0.44
+set ::pdn(metal5_width)        1.0
+set ::pdn(metal5_pitch)        75.6
+set ::pdn(topmetal1_width)     2.2
+set ::pdn(vdd_band_centre)     19.4
+set ::pdn(macro_vias_min)      2
+
+# ==============================================================================
+# Placement
+# ==============================================================================
+
+set ::place(density)  0.70
+
+# ==============================================================================
+# Clock tree
+# ==============================================================================
+
+# Hold into the SRAMs needs extra margin at the kit's fast corner.
+set ::cts(max_skew)     0.6
+set ::cts(hold_margin)  0.1
+
+# ==============================================================================
+# Routing
+# ==============================================================================
+
+set ::route(layer_adjustments) {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
