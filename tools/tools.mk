@@ -27,3 +27,21 @@ SYNTH_VERSION = $(SYNTH_TOOL) --version
 PNR_RUN = $(PNR_TOOL) -exit -no_splash -threads $(THREADS)
 
 PNR_VERSION = $(PNR_TOOL) -version
+
+# ------------------------------------------------------------------------------
+# Simulation
+# ------------------------------------------------------------------------------
+
+# poppy sim compiles and runs in one step, in four states; it exits 1 on
+# $error or a failed assertion. The kit's memory and cell models come from
+# the PDK in place.
+SIM_LIBS = +define+FUNCTIONAL \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+
+SIM_RUN = $(SIM_TOOL) sim --timescale 1ns/1ps --threads 4 $(SIM_LIBS)
+
+SIM_VERSION = $(SIM_TOOL) --version
