@@ -41,7 +41,8 @@ HASH = mkdir -p $(@D) && \
 TIMED = /usr/bin/time -f '%e s elapsed, %M kB peak' -o $@.time
 
 .PHONY: all kit synth floorplan pdn place cts route eco picture \
-        check check-floorplan check-withdrawn test-checks clean FORCE
+        check check-floorplan check-withdrawn test-checks clean FORCE \
+        sim model signoff-function signoff-early signoff ci
 
 all: place picture check
 
@@ -156,6 +157,47 @@ test-checks: $(KIT_DIR)/memories.txt
 	! python3 scripts/check_withdrawn.py --gds $(CHECK_DIR)/withdrawn.gds > $(CHECK_DIR)/withdrawn_gds.log 2>&1
 	grep -q 'FAIL.*RM_IHPSG13_1P_1024x64_c2_bm_bist' $(CHECK_DIR)/withdrawn_gds.log
 	@echo "Every check failed on its bad input."
+
+
+# ==============================================================================
+# Verification
+# ==============================================================================
+
+SIGNOFF_CONFIG := signoff/mlppp.toml
+BENCH_FILES    := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $(DESIGN_JSON))
+TEST           ?= workload
+SEED           ?= 1
+
+# One run of the testbench in the simulator, e.g. make sim TEST=rx_loss
+sim:
+	@mkdir -p $(BUILD)/sim/$(TEST)
+	cd $(BUILD)/sim/$(TEST) && $(SIM_RUN) +incdir+$(CURDIR)/tb \
+	  $(addprefix $(CURDIR)/,$(RTL_FILES) $(BENCH_FILES)) --top mlppp_tb --seed $(SEED) \
+	  +test=$(TEST) +period_ns=7.8125 > sim.log 2>&1; status=$$?; tail -3 sim.log; \
+	  test $$status -eq 0 && test "$$(tail -1 sim.log)" = "BENCH PASS"
+
+# Receive protocol models; not part of CI
+model:
+	bash model/run.sh
+
+# The function checks of the sign-off command: lock, design, bench, mutants
+signoff-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff-function
+
+# Constraints and taps on the placed design
+signoff-early: $(PLACE_DIR)/3_place.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DIR)/3_place.def -j $(THREADS) --out $(BUILD)/signoff-early
+
+# The whole sign-off run
+signoff:
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
+
+# ==============================================================================
+# Continuous integration
+# ==============================================================================
+
+ci: signoff-function place check test-checks signoff-early
+	@echo "ci: every step passed"
 
 clean:
 	rm -rf $(KIT_DIR) $(SYNTH_DIR) $(PLACE_DIR) $(CHECK_DIR)

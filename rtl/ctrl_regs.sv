@@ -506,27 +506,31 @@ module ctrl_regs #(
     .gated_clk   (config_clk)
   );
 
-  always_ff @(posedge config_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      cfg_link_enable <= '0;
-      cfg_link_bundle <= '0;
-      cfg_link_class  <= '0;
-    end else if (link_write) begin
-      cfg_link_enable[addr_link]        <= new_enable;
-      cfg_link_bundle[addr_link*4 +: 4] <= new_bundle;
-      cfg_link_class[addr_link*2 +: 2]  <= new_class;
+  // Each entry is written under its own select, so no register is written
+  // through a variable part-select.
+  for (genvar link = 0; link < LINKS; link++) begin : g_link_table
+    always_ff @(posedge config_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        cfg_link_enable[link]        <= 1'b0;
+        cfg_link_bundle[link*4 +: 4] <= 4'd0;
+        cfg_link_class[link*2 +: 2]  <= 2'd0;
+      end else if (link_write && addr_link == 6'(link)) begin
+        cfg_link_enable[link]        <= new_enable;
+        cfg_link_bundle[link*4 +: 4] <= new_bundle;
+        cfg_link_class[link*2 +: 2]  <= new_class;
+      end
     end
   end
 
-  always_ff @(posedge config_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int bundle = 0; bundle < BUNDLES; bundle++) begin
-        cfg_mrru[bundle*14 +: 14]       <= 14'(MRRU_RESET);
+  for (genvar bundle = 0; bundle < BUNDLES; bundle++) begin : g_bundle_settings
+    always_ff @(posedge config_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        cfg_mrru[bundle*14 +: 14]      <= 14'(MRRU_RESET);
         cfg_chunk_limit[bundle*9 +: 9] <= 9'(CHUNK_RESET);
+      end else if (bundle_write && addr_bundle == 4'(bundle)) begin
+        cfg_mrru[bundle*14 +: 14]      <= new_mrru;
+        cfg_chunk_limit[bundle*9 +: 9] <= new_chunk_limit;
       end
-    end else if (bundle_write) begin
-      cfg_mrru[addr_bundle*14 +: 14]       <= new_mrru;
-      cfg_chunk_limit[addr_bundle*9 +: 9] <= new_chunk_limit;
     end
   end
 
