@@ -418,8 +418,8 @@ The bundle minimum M is the serial minimum of the latest sequences of b's
 enabled links. It is defined only when b is hunting or running and every enabled
 link of b has its valid bit set. A link's valid bit is cleared whenever H passes
 its latest sequence, so that a silent link's old value can never wrap round and
-appear to lead. Let G be the first empty slot at or after H. While G precedes M, b takes
-loss steps: every link has passed G, so that fragment can no longer arrive, and
+appear to lead. Let G be the first empty slot at or after H. While G precedes M, and b's head
+packet is neither complete nor being sent, b takes loss steps: every link has passed G, so that fragment can no longer arrive, and
 the head packet, which would need it, is lost with it. The test that G precedes
 M is made link by link: G precedes M exactly when every enabled link's latest
 sequence lies 1 to 2**23 - 1 ahead of G, so no 64-way minimum tree is needed.

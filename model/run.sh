@@ -7,7 +7,7 @@
 set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
-build="$root/build/model"
+build="${MODEL_BUILD:-$root/build/model}"
 threads=4
 limit=300
 
@@ -15,7 +15,7 @@ if [ $# -eq 0 ]; then
     set -- "$root/model/rx_rules.m" "$root/model/rx_pipeline.m"
 fi
 
-for tool in rumur cc timeout; do
+for tool in rumur cc timeout ${MODEL_CPUS:+taskset}; do
     if ! command -v "$tool" > /dev/null; then
         echo "FAIL: $tool not found"
         exit 1
@@ -41,8 +41,13 @@ for model in "$@"; do
         continue
     fi
 
+    # MODEL_CPUS pins the verifier's threads, for shared machines
     start=$(date +%s)
-    timeout "$limit" "$build/$name" > "$log" 2>&1
+    if [ -n "${MODEL_CPUS:-}" ]; then
+        timeout "$limit" taskset -c "$MODEL_CPUS" "$build/$name" > "$log" 2>&1
+    else
+        timeout "$limit" "$build/$name" > "$log" 2>&1
+    fi
     code=$?
     seconds=$(( $(date +%s) - start ))
 
@@ -53,7 +58,7 @@ for model in "$@"; do
         status=1
     elif [ "$code" -ne 0 ] || ! grep -q 'No error found' "$log" || grep -q 'not hit' "$log"; then
         echo "FAIL: $name (exit $code), see $log"
-        grep -E 'Assertion failed|Invariant|liveness property|read of undefined|out-of-range|not hit|deadlock' "$log" | head -n 5
+        grep -E 'Assertion failed|Invariant|liveness property|read of undefined|out-of-range|not hit|deadlock' "$log" | grep -v 'thread [0-9]' | head -n 5
         status=1
     else
         echo "PASS: $name, $(echo $summary | sed "s/ in .*//"), ${seconds} s wall"

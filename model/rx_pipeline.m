@@ -10,7 +10,7 @@
 const
   SEQ_SPACE   : 8;
   HALF        : 4;
-  WINDOW      : 2;
+  WINDOW      : 3;
   LINK_COUNT  : 2;
   POOL_SIZE   : 3;
   CHUNK_LIMIT : 3;
@@ -28,7 +28,7 @@ type
   length_t : enum { SHORT, LONG };
   sync_t   : enum { UNSYNC, HUNTING, RUNNING };
   action_t : enum { WAIT, DROP, STORE, START, LOSS };
-  stage_t  : enum { IDLE, P2, P3, WRITE };
+  stage_t  : enum { IDLE, PAYLOAD, P2, P3 };
 
   fragment_t : record
     seq : seq_t;
@@ -38,13 +38,12 @@ type
   end;
 
   slot_rec_t : record
-    valid   : boolean;
-    written : boolean;
-    seq     : seq_t;
-    b       : boolean;
-    e       : boolean;
-    len     : length_t;
-    chunk   : array [part_t] of chunk_t;
+    valid : boolean;
+    seq   : seq_t;
+    b     : boolean;
+    e     : boolean;
+    len   : length_t;
+    chunk : array [part_t] of chunk_t;
   end;
 
   chunk_rec_t : record
@@ -63,18 +62,26 @@ var
   valid    : array [link_t] of boolean;
   chunk    : array [chunk_t] of chunk_rec_t;
 
+  -- Enabled links are 0 to links - 1, fixed from start-up
+  links    : 1..LINK_COUNT;
+
   line     : array [link_t] of record
                full : boolean;
                frag : fragment_t;
              end;
   open     : boolean;
 
+  -- The peer may stop for good only in the runs that check settling
+  stopping : boolean;
+  quiet    : boolean;
+
   parser   : record
                stage    : stage_t;
                link     : link_t;
                frag     : fragment_t;
+               taken    : 0..2;
+               chunk    : array [part_t] of chunk_t;
                decision : action_t;
-               part     : part_t;
              end;
 
   -- Window changed by any source in the last cycle
@@ -151,13 +158,15 @@ begin
   assert chunk[c].held "free of a chunk that is not held";
   undefine chunk[c];
   chunk[c].held := false;
-  held := held - 1;
 end;
 
 procedure discard_slot(i : slot_t);
 begin
   for p : part_t do
-    if !isundefined(slot[i].chunk[p]) then free_chunk(slot[i].chunk[p]); end;
+    if !isundefined(slot[i].chunk[p]) then
+      free_chunk(slot[i].chunk[p]);
+      held := held - 1;
+    end;
   end;
   clear_slot(i);
 end;
@@ -190,21 +199,13 @@ begin
   end;
 end;
 
-procedure loss_step();
-begin
-  assert state != UNSYNC "loss step on an unsynchronized bundle";
-  if slot[slot_of(head)].valid then discard_slot(slot_of(head)); end;
-  head := plus(head, 1);
-  state := HUNTING;
-end;
-
 function head_packet() : 0..WINDOW;
 var i : slot_t;
 begin
   if state != RUNNING then return 0; end;
   for k : 0..WINDOW-1 do
     i := slot_of(plus(head, k));
-    if !slot[i].valid | !slot[i].written then return 0; end;
+    if !slot[i].valid then return 0; end;
     if k = 0 & !slot[i].b then return 0; end;
     if slot[i].e then return k + 1; end;
   end;
@@ -216,62 +217,72 @@ begin
   return head_packet() > 0 | output.active;
 end;
 
+procedure loss_step();
+begin
+  assert state != UNSYNC "loss step on an unsynchronized bundle";
+  assert !head_busy() "loss step on a complete head packet";
+  if slot[slot_of(head)].valid then discard_slot(slot_of(head)); end;
+  head := plus(head, 1);
+  state := HUNTING;
+end;
+
+-- First empty slot at or after the head, or H + WINDOW when every slot is full
+function gap() : seq_t;
+begin
+  for k : 0..WINDOW-1 do
+    if !slot[slot_of(plus(head, k))].valid then return plus(head, k); end;
+  end;
+  return plus(head, WINDOW);
+end;
+
 -- ---------------------------------------------------------------------------
 -- Arrival decision, read in P2 and applied in P3
 -- ---------------------------------------------------------------------------
 
 function decide(f : fragment_t) : action_t;
-var d : seq_t; need : 1..2;
+var d : seq_t;
 begin
-  need := chunks_of(f.len);
   if state = UNSYNC then
-    if !f.b then return DROP; end;
-    if free_chunks() >= need then return START; end;
-    if head_busy() then return WAIT; end;
-    return LOSS;
+    if f.b then return START; else return DROP; end;
   end;
 
   d := distance(head, f.seq);
   if d >= HALF then return DROP; end;
   if d < WINDOW & slot[slot_of(f.seq)].valid then return DROP; end;
+  if d < WINDOW & held + chunks_of(f.len) <= CHUNK_LIMIT then return STORE; end;
 
-  if d < WINDOW & held + need <= CHUNK_LIMIT then
-    if free_chunks() >= need then return STORE; end;
-  end;
   if head_busy() then return WAIT; end;
   return LOSS;
 end;
 
+procedure clear_parser();
+begin
+  undefine parser;
+  parser.stage := IDLE;
+  parser.taken := 0;
+end;
+
 procedure store(f : fragment_t);
-var i : slot_t; taken : 0..2;
+var i : slot_t;
 begin
   i := slot_of(f.seq);
   slot[i].valid := true;
-  slot[i].written := false;
   slot[i].seq := f.seq;
   slot[i].b := f.b;
   slot[i].e := f.e;
   slot[i].len := f.len;
-  taken := 0;
-  for c : chunk_t do
-    if !chunk[c].held & taken < chunks_of(f.len) then
-      chunk[c].held := true;
-      chunk[c].written := false;
-      chunk[c].seq := f.seq;
-      chunk[c].part := taken;
-      slot[i].chunk[taken] := c;
+  for p : part_t do
+    if p < parser.taken then
+      slot[i].chunk[p] := parser.chunk[p];
       held := held + 1;
-      taken := taken + 1;
     end;
   end;
-  assert taken = chunks_of(f.len) "pool ran out while storing";
+  clear_parser();
 end;
 
 function in_flight(s : seq_t) : boolean;
 begin
-  if parser.stage = P2 | parser.stage = P3 then
-    if parser.frag.seq = s then return true; end;
-  end;
+  if parser.stage != IDLE & parser.frag.seq = s then return true; end;
   return exists l : link_t do line[l].full & line[l].frag.seq = s end;
 end;
 
@@ -313,8 +324,7 @@ end;
 function spread_ok() : boolean;
 begin
   if state != UNSYNC & distance(head, NEXT) >= HALF then return false; end;
-  if (parser.stage = P2 | parser.stage = P3)
-     & distance(parser.frag.seq, NEXT) >= HALF - 1 then
+  if parser.stage != IDLE & distance(parser.frag.seq, NEXT) >= HALF - 1 then
     return false;
   end;
   return forall l : link_t do
@@ -324,7 +334,7 @@ end;
 
 ruleset l : link_t; last : boolean; len : length_t do
   rule "peer sends a fragment"
-    !line[l].full & spread_ok() & (last | !open)
+    !quiet & l < links & !line[l].full & spread_ok() & (last | !open)
   ==>
   begin
     line[l].full := true;
@@ -335,6 +345,14 @@ ruleset l : link_t; last : boolean; len : length_t do
     open := !last;
     shift_all();
   end;
+end;
+
+-- The peer ends its traffic between packets and sends nothing more
+rule "peer stops"
+  stopping & !quiet & !open
+==>
+begin
+  quiet := true;
 end;
 
 ruleset l : link_t do
@@ -351,8 +369,8 @@ end;
 -- One core clock cycle
 -- ---------------------------------------------------------------------------
 
--- Inputs: the link whose header reaches P1 (NO_LINK for none), a payload beat
--- from the receive FIFO, and tm_rx_ ready.
+-- Inputs: the link whose header reaches the parser (NO_LINK for none), a
+-- payload beat from the receive FIFO, and tm_rx_ ready.
 ruleset take : 0..LINK_COUNT; beat : boolean; ready : boolean do
   rule "clock"
     (take = NO_LINK | (line[take].full & parser.stage = IDLE))
@@ -363,10 +381,12 @@ ruleset take : 0..LINK_COUNT; beat : boolean; ready : boolean do
     s          : seq_t;
     i          : slot_t;
     c          : chunk_t;
+    found      : boolean;
     resequence : boolean;
     fresh      : action_t;
     p2_action  : action_t;
     p2_read    : boolean;
+    pool_step  : boolean;
     minimum_in : boolean;
     minimum_at : seq_t;
     did_change : boolean;
@@ -379,20 +399,20 @@ ruleset take : 0..LINK_COUNT; beat : boolean; ready : boolean do
       p2_action := decide(parser.frag);
     end;
 
-    minimum_in := minimum.step = 0 & state != UNSYNC & (forall l : link_t do valid[l] end);
+    pool_step := parser.stage = PAYLOAD & beat & free_chunks() = 0 & !head_busy();
+
+    minimum_in := minimum.step = 0 & state != UNSYNC
+                  & (forall l : link_t do l >= links | valid[l] end);
     if minimum_in then
-      if precedes(latest[1], latest[0]) then
-        minimum_at := latest[1];
-      else
-        minimum_at := latest[0];
+      minimum_at := latest[0];
+      if links = 2 then
+        if precedes(latest[1], latest[0]) then minimum_at := latest[1]; end;
       end;
     end;
 
     -- Reassembler: priority 1
     resequence := false;
-    -- A fragment without B is discarded only once its payload is written
-    if state = HUNTING & slot[slot_of(head)].valid
-       & (slot[slot_of(head)].b | slot[slot_of(head)].written) then
+    if state = HUNTING & slot[slot_of(head)].valid then
       resequence := true;
       if slot[slot_of(head)].b then
         state := RUNNING;
@@ -410,6 +430,7 @@ ruleset take : 0..LINK_COUNT; beat : boolean; ready : boolean do
         assert chunk[c].held & chunk[c].written & chunk[c].seq = s
                & chunk[c].part = output.part "tm_rx_ read a chunk not yet written";
         free_chunk(c);
+        held := held - 1;
         undefine slot[i].chunk[output.part];
         if output.part + 1 < chunks_of(slot[i].len) then
           output.part := output.part + 1;
@@ -446,7 +467,7 @@ ruleset take : 0..LINK_COUNT; beat : boolean; ready : boolean do
     end;
     did_change := resequence;
 
-    -- Parser decision: priority 2
+    -- Parser: priority 2
     if parser.stage = P3 then
       if parser.decision = WAIT | resequence | changed then
         -- Lost arbitration, waited, or read a window that changed since P2
@@ -458,44 +479,51 @@ ruleset take : 0..LINK_COUNT; beat : boolean; ready : boolean do
         switch parser.decision
         case DROP:
           note_latest(parser.link, parser.frag.seq);
-          undefine parser;
-          parser.stage := IDLE;
+          for p : part_t do
+            if p < parser.taken then free_chunk(parser.chunk[p]); end;
+          end;
+          clear_parser();
         case START:
           state := RUNNING;
           head := parser.frag.seq;
-          store(parser.frag);
           note_latest(parser.link, parser.frag.seq);
-          parser.stage := WRITE;
-          parser.part := 0;
+          store(parser.frag);
         case STORE:
-          store(parser.frag);
           note_latest(parser.link, parser.frag.seq);
-          parser.stage := WRITE;
-          parser.part := 0;
+          store(parser.frag);
         case LOSS:
           loss_step();
           parser.stage := P2;
         endswitch;
       end;
-    elsif parser.stage = WRITE then
-      if beat then
-        i := slot_of(parser.frag.seq);
-        c := slot[i].chunk[parser.part];
-        chunk[c].written := true;
-        if parser.part + 1 < chunks_of(parser.frag.len) then
-          parser.part := parser.part + 1;
-        else
-          slot[i].written := true;
-          undefine parser;
-          parser.stage := IDLE;
+    elsif parser.stage = PAYLOAD & beat then
+      if free_chunks() > 0 then
+        found := false;
+        for k : chunk_t do
+          if !found & !chunk[k].held then c := k; found := true; end;
         end;
+        chunk[c].held := true;
+        chunk[c].written := true;
+        chunk[c].seq := parser.frag.seq;
+        chunk[c].part := parser.taken;
+        parser.chunk[parser.taken] := c;
+        parser.taken := parser.taken + 1;
+        if parser.taken = chunks_of(parser.frag.len) then
+          parser.stage := P2;
+        end;
+      elsif pool_step & !resequence then
+        -- Pool rule while the payload waits for a chunk
+        assert held > 0 "pool empty with no chunk in the window";
+        loss_step();
+        did_change := true;
       end;
     end;
 
     -- Minimum pipeline C4: priority 3
     if minimum.step = 3 & minimum.ready & !did_change then
-      if state != UNSYNC & !slot[slot_of(head)].valid & precedes(head, minimum.value) then
-        assert !in_flight(head) "fragment declared lost while still to come";
+      if state != UNSYNC & precedes(gap(), minimum.value) & !head_busy() then
+        assert !in_flight(gap()) "fragment declared lost while still to come";
+        cover "minimum rule discards a stored fragment" slot[slot_of(head)].valid;
         loss_step();
         did_change := true;
       end;
@@ -514,15 +542,16 @@ ruleset take : 0..LINK_COUNT; beat : boolean; ready : boolean do
       minimum.step := minimum.step + 1;
     end;
 
-    -- P2 to P3 and header to P2
+    -- P2 to P3 and header to the payload stage
     if parser.stage = P2 & p2_read then
       parser.stage := P3;
       parser.decision := p2_action;
     end;
     if take != NO_LINK then
-      parser.stage := P2;
+      parser.stage := PAYLOAD;
       parser.link := take;
       parser.frag := line[take].frag;
+      parser.taken := 0;
       undefine line[take];
       line[take].full := false;
     end;
@@ -532,45 +561,66 @@ ruleset take : 0..LINK_COUNT; beat : boolean; ready : boolean do
   end;
 end;
 
-startstate "idle"
-begin
-  state := UNSYNC;
-  undefine head;
-  for i : slot_t do clear_slot(i); end;
-  held := 0;
-  for l : link_t do
-    undefine latest[l];
-    valid[l] := false;
-    undefine line[l];
-    line[l].full := false;
+ruleset count : 1..LINK_COUNT; stop : boolean do
+  startstate "idle"
+  begin
+    state := UNSYNC;
+    undefine head;
+    for i : slot_t do clear_slot(i); end;
+    held := 0;
+    for l : link_t do
+      undefine latest[l];
+      valid[l] := false;
+      undefine line[l];
+      line[l].full := false;
+    end;
+    for c : chunk_t do
+      undefine chunk[c];
+      chunk[c].held := false;
+    end;
+    links := count;
+    open := false;
+    stopping := stop;
+    quiet := false;
+    clear_parser();
+    changed := false;
+    undefine minimum;
+    minimum.step := 0;
+    minimum.ready := false;
+    undefine output;
+    output.active := false;
   end;
-  for c : chunk_t do
-    undefine chunk[c];
-    chunk[c].held := false;
-  end;
-  open := false;
-  undefine parser;
-  parser.stage := IDLE;
-  changed := false;
-  undefine minimum;
-  minimum.step := 0;
-  minimum.ready := false;
-  undefine output;
-  output.active := false;
 end;
 
 -- ---------------------------------------------------------------------------
 -- Properties
 -- ---------------------------------------------------------------------------
 
-function references(c : chunk_t) : 0..WINDOW*2;
-var n : 0..WINDOW*2;
+function references(c : chunk_t) : 0..WINDOW*2+2;
+var n : 0..WINDOW*2+2;
 begin
   n := 0;
   for i : slot_t do for p : part_t do
     if slot[i].valid & !isundefined(slot[i].chunk[p]) then
       if slot[i].chunk[p] = c then n := n + 1; end;
     end;
+  end; end;
+  if parser.stage != IDLE then
+    for p : part_t do
+      if p < parser.taken then
+        if parser.chunk[p] = c then n := n + 1; end;
+      end;
+    end;
+  end;
+  return n;
+end;
+
+function listed() : 0..WINDOW*2;
+var n : 0..WINDOW*2;
+begin
+  n := 0;
+  for i : slot_t do for p : part_t do
+    if slot[i].valid & !isundefined(slot[i].chunk[p]) then n := n + 1; end;
   end; end;
   return n;
 end;
@@ -580,8 +630,8 @@ invariant "chunk held by exactly one fragment"
     (chunk[c].held & references(c) = 1) | (!chunk[c].held & references(c) = 0)
   end;
 
-invariant "held count matches the pool"
-  held + free_chunks() = POOL_SIZE & held <= CHUNK_LIMIT;
+invariant "held count matches the slots"
+  held = listed() & held <= CHUNK_LIMIT;
 
 invariant "slot sequence inside the window"
   forall i : slot_t do
@@ -589,8 +639,35 @@ invariant "slot sequence inside the window"
     (state != UNSYNC & slot_of(slot[i].seq) = i & distance(head, slot[i].seq) < WINDOW)
   end;
 
+invariant "running head starts a packet"
+  state != RUNNING | !slot[slot_of(head)].valid | slot[slot_of(head)].b;
+
+-- A peer half the sequence space past the head is the known open case, and
+-- such states count as drained
+function outage() : boolean;
+begin
+  return state != UNSYNC & distance(head, NEXT) >= HALF;
+end;
+
+function receiver_empty() : boolean;
+begin
+  return parser.stage = IDLE & !output.active
+    & (forall l : link_t do !line[l].full end);
+end;
+
+function gap_passed() : boolean;
+begin
+  return state != UNSYNC
+    & (forall l : link_t do l >= links | valid[l] end)
+    & (forall l : link_t do l >= links | precedes(gap(), latest[l]) end);
+end;
+
 liveness "receiver drains"
-  (state != UNSYNC & distance(head, NEXT) >= HALF) |
-  (parser.stage = IDLE & !output.active
-   & (forall l : link_t do !line[l].full end)
-   & (forall c : chunk_t do !chunk[c].held end));
+  stopping | outage()
+  | (receiver_empty() & (forall c : chunk_t do !chunk[c].held end));
+
+-- Once the peer has stopped, the window keeps no fragment behind a sequence
+-- that every link has passed
+liveness "receiver settles once the peer stops"
+  !stopping | outage()
+  | (quiet & receiver_empty() & (held = 0 | !gap_passed()));

@@ -10,14 +10,13 @@
 const
   SEQ_SPACE    : 8;
   HALF         : 4;
-  WINDOW       : 2;
+  WINDOW       : 3;
   LINK_COUNT   : 2;
   BUNDLE_COUNT : 2;
-  POOL_SIZE    : 3;
+  POOL_SIZE    : 4;
   CHUNK_LIMIT  : 3;
   MRRU         : 128;
   LINE_DEPTH   : 1;
-  MAX_RESETS   : 1;
   SPARE_LINK   : 1;
   NEXT         : 0;
 
@@ -35,7 +34,7 @@ type
   length_t : enum { SHORT, LONG };
 
   sync_t   : enum { UNSYNC, HUNTING, RUNNING };
-  action_t : enum { WAIT, IGNORE, DROP, STORE, START, LOSS };
+  action_t : enum { WAIT, DROP, STORE, START, LOSS };
 
   fragment_t : record
     seq   : seq_t;
@@ -81,9 +80,11 @@ type
   end;
 
   parser_t : record
-    full : boolean;
-    link : link_t;
-    frag : fragment_t;
+    full  : boolean;
+    link  : link_t;
+    frag  : fragment_t;
+    taken : 0..2;
+    chunk : array [part_t] of chunk_t;
   end;
 
   output_t : record
@@ -101,7 +102,6 @@ var
   open   : array [bundle_t] of boolean;
   parser : parser_t;
   output : output_t;
-  resets : 0..MAX_RESETS;
 
 -- ---------------------------------------------------------------------------
 -- Serial arithmetic and sizes
@@ -239,17 +239,6 @@ begin
   age_links(b);
 end;
 
-procedure loss_step(b : bundle_t);
-var i : slot_t;
-begin
-  assert bundle[b].state != UNSYNC "loss step on an unsynchronized bundle";
-  i := slot_of(bundle[b].head);
-  if bundle[b].slot[i].valid then discard_slot(b, i); end;
-  bundle[b].head := plus(bundle[b].head, 1);
-  bundle[b].state := HUNTING;
-  settle(b);
-end;
-
 -- Length of the head packet in fragments, or 0 while it is incomplete
 function head_packet(b : bundle_t) : 0..WINDOW;
 var i : slot_t;
@@ -284,81 +273,87 @@ begin
   return best;
 end;
 
+procedure loss_step(b : bundle_t);
+var i : slot_t;
+begin
+  assert bundle[b].state != UNSYNC "loss step on an unsynchronized bundle";
+  assert !head_busy(b) "loss step on a complete head packet";
+  i := slot_of(bundle[b].head);
+  if bundle[b].slot[i].valid then discard_slot(b, i); end;
+  bundle[b].head := plus(bundle[b].head, 1);
+  bundle[b].state := HUNTING;
+  settle(b);
+end;
+
+-- First empty slot at or after the head, or H + WINDOW when every slot is full
+function gap(b : bundle_t) : seq_t;
+begin
+  for k : 0..WINDOW-1 do
+    if !bundle[b].slot[slot_of(plus(bundle[b].head, k))].valid then
+      return plus(bundle[b].head, k);
+    end;
+  end;
+  return plus(bundle[b].head, WINDOW);
+end;
+
 -- ---------------------------------------------------------------------------
 -- Arrival decision
 -- ---------------------------------------------------------------------------
 
+-- Made at the last beat, with the fragment's chunks already taken
 function decide() : action_t;
-var l : link_t; b : bundle_t; f : fragment_t; d : seq_t; need : 1..2;
+var b : bundle_t; f : fragment_t; d : seq_t;
 begin
-  l := parser.link;
   f := parser.frag;
-  if !link[l].enabled then return IGNORE; end;
-  b := link[l].bundle;
-  need := chunks_of(f.len);
+  b := link[parser.link].bundle;
 
   if bundle[b].state = UNSYNC then
-    if !f.b then return DROP; end;
-    if free_chunks() >= need then return START; end;
-    if any_head_busy() then return WAIT; end;
-    return LOSS;
+    if f.b then return START; else return DROP; end;
   end;
 
   d := distance(bundle[b].head, f.seq);
   if d >= HALF then return DROP; end;
   if d < WINDOW & bundle[b].slot[slot_of(f.seq)].valid then return DROP; end;
-
-  if d < WINDOW & bundle[b].held + need <= CHUNK_LIMIT then
-    if free_chunks() >= need then return STORE; end;
-    if any_head_busy() then return WAIT; end;
-    return LOSS;
+  if d < WINDOW & bundle[b].held + chunks_of(f.len) <= CHUNK_LIMIT then
+    return STORE;
   end;
 
   if head_busy(b) then return WAIT; end;
   return LOSS;
 end;
 
--- The bundle that takes the loss step for the current decision
-function loss_target() : bundle_t;
-var b : bundle_t; d : seq_t;
+procedure clear_parser();
 begin
-  b := link[parser.link].bundle;
-  if bundle[b].state = UNSYNC then return largest(); end;
-  d := distance(bundle[b].head, parser.frag.seq);
-  if d < WINDOW & bundle[b].held + chunks_of(parser.frag.len) <= CHUNK_LIMIT then
-    return largest();
+  undefine parser;
+  parser.full := false;
+  parser.taken := 0;
+end;
+
+procedure drop_parser();
+begin
+  for p : part_t do
+    if p < parser.taken then free_chunk(parser.chunk[p]); end;
   end;
-  return b;
+  clear_parser();
 end;
 
 procedure store(b : bundle_t; f : fragment_t);
-var i : slot_t; taken : 0..2;
+var i : slot_t;
 begin
+  assert parser.taken = chunks_of(f.len) "fragment stored before its payload";
   i := slot_of(f.seq);
   bundle[b].slot[i].valid := true;
   bundle[b].slot[i].seq := f.seq;
   bundle[b].slot[i].b := f.b;
   bundle[b].slot[i].e := f.e;
   bundle[b].slot[i].len := f.len;
-  taken := 0;
-  for c : chunk_t do
-    if !chunk[c].held & taken < chunks_of(f.len) then
-      chunk[c].held := true;
-      chunk[c].bundle := b;
-      chunk[c].seq := f.seq;
-      chunk[c].part := taken;
-      bundle[b].slot[i].chunk[taken] := c;
+  for p : part_t do
+    if p < parser.taken then
+      bundle[b].slot[i].chunk[p] := parser.chunk[p];
       bundle[b].held := bundle[b].held + 1;
-      taken := taken + 1;
     end;
   end;
-  assert taken = chunks_of(f.len) "pool ran out while storing";
-end;
-
-procedure clear_parser();
-begin
-  undefine parser;
-  parser.full := false;
+  clear_parser();
 end;
 
 -- A link's valid bit is set only while its latest sequence is at or after
@@ -537,6 +532,7 @@ ruleset l : link_t do
     parser.full := true;
     parser.link := l;
     parser.frag := line[l].frag[0];
+    parser.taken := 0;
     pop_line(l);
   end;
 
@@ -553,13 +549,13 @@ ruleset l : link_t do
     l = SPARE_LINK & link[l].enabled
   ==>
   begin
+    if parser.full & parser.link = l then drop_parser(); end;
     link[l].enabled := false;
     link[l].valid := false;
     undefine link[l].latest;
     undefine link[l].bundle;
     undefine line[l];
     line[l].count := 0;
-    if parser.full & parser.link = l then clear_parser(); end;
   end;
 end;
 
@@ -585,56 +581,71 @@ ruleset l : link_t; b : bundle_t do
 end;
 
 -- ---------------------------------------------------------------------------
--- Arrival
+-- Payload and arrival
 -- ---------------------------------------------------------------------------
 
-rule "fragment evaluated"
-  parser.full & decide() != WAIT
+ruleset c : chunk_t do
+  rule "parser takes a chunk"
+    parser.full & parser.taken < chunks_of(parser.frag.len) & !chunk[c].held
+  ==>
+  begin
+    chunk[c].held := true;
+    chunk[c].bundle := link[parser.link].bundle;
+    chunk[c].seq := parser.frag.seq;
+    chunk[c].part := parser.taken;
+    parser.chunk[parser.taken] := c;
+    parser.taken := parser.taken + 1;
+  end;
+end;
+
+-- Pool rule while the payload waits for a chunk
+rule "pool empty in mid-payload"
+  parser.full & parser.taken < chunks_of(parser.frag.len)
+  & free_chunks() = 0 & !any_head_busy()
 ==>
-var l : link_t; b : bundle_t; f : fragment_t; target : bundle_t;
+var target : bundle_t;
+begin
+  target := largest();
+  assert bundle[target].held > 0 "pool empty with no bundle holding chunks";
+  cover "pool rule takes a step on another bundle" target != link[parser.link].bundle;
+  loss_step(target);
+end;
+
+rule "fragment evaluated"
+  parser.full & parser.taken = chunks_of(parser.frag.len) & decide() != WAIT
+==>
+var l : link_t; b : bundle_t; f : fragment_t;
 begin
   l := parser.link;
   f := parser.frag;
+  b := link[l].bundle;
   switch decide()
-  case IGNORE:
-    clear_parser();
-
   case DROP:
     note_latest(l, f.seq);
-    clear_parser();
+    drop_parser();
 
   case START:
-    b := link[l].bundle;
     if !isundefined(bundle[b].floor) then
       assert !precedes(f.seq, bundle[b].floor) "head moved back past a released sequence";
       undefine bundle[b].floor;
     end;
     bundle[b].state := RUNNING;
     bundle[b].head := f.seq;
-    store(b, f);
     note_latest(l, f.seq);
-    clear_parser();
+    store(b, f);
     settle(b);
 
   case STORE:
-    b := link[l].bundle;
-    store(b, f);
     note_latest(l, f.seq);
-    clear_parser();
+    store(b, f);
     settle(b);
 
   case LOSS:
-    b := link[l].bundle;
-    target := loss_target();
-    cover "pool rule takes a step on another bundle" target != b;
-    if target = b & bundle[b].state != UNSYNC then
-      if distance(bundle[b].head, f.seq) < WINDOW
-         & bundle[b].held + chunks_of(f.len) > CHUNK_LIMIT then
-        cover "chunk limit forces a loss step" true;
-        assert !limit_blocks_packet(b) "packet within the MRRU exceeds the chunk limit";
-      end;
+    if distance(bundle[b].head, f.seq) < WINDOW then
+      cover "chunk limit forces a loss step" true;
+      assert !limit_blocks_packet(b) "packet within the MRRU exceeds the chunk limit";
     end;
-    loss_step(target);
+    loss_step(b);
   endswitch;
 end;
 
@@ -665,14 +676,21 @@ begin
   return m;
 end;
 
+-- Every link has passed G, so the fragment at G can no longer arrive
+function gap_passed(b : bundle_t) : boolean;
+begin
+  return bundle[b].state != UNSYNC & minimum_defined(b)
+    & precedes(gap(b), minimum(b));
+end;
+
 ruleset b : bundle_t do
-  rule "minimum passes the head"
-    bundle[b].state != UNSYNC & minimum_defined(b)
-    & !bundle[b].slot[slot_of(bundle[b].head)].valid
-    & precedes(bundle[b].head, minimum(b))
+  rule "minimum passes the gap"
+    gap_passed(b) & !head_busy(b)
   ==>
   begin
-    assert !in_flight(b, bundle[b].head) "fragment declared lost while still to come";
+    assert !in_flight(b, gap(b)) "fragment declared lost while still to come";
+    cover "minimum rule discards a stored fragment"
+      bundle[b].slot[slot_of(bundle[b].head)].valid;
     loss_step(b);
   end;
 end;
@@ -685,7 +703,7 @@ ruleset b : bundle_t do
   rule "head packet complete"
     !output.active & head_packet(b) > 0
   ==>
-  var count : 1..WINDOW; bytes : 0..WINDOW*65; i : slot_t;
+  var count : 1..WINDOW; bytes : 0..WINDOW*65;
   begin
     count := head_packet(b);
     bytes := 0;
@@ -724,7 +742,8 @@ begin
   free_chunk(c);
   undefine bundle[b].slot[i].chunk[output.part];
   bundle[b].held := bundle[b].held - 1;
-  cover "packet leaves while an arrival waits" parser.full & decide() = WAIT;
+  cover "packet leaves while an arrival waits"
+    parser.full & (parser.taken < chunks_of(parser.frag.len) | decide() = WAIT);
 
   if output.part + 1 < chunks_of(bundle[b].slot[i].len) then
     output.part := output.part + 1;
@@ -745,9 +764,12 @@ begin
 end;
 
 -- ---------------------------------------------------------------------------
--- Core reset
+-- Start-up
 -- ---------------------------------------------------------------------------
 
+-- A core reset leaves this same idle receiver with fragments on the links,
+-- which start-up reaches as well once the peer has sent and the links have
+-- lost fragments, so no reset rule is needed.
 procedure receiver_idle();
 begin
   for b : bundle_t do
@@ -767,18 +789,9 @@ begin
     link[l].valid := false;
     undefine link[l].latest;
   end;
-  undefine parser;
-  parser.full := false;
+  clear_parser();
   undefine output;
   output.active := false;
-end;
-
-rule "core reset"
-  resets < MAX_RESETS
-==>
-begin
-  receiver_idle();
-  resets := resets + 1;
 end;
 
 startstate "both links in bundle 0"
@@ -793,15 +806,14 @@ begin
     open[b] := false;
   end;
   receiver_idle();
-  resets := 0;
 end;
 
 -- ---------------------------------------------------------------------------
 -- Properties
 -- ---------------------------------------------------------------------------
 
-function references(c : chunk_t) : 0..BUNDLE_COUNT*WINDOW*2;
-var n : 0..BUNDLE_COUNT*WINDOW*2;
+function references(c : chunk_t) : 0..BUNDLE_COUNT*WINDOW*2+2;
+var n : 0..BUNDLE_COUNT*WINDOW*2+2;
 begin
   n := 0;
   for b : bundle_t do for i : slot_t do for p : part_t do
@@ -809,6 +821,13 @@ begin
       if bundle[b].slot[i].chunk[p] = c then n := n + 1; end;
     end;
   end; end; end;
+  if parser.full then
+    for p : part_t do
+      if p < parser.taken then
+        if parser.chunk[p] = c then n := n + 1; end;
+      end;
+    end;
+  end;
   return n;
 end;
 
@@ -857,9 +876,11 @@ begin
   end;
 end;
 
-liveness "receiver drains without a reset"
-  resets = MAX_RESETS &
-  (outage() |
-   (!parser.full & !output.active
-    & (forall l : link_t do line[l].count = 0 end)
-    & (forall c : chunk_t do !chunk[c].held end)));
+function receiver_empty() : boolean;
+begin
+  return !parser.full & !output.active
+    & (forall l : link_t do line[l].count = 0 end);
+end;
+
+liveness "receiver drains"
+  outage() | (receiver_empty() & (forall c : chunk_t do !chunk[c].held end));
