@@ -384,8 +384,8 @@ For a fragment on link l of bundle b, with sequence s:
 
 1. The link's latest sequence becomes s, at the same edge at which the
    fragment's outcome is applied to the window. Its valid bit is set only if b
-   is synchronized and s does not precede H, or if this fragment synchronizes
-   b. A late fragment therefore never makes its link look ahead.
+   is synchronized and the fragment is not late (rule 3), or if this fragment
+   synchronizes b. A late fragment leaves the bit as it was. A late fragment therefore never makes its link look ahead.
 2. Unsynchronized: with B, H becomes s, the state becomes running, and the
    fragment is stored. Without B, it is dropped (RX_DROP_ARRIVAL).
 3. Hunting or running, with ``d = (s - H) mod 2**24``:
@@ -433,8 +433,11 @@ rx_resequencer applies at most one change to a bundle's window in a cycle, by
 fixed priority: the reassembler's head advance or discard first, then the
 parser's decision, then a loss step from the minimum rule. A parser decision
 whose window state changed in the cycle it was read is made again from the new
-state, and a minimum loss step that loses its cycle is dropped and found again
-on the bundle's next turn.
+state, and a minimum loss step that loses its cycle is taken again as soon as G is
+confirmed unchanged. The link-by-link test of the minimum rule serves one
+bundle at a time, 16 links per cycle over a four-cycle turn, so a bundle is
+tested every 64 core cycles, and a run of missing sequence numbers that only
+the minimum rule can pass is stepped over at one per test.
 
 A peer that gets more than 2**23 fragments ahead of H, after about 0.67 s of
 total loss at full rate, makes every later fragment look late until the

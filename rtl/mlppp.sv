@@ -736,6 +736,7 @@ module mlppp #(
   ) u_rx_resequencer (
     .clk                    (clk_core),
     .rst_n                  (core_rst_n),
+    .scan_mode              (scan_mode),
     .cfg_link_enable        (cfg_link_enable),
     .cfg_link_bundle        (cfg_link_bundle),
     .cfg_link_added         (cfg_link_added),

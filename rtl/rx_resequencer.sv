@@ -7,6 +7,7 @@ module rx_resequencer #(
 ) (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_mode,
 
   input  logic [LINKS-1:0]   cfg_link_enable,
   input  logic [LINKS*4-1:0] cfg_link_bundle,
@@ -90,83 +91,208 @@ module rx_resequencer #(
   logic [23:0]       latest [LINKS];
   logic [LINKS-1:0]  latest_valid;
 
-  // Values derived from the state are registered, so they describe the state
-  // of the cycle before. A bundle changed at the last edge (changed_q) is
-  // therefore never judged on them in the cycle that follows.
-  logic [BUNDLES-1:0] complete_q;
-  logic [5:0]         last_slot_q [BUNDLES];
-  logic [BUNDLES-1:0] head_valid_q;
-  logic [BUNDLES-1:0] head_begin_q;
-  logic [BUNDLES-1:0] changed_q;
+  // changes at the coming edge
   logic [BUNDLES-1:0] changed;
+  logic [BUNDLES-1:0] reshaped;
   logic [BUNDLES-1:0] head_moved;
 
+  // operation of the cycle
+  logic        op_valid;
+  logic [3:0]  op_bundle;
+  logic        op_set;
+  logic [5:0]  op_slot;
+  logic        op_step;
+  logic        op_start;
+  logic        op_unsync;
+  logic        op_discard;
+  logic        op_lost;
+
   // ==========================================================================
-  // Head packet
+  // Head search
   // ==========================================================================
 
-  // The search starts at the first slot not yet handed to the reassembler and
-  // stops at the first slot that is empty or holds E. Slot H stops it too
-  // while packets are handed over, so it never runs into their slots.
-  logic [BUNDLES-1:0] complete_next;
-  logic [5:0]         last_slot_next [BUNDLES];
-  logic [BUNDLES-1:0] head_valid_next;
-  logic [BUNDLES-1:0] head_begin_next;
+  // One search unit serves all bundles. A bundle whose window changes is
+  // marked stale, then selected, copied and searched at the next three edges.
+  // Its results are fresh when nothing changed after the copy. A store never
+  // moves H and never undoes a complete head packet, so results that only
+  // missed stores are still settled, which is enough for release and hunting.
+  logic [BUNDLES-1:0] stale_any;
+  logic [BUNDLES-1:0] stale_shape;
+  logic [BUNDLES-1:0] fresh;
+  logic [BUNDLES-1:0] settled;
+
+  logic [BUNDLES-1:0] complete_q;
+  logic [5:0]         last_slot_q [BUNDLES];
+  logic [6:0]         gap_q [BUNDLES];
+  logic [BUNDLES-1:0] head_begin_q;
+  logic [BUNDLES-1:0] head_valid_q;
 
   always_comb begin
     for (int bundle = 0; bundle < BUNDLES; bundle++) begin
-      logic [63:0] head_mark;
-      logic [63:0] stop;
-      logic [63:0] upper;
-      logic [63:0] found;
-      logic [5:0]  index;
-
-      head_mark = 64'd1 << head[bundle][5:0];
-      stop      = slot_end[bundle] | ~slot_valid[bundle];
-      if (pending[bundle] != 7'd0) begin
-        stop = stop | head_mark;
-      end
-      upper = ~64'd0 << start[bundle];
-      found = stop & upper;
-      if (found == 64'd0) begin
-        found = stop;
-      end
-      found = found & (~found + 64'd1);
-
-      index = 6'd0;
-      for (int slot = 0; slot < 64; slot++) begin
-        if (found[slot]) begin
-          index = index | 6'(slot);
-        end
-      end
-
-      complete_next[bundle] = state[bundle] == RUNNING
-                            & slot_valid[bundle][start[bundle]]
-                            & slot_begin[bundle][start[bundle]]
-                            & |(found & slot_end[bundle] & slot_valid[bundle]
-                                & ~(pending[bundle] != 7'd0 ? head_mark : 64'd0));
-      last_slot_next[bundle]  = index;
-      head_valid_next[bundle] = |(slot_valid[bundle] & head_mark);
-      head_begin_next[bundle] = |(slot_begin[bundle] & head_mark);
+      head_valid_q[bundle] = gap_q[bundle] != 7'd0;
     end
+  end
+
+  // selection, in turn after the last one selected
+  logic       select_found;
+  logic [3:0] select_bundle;
+  logic [3:0] select_last;
+
+  always_comb begin
+    select_found  = 1'b0;
+    select_bundle = 4'd0;
+    for (int step = BUNDLES; step >= 1; step--) begin
+      logic [3:0] bundle;
+      bundle = select_last + 4'(step);
+      if (stale_any[bundle]) begin
+        select_found  = 1'b1;
+        select_bundle = bundle;
+      end
+    end
+  end
+
+  // copy
+  logic        copy_valid;
+  logic [3:0]  copy_bundle;
+  logic        search_valid;
+  logic [3:0]  search_bundle;
+  logic [63:0] search_slot_valid;
+  logic [63:0] search_slot_begin;
+  logic [63:0] search_slot_end;
+  logic [5:0]  search_start;
+  logic [5:0]  search_head;
+  logic        search_pending;
+  logic        search_running;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      select_last       <= 4'd15;
+      copy_valid        <= 1'b0;
+      copy_bundle       <= '0;
+      search_valid      <= 1'b0;
+    end else begin
+      copy_valid   <= select_found;
+      search_valid <= copy_valid;
+      if (select_found) begin
+        select_last <= select_bundle;
+        copy_bundle <= select_bundle;
+      end
+    end
+  end
+
+  // copy, loaded on every edge
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      search_bundle     <= '0;
+      search_slot_valid <= '0;
+      search_slot_begin <= '0;
+      search_slot_end   <= '0;
+      search_start      <= '0;
+      search_head       <= '0;
+      search_pending    <= 1'b0;
+      search_running    <= 1'b0;
+    end else begin
+      search_bundle     <= copy_bundle;
+      search_slot_valid <= slot_valid[copy_bundle];
+      search_slot_begin <= slot_begin[copy_bundle];
+      search_slot_end   <= slot_end[copy_bundle];
+      search_start      <= start[copy_bundle];
+      search_head       <= head[copy_bundle][5:0];
+      search_pending    <= pending[copy_bundle] != 7'd0;
+      search_running    <= state[copy_bundle] == RUNNING;
+    end
+  end
+
+  // The packet search starts at the first slot not yet handed to the
+  // reassembler and stops at the first slot that is empty or holds E. Slot H
+  // stops it too while packets are handed over, so it never runs into their
+  // slots. The gap search finds G, the first empty slot at or after H.
+  logic       search_complete;
+  logic [5:0] search_last;
+  logic [6:0] search_gap;
+  logic       search_begin;
+
+  always_comb begin
+    logic [63:0] head_mark;
+    logic [63:0] stop;
+    logic [63:0] found;
+    logic [63:0] empty;
+    logic [63:0] hole;
+    logic [5:0]  index;
+    logic [5:0]  gap_index;
+
+    head_mark = 64'd1 << search_head;
+    stop      = search_slot_end | ~search_slot_valid;
+    if (search_pending) begin
+      stop = stop | head_mark;
+    end
+    found = stop & (~64'd0 << search_start);
+    if (found == 64'd0) begin
+      found = stop;
+    end
+    found = found & (~found + 64'd1);
+    index = 6'd0;
+    for (int slot = 0; slot < 64; slot++) begin
+      if (found[slot]) begin
+        index = index | 6'(slot);
+      end
+    end
+
+    empty = ~search_slot_valid;
+    hole  = empty & (~64'd0 << search_head);
+    if (hole == 64'd0) begin
+      hole = empty;
+    end
+    hole = hole & (~hole + 64'd1);
+    gap_index = 6'd0;
+    for (int slot = 0; slot < 64; slot++) begin
+      if (hole[slot]) begin
+        gap_index = gap_index | 6'(slot);
+      end
+    end
+
+    search_complete = search_running
+                    & search_slot_valid[search_start]
+                    & search_slot_begin[search_start]
+                    & |(found & search_slot_end & search_slot_valid
+                        & ~(search_pending ? head_mark : 64'd0));
+    search_last  = index;
+    search_gap   = empty == 64'd0 ? 7'd64 : {1'b0, 6'(gap_index - search_head)};
+    search_begin = search_slot_begin[search_head];
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      stale_any    <= '0;
+      stale_shape  <= '0;
+      fresh        <= '1;
+      settled      <= '1;
       complete_q   <= '0;
-      head_valid_q <= '0;
       head_begin_q <= '0;
-      changed_q    <= '0;
       for (int bundle = 0; bundle < BUNDLES; bundle++) begin
         last_slot_q[bundle] <= '0;
+        gap_q[bundle]       <= '0;
       end
     end else begin
-      complete_q   <= complete_next;
-      head_valid_q <= head_valid_next;
-      head_begin_q <= head_begin_next;
-      changed_q    <= changed;
       for (int bundle = 0; bundle < BUNDLES; bundle++) begin
-        last_slot_q[bundle] <= last_slot_next[bundle];
+        if (select_found & select_bundle == 4'(bundle)) begin
+          stale_any[bundle]   <= 1'b0;
+          stale_shape[bundle] <= 1'b0;
+        end else begin
+          stale_any[bundle]   <= stale_any[bundle] | changed[bundle];
+          stale_shape[bundle] <= stale_shape[bundle] | reshaped[bundle];
+        end
+        if (search_valid & search_bundle == 4'(bundle)) begin
+          fresh[bundle]        <= ~stale_any[bundle] & ~changed[bundle];
+          settled[bundle]      <= ~stale_shape[bundle] & ~reshaped[bundle];
+          complete_q[bundle]   <= search_complete;
+          last_slot_q[bundle]  <= search_last;
+          gap_q[bundle]        <= search_gap;
+          head_begin_q[bundle] <= search_begin;
+        end else begin
+          fresh[bundle]   <= fresh[bundle] & ~changed[bundle];
+          settled[bundle] <= settled[bundle] & ~reshaped[bundle];
+        end
       end
     end
   end
@@ -176,7 +302,7 @@ module rx_resequencer #(
 
   always_comb begin
     for (int bundle = 0; bundle < BUNDLES; bundle++) begin
-      busy[bundle] = complete_q[bundle] | pending[bundle] != 7'd0 | changed_q[bundle];
+      busy[bundle] = complete_q[bundle] | pending[bundle] != 7'd0 | ~fresh[bundle];
     end
   end
 
@@ -234,14 +360,50 @@ module rx_resequencer #(
   logic [BUNDLES-1:0] resync_add;
   logic               link_event;
 
+  // The register file adds at most one link per cycle, so the added link is
+  // found by OR-ing the indices. The bundle is judged a cycle later, from the
+  // link table that the same write has already changed.
+  logic         added_valid;
+  logic [5:0]   added_link;
+  logic [5:0]   added_index;
+  logic [3:0]   added_bundle;
+  logic         added_alone;
+  logic [255:0] link_bundles;
+
+  assign link_bundles = 256'(cfg_link_bundle);
+
   always_comb begin
-    resync_add = '0;
+    added_index = 6'd0;
     for (int link = 0; link < LINKS; link++) begin
       if (cfg_link_added[link]) begin
-        resync_add[cfg_link_bundle[link*4 +: 4]] = 1'b1;
+        added_index = added_index | 6'(link);
       end
     end
   end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      added_valid <= 1'b0;
+      added_link  <= '0;
+    end else begin
+      added_valid <= |cfg_link_added;
+      added_link  <= added_index;
+    end
+  end
+
+  // a bundle with another enabled link keeps its window
+  always_comb begin
+    added_alone = 1'b1;
+    for (int link = 0; link < LINKS; link++) begin
+      if (cfg_link_enable[link] & cfg_link_bundle[link*4 +: 4] == added_bundle
+          & added_link != 6'(link)) begin
+        added_alone = 1'b0;
+      end
+    end
+  end
+
+  assign added_bundle = link_bundles[added_link*4 +: 4];
+  assign resync_add   = added_valid & added_alone ? BUNDLES'(1) << added_bundle : '0;
 
   assign link_event = |cfg_link_added | |cfg_link_removed;
 
@@ -284,7 +446,8 @@ module rx_resequencer #(
   logic        decide_room;
   logic        decide_busy_bundle;
   logic        decide_head_valid;
-  logic        decide_dirty;
+  logic [5:0]  decide_head_slot;
+  logic        decide_changed;
   logic        decide_blocked;
   logic        decide_load;
 
@@ -295,7 +458,19 @@ module rx_resequencer #(
   logic [23:0] request_head;
   logic [9:0]  request_room;
 
-  assign decide_load    = ~decide_busy & (fragment_valid | pool_request);
+  logic        probe_turn;
+  logic [3:0]  probe_bundle;
+  logic [5:0]  probe_slot;
+  logic        probe_valid;
+
+  // The flush takes the slot lookup in its probe cycles, which costs the
+  // decisions one cycle in two while a bundle is flushed.
+  assign probe_turn   = flush_active & ~flush_probed;
+  assign probe_bundle = probe_turn ? flush_bundle : fragment_bundle;
+  assign probe_slot   = probe_turn ? flush_index : fragment_sequence[5:0];
+  assign probe_valid  = slot_valid[probe_bundle][probe_slot];
+
+  assign decide_load    = ~decide_busy & (fragment_valid | pool_request) & ~probe_turn;
   assign request_bundle = fragment_valid ? fragment_bundle : largest_q;
   assign request_head   = head[fragment_bundle];
   assign request_room   = 10'(held[fragment_bundle]) + 10'(fragment_chunks);
@@ -311,7 +486,8 @@ module rx_resequencer #(
       decide_room        <= 1'b0;
       decide_busy_bundle <= 1'b0;
       decide_head_valid  <= 1'b0;
-      decide_dirty       <= 1'b0;
+      decide_head_slot   <= '0;
+      decide_changed     <= 1'b0;
       decide_blocked     <= 1'b0;
     end else begin
       decide_busy <= decide_load;
@@ -320,14 +496,15 @@ module rx_resequencer #(
         decide_bundle      <= request_bundle;
         decide_state       <= state[request_bundle];
         decide_distance    <= 18'((fragment_sequence - request_head) >> 6);
-        decide_slot_valid  <= slot_valid[fragment_bundle][fragment_sequence[5:0]];
+        decide_slot_valid  <= probe_valid;
         decide_room        <= request_room <= 10'(cfg_chunk_limit[fragment_bundle*9 +: 9]);
         decide_head_valid  <= head_valid_q[request_bundle];
-        decide_dirty       <= changed_q[request_bundle];
+        decide_head_slot   <= head[request_bundle][5:0];
+        decide_changed     <= changed[request_bundle];
         if (fragment_valid) begin
           decide_busy_bundle <= busy[fragment_bundle];
           decide_blocked     <= discard_valid | free_pending | flushing[fragment_bundle]
-                              | resync_request[fragment_bundle]
+                              | resync_request[fragment_bundle] | link_event
                               | (state[fragment_bundle] == UNSYNCHRONIZED & pending[fragment_bundle] != 7'd0);
         end else begin
           decide_busy_bundle <= any_busy | free_pending | discard_valid | flush_active
@@ -358,8 +535,7 @@ module rx_resequencer #(
   assign in_window = decide_distance == 18'd0;
 
   always_comb begin
-    decide_abort = decide_dirty | changed_q[decide_bundle] | decide_blocked
-                 | resync_request[decide_bundle] | flushing[decide_bundle]
+    decide_abort = decide_changed | decide_blocked
                  | (advance_valid & advance_bundle == decide_bundle);
     outcome = OUTCOME_NONE;
     if (decide_busy & ~decide_abort) begin
@@ -392,152 +568,241 @@ module rx_resequencer #(
   // Largest bundle for the pool rule
   // ==========================================================================
 
-  logic [8:0] group_value [4];
-  logic [3:0] group_index [4];
+  // The counts are scanned one bundle per cycle. A result is kept only from
+  // a pass of sixteen cycles in which no count changed.
   logic       held_changed;
-  logic       held_changed_q;
-  logic       held_changed_q2;
+  logic [3:0] scan_index;
+  logic [8:0] scan_value;
+  logic [3:0] scan_best;
+  logic       scan_clean;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int group = 0; group < 4; group++) begin
-        group_value[group] <= '0;
-        group_index[group] <= '0;
-      end
-    end else begin
-      for (int group = 0; group < 4; group++) begin
-        logic [8:0] best_value;
-        logic [3:0] best_index;
-        best_value = held[group*4];
-        best_index = 4'(group*4);
-        for (int member = 1; member < 4; member++) begin
-          if (held[group*4+member] > best_value) begin
-            best_value = held[group*4+member];
-            best_index = 4'(group*4+member);
-          end
-        end
-        group_value[group] <= best_value;
-        group_index[group] <= best_index;
-      end
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      largest_q       <= '0;
-      held_changed_q  <= 1'b0;
-      held_changed_q2 <= 1'b0;
+      scan_index     <= '0;
+      scan_value     <= '0;
+      scan_best      <= '0;
+      scan_clean     <= 1'b0;
+      largest_q      <= '0;
+      largest_stable <= 1'b0;
     end else begin
       logic [8:0] best_value;
       logic [3:0] best_index;
-      best_value = group_value[0];
-      best_index = group_index[0];
-      for (int group = 1; group < 4; group++) begin
-        if (group_value[group] > best_value) begin
-          best_value = group_value[group];
-          best_index = group_index[group];
-        end
+      best_value = scan_value;
+      best_index = scan_best;
+      if (scan_index == 4'd0 | held[scan_index] > scan_value) begin
+        best_value = held[scan_index];
+        best_index = scan_index;
       end
-      largest_q       <= best_index;
-      held_changed_q  <= held_changed;
-      held_changed_q2 <= held_changed_q;
+      scan_index <= scan_index + 4'd1;
+      scan_value <= best_value;
+      scan_best  <= best_index;
+      scan_clean <= (scan_clean | scan_index == 4'd0) & ~held_changed;
+      if (scan_index == 4'd15) begin
+        largest_q      <= best_index;
+        largest_stable <= scan_clean & ~held_changed;
+      end else begin
+        largest_stable <= largest_stable & ~held_changed;
+      end
     end
   end
-
-  // the pipeline result is exact once the counts have been still for two edges
-  assign largest_stable = ~held_changed_q & ~held_changed_q2;
 
   // ==========================================================================
   // Minimum rule
   // ==========================================================================
 
-  // Every enabled link of the bundle must have a valid latest sequence that
-  // lies ahead of H, which is exactly when H precedes their serial minimum.
-  logic [1:0]       minimum_phase;
-  logic [3:0]       minimum_bundle;
-  logic [23:0]      minimum_head;
-  logic [LINKS-1:0] minimum_member;
-  logic             minimum_moved;
-  logic             minimum_ahead;
-  logic             minimum_defined;
-  logic             minimum_ready;
-  logic             minimum_step;
-  logic [LINKS-1:0] link_ahead;
+  // Each bundle has a turn of four cycles, in which its enabled links are
+  // checked sixteen at a time against H and G = H + gap, both taken at the
+  // start of the turn. G precedes M when every one of them is valid and lies
+  // 1 to 2**23 - 1 ahead of G. A link whose latest sequence H has passed
+  // loses its valid bit on the way.
+  localparam int GROUPS = (LINKS + 15) / 16;
+
+  logic [1:0]  check_phase;
+  logic [3:0]  check_bundle;
+  logic [23:0] check_head;
+  logic [6:0]  check_offset;
+  logic        check_steady;
+  logic        check_clean;
+  logic        check_now;
+  logic [15:0] group_passed;
+  logic        check_good;
+  logic        check_member;
+  logic        group_good;
+  logic        group_member;
+  logic        turn_end;
+  logic        turn_pass;
+  logic [3:0]  next_bundle;
 
   always_comb begin
-    for (int link = 0; link < LINKS; link++) begin
+    group_good   = 1'b1;
+    group_member = 1'b0;
+    group_passed = '0;
+    for (int member = 0; member < 16; member++) begin
+      logic        enrolled;
+      logic        known;
+      logic [23:0] sample;
       logic [23:0] offset;
-      offset = latest[link] - minimum_head;
-      link_ahead[link] = offset != 24'd0 & ~offset[23];
+      logic        beyond_gap;
+      logic        within_half;
+      enrolled = 1'b0;
+      known    = 1'b0;
+      sample   = 24'd0;
+      for (int group = 0; group < GROUPS; group++) begin
+        if (group * 16 + member < LINKS) begin
+          if (check_phase == 2'(group)) begin
+            enrolled = cfg_link_enable[group*16 + member]
+                     & cfg_link_bundle[(group*16 + member)*4 +: 4] == check_bundle;
+            known    = latest_valid[group*16 + member];
+            sample   = latest[group*16 + member];
+          end
+        end
+      end
+      // G lies at most 64 past H, so the offset from H decides both tests
+      offset      = sample - check_head;
+      beyond_gap  = offset[23:7] != 17'd0 | offset[6:0] > check_offset;
+      within_half = ~offset[23] | (offset[22:7] == 16'd0 & offset[6:0] < check_offset);
+      if (enrolled) begin
+        group_member = 1'b1;
+        if (~known | ~beyond_gap | ~within_half) begin
+          group_good = 1'b0;
+        end
+        if (known & offset[23] & offset[22:0] != 23'd0) begin
+          group_passed[member] = 1'b1;
+        end
+      end
     end
   end
+
+  assign next_bundle = check_bundle + 4'd1;
+  assign turn_end    = check_phase == 2'd3;
+  assign check_now   = check_steady & ~head_moved[check_bundle] & ~link_event;
+  assign turn_pass   = turn_end & check_now & check_clean
+                     & check_good & group_good & (check_member | group_member);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      minimum_phase   <= '0;
-      minimum_bundle  <= '0;
-      minimum_head    <= '0;
-      minimum_member  <= '0;
-      minimum_moved   <= 1'b0;
-      minimum_ahead   <= 1'b0;
-      minimum_defined <= 1'b0;
-      minimum_ready   <= 1'b0;
+      check_phase  <= '0;
+      check_bundle <= '0;
+      check_head   <= '0;
+      check_offset <= '0;
+      check_steady <= 1'b0;
+      check_clean  <= 1'b0;
+      check_good   <= 1'b1;
+      check_member <= 1'b0;
     end else begin
-      minimum_phase <= minimum_phase + 2'd1;
-      unique case (minimum_phase)
-        2'd0: begin
-          minimum_head  <= head[minimum_bundle];
-          minimum_moved <= head_moved[minimum_bundle] | link_event;
-          for (int link = 0; link < LINKS; link++) begin
-            minimum_member[link] <= cfg_link_enable[link]
-                                  & cfg_link_bundle[link*4 +: 4] == minimum_bundle;
-          end
-        end
-        2'd1: begin
-          minimum_ahead   <= &(~minimum_member | (latest_valid & link_ahead));
-          minimum_defined <= |minimum_member & &(~minimum_member | latest_valid);
-          minimum_moved   <= minimum_moved | head_moved[minimum_bundle] | link_event;
-        end
-        2'd2: begin
-          minimum_ready <= minimum_ahead & minimum_defined & state[minimum_bundle] != UNSYNCHRONIZED;
-          minimum_moved <= minimum_moved | head_moved[minimum_bundle] | link_event;
-        end
-        default: begin
-          minimum_bundle <= minimum_bundle + 4'd1;
-          minimum_ready  <= 1'b0;
-        end
-      endcase
+      check_phase <= check_phase + 2'd1;
+      if (turn_end) begin
+        check_bundle <= next_bundle;
+        check_head   <= head[next_bundle];
+        check_offset <= gap_q[next_bundle];
+        check_steady <= ~head_moved[next_bundle] & ~link_event;
+        check_clean  <= fresh[next_bundle];
+        check_good   <= 1'b1;
+        check_member <= 1'b0;
+      end else begin
+        check_steady <= check_now;
+        check_good   <= check_good & group_good;
+        check_member <= check_member | group_member;
+      end
     end
   end
 
-  // C4: slot H still empty and H where it was at C1
-  assign minimum_step = minimum_phase == 2'd3 & minimum_ready & ~minimum_moved
-                      & ~changed_q[minimum_bundle] & ~head_valid_q[minimum_bundle]
-                      & state[minimum_bundle] != UNSYNCHRONIZED & ~link_event
-                      & ~(advance_valid & advance_bundle == minimum_bundle);
+  // Loss steps go on from H up to G while G stays where the check found it:
+  // each step moves H on by one and brings G one slot nearer. A store into G
+  // moves G away and ends them.
+  logic       hold_valid;
+  logic [3:0] hold_bundle;
+  logic [6:0] hold_remaining;
+  logic       hold_step;
+  logic       hold_match;
+  logic       hold_cancel;
+  logic       step_ready;
+  logic       step_discard;
+  logic [5:0] step_slot;
+  logic       hold_touched;
+  logic       minimum_step;
+
+  assign hold_step  = hold_valid & op_valid & op_bundle == hold_bundle & op_step;
+  assign hold_match = gap_q[hold_bundle] == hold_remaining;
+
+  assign hold_cancel = link_event
+                     | (fresh[hold_bundle] & ~hold_match)
+                     | (advance_valid & advance_bundle == hold_bundle)
+                     | (op_valid & op_bundle == hold_bundle & (op_start | op_unsync))
+                     | (hold_step & hold_remaining == 7'd0)
+                     | (turn_end & check_bundle == hold_bundle & ~turn_pass);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hold_valid     <= 1'b0;
+      hold_bundle    <= '0;
+      hold_remaining <= '0;
+      step_ready     <= 1'b0;
+      step_discard   <= 1'b0;
+      step_slot      <= '0;
+      hold_touched   <= 1'b0;
+    end else begin
+      step_ready   <= 1'b0;
+      step_discard <= head_valid_q[hold_bundle];
+      step_slot    <= head[hold_bundle][5:0];
+      hold_touched <= changed[hold_bundle];
+      if (turn_pass & (~hold_valid | hold_cancel | hold_bundle == check_bundle)) begin
+        hold_valid     <= 1'b1;
+        hold_bundle    <= check_bundle;
+        hold_remaining <= check_offset;
+      end else if (hold_cancel) begin
+        hold_valid <= 1'b0;
+      end else if (hold_valid) begin
+        if (hold_step) begin
+          hold_remaining <= hold_remaining - 7'd1;
+        end
+        step_ready <= fresh[hold_bundle] & hold_match
+                    & state[hold_bundle] != UNSYNCHRONIZED
+                    & ~complete_q[hold_bundle] & pending[hold_bundle] == 7'd0
+                    & ~(state[hold_bundle] == HUNTING & head_valid_q[hold_bundle]);
+      end
+    end
+  end
+
+  // A change at the last edge, a step of its own among them, voids the step.
+  // A link change in the same cycle is taken as coming after the step, and
+  // cancels the steps that follow.
+  assign minimum_step = step_ready & hold_valid & ~hold_touched
+                      & ~(advance_valid & advance_bundle == hold_bundle);
 
   // ==========================================================================
   // Hunting
   // ==========================================================================
 
-  logic [BUNDLES-1:0] hunt_ready;
+  // The bundle to serve is picked a cycle ahead and checked again in the
+  // cycle of the step.
+  logic               hunt_pick_valid;
+  logic [3:0]         hunt_pick_bundle;
+  logic               hunt_pick_begin;
+  logic [5:0]         hunt_pick_slot;
   logic               hunt_found;
-  logic [3:0]         hunt_bundle;
 
-  always_comb begin
-    for (int bundle = 0; bundle < BUNDLES; bundle++) begin
-      hunt_ready[bundle] = state[bundle] == HUNTING & head_valid_q[bundle] & ~changed_q[bundle]
-                         & ~(advance_valid & advance_bundle == 4'(bundle));
-    end
-    hunt_found  = 1'b0;
-    hunt_bundle = 4'd0;
-    for (int bundle = BUNDLES - 1; bundle >= 0; bundle--) begin
-      if (hunt_ready[bundle]) begin
-        hunt_found  = 1'b1;
-        hunt_bundle = 4'(bundle);
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hunt_pick_valid  <= 1'b0;
+      hunt_pick_bundle <= '0;
+      hunt_pick_begin  <= 1'b0;
+      hunt_pick_slot   <= '0;
+    end else begin
+      hunt_pick_valid <= 1'b0;
+      for (int bundle = BUNDLES - 1; bundle >= 0; bundle--) begin
+        if (state[bundle] == HUNTING & head_valid_q[bundle] & settled[bundle]) begin
+          hunt_pick_valid  <= 1'b1;
+          hunt_pick_bundle <= 4'(bundle);
+          hunt_pick_begin  <= head_begin_q[bundle];
+          hunt_pick_slot   <= head[bundle][5:0];
+        end
       end
     end
   end
+
+  assign hunt_found = hunt_pick_valid & settled[hunt_pick_bundle]
+                    & ~(advance_valid & advance_bundle == hunt_pick_bundle);
 
   // ==========================================================================
   // Window operation of the cycle
@@ -545,32 +810,80 @@ module rx_resequencer #(
 
   // One operation per cycle changes a window, by priority: the decision, the
   // minimum rule, hunting, then a flush. Head advances come on top, and the
-  // others lose on the bundle that advances.
-  logic        op_valid;
-  logic [3:0]  op_bundle;
-  logic        op_set;
-  logic        op_clear;
-  logic [5:0]  op_slot;
-  logic        op_step;
-  logic        op_start;
-  logic        op_run;
-  logic        op_unsync;
-  logic        op_discard;
-  logic        op_lost;
+  // others lose on the bundle that advances. All but the decision are formed
+  // from registers, so the late outcome of the decision only selects.
+  logic       back_valid;
+  logic [3:0] back_bundle;
+  logic       back_clear;
+  logic [5:0] back_slot;
+  logic       back_step;
+  logic       back_run;
+  logic       back_unsync;
+  logic       back_discard;
+  logic       back_lost;
+  logic       back_flush;
+  logic       back_go;
+  logic       decision_busy;
+
+  always_comb begin
+    back_valid   = 1'b0;
+    back_bundle  = 4'd0;
+    back_clear   = 1'b0;
+    back_slot    = 6'd0;
+    back_step    = 1'b0;
+    back_run     = 1'b0;
+    back_unsync  = 1'b0;
+    back_discard = 1'b0;
+    back_lost    = 1'b0;
+    back_flush   = 1'b0;
+    if (minimum_step & (~step_discard | discard_room)) begin
+      back_valid   = 1'b1;
+      back_bundle  = hold_bundle;
+      back_clear   = step_discard;
+      back_slot    = step_slot;
+      back_step    = 1'b1;
+      back_discard = step_discard;
+      back_lost    = ~step_discard;
+    end else if (hunt_found & (hunt_pick_begin | discard_room)) begin
+      back_valid  = 1'b1;
+      back_bundle = hunt_pick_bundle;
+      back_slot   = hunt_pick_slot;
+      if (hunt_pick_begin) begin
+        back_run = 1'b1;
+      end else begin
+        back_clear   = 1'b1;
+        back_step    = 1'b1;
+        back_discard = 1'b1;
+      end
+    end else if (flush_active & flush_probed) begin
+      back_flush   = 1'b1;
+      back_valid   = flush_probe_valid & ~flush_in_pending & discard_room;
+      back_bundle  = flush_bundle;
+      back_clear   = 1'b1;
+      back_slot    = flush_index;
+      back_discard = 1'b1;
+    end else if (~flush_active & |resync_request) begin
+      back_valid  = 1'b1;
+      back_bundle = flush_start_bundle;
+      back_unsync = 1'b1;
+    end
+  end
+
+  assign decision_busy = outcome != OUTCOME_NONE;
+  assign back_go       = back_valid & ~decision_busy;
+  assign flush_step    = back_flush & ~decision_busy
+                       & (~flush_probe_valid | flush_in_pending | discard_room);
 
   always_comb begin
     op_valid    = 1'b0;
-    op_bundle   = 4'd0;
+    op_bundle   = back_bundle;
     op_set      = 1'b0;
-    op_clear    = 1'b0;
-    op_slot     = 6'd0;
+    op_slot     = back_slot;
     op_step     = 1'b0;
     op_start    = 1'b0;
-    op_run      = 1'b0;
     op_unsync   = 1'b0;
     op_discard  = 1'b0;
     op_lost     = 1'b0;
-    flush_step  = 1'b0;
     if (outcome == OUTCOME_START | outcome == OUTCOME_STORE) begin
       op_valid  = 1'b1;
       op_bundle = decide_bundle;
@@ -580,42 +893,16 @@ module rx_resequencer #(
     end else if (outcome == OUTCOME_LOSS) begin
       op_valid   = 1'b1;
       op_bundle  = decide_bundle;
-      op_clear   = decide_head_valid;
-      op_slot    = head[decide_bundle][5:0];
+      op_slot    = decide_head_slot;
       op_step    = 1'b1;
       op_discard = decide_head_valid;
       op_lost    = ~decide_head_valid;
-    end else if (outcome == OUTCOME_DROP) begin
-      op_valid = 1'b0;
-    end else if (minimum_step) begin
-      op_valid  = 1'b1;
-      op_bundle = minimum_bundle;
-      op_step   = 1'b1;
-      op_lost   = 1'b1;
-    end else if (hunt_found & (head_begin_q[hunt_bundle] | discard_room)) begin
-      op_valid  = 1'b1;
-      op_bundle = hunt_bundle;
-      if (head_begin_q[hunt_bundle]) begin
-        op_run = 1'b1;
-      end else begin
-        op_clear   = 1'b1;
-        op_slot    = head[hunt_bundle][5:0];
-        op_step    = 1'b1;
-        op_discard = 1'b1;
-      end
-    end else if (flush_active & flush_probed) begin
-      flush_step = ~flush_probe_valid | flush_in_pending | discard_room;
-      if (flush_probe_valid & ~flush_in_pending & discard_room) begin
-        op_valid    = 1'b1;
-        op_bundle   = flush_bundle;
-        op_clear    = 1'b1;
-        op_slot     = flush_index;
-        op_discard  = 1'b1;
-      end
-    end else if (~flush_active & |resync_request) begin
-      op_valid  = 1'b1;
-      op_bundle = flush_start_bundle;
-      op_unsync = 1'b1;
+    end else if (back_go) begin
+      op_valid   = 1'b1;
+      op_step    = back_step;
+      op_unsync  = back_unsync;
+      op_discard = back_discard;
+      op_lost    = back_lost;
     end
   end
 
@@ -644,7 +931,7 @@ module rx_resequencer #(
     end else if (flush_active) begin
       if (~flush_probed) begin
         flush_probed      <= 1'b1;
-        flush_probe_valid <= slot_valid[flush_bundle][flush_index];
+        flush_probe_valid <= probe_valid;
       end else if (flush_step) begin
         flush_probed <= 1'b0;
         flush_index  <= flush_index + 6'd1;
@@ -672,12 +959,13 @@ module rx_resequencer #(
   logic [3:0] offer_bundle;
   logic [5:0] offer_slot;
   logic [6:0] offer_count;
+  logic [5:0] offer_after;
   logic [3:0] offer_last;
   logic       take;
   logic       pick_found;
   logic [3:0] pick_bundle;
 
-  assign release_valid  = offer_valid & ~changed_q[offer_bundle];
+  assign release_valid  = offer_valid & settled[offer_bundle];
   assign release_bundle = offer_bundle;
   assign release_slot   = offer_slot;
   assign release_count  = offer_count;
@@ -690,7 +978,7 @@ module rx_resequencer #(
     for (int step = BUNDLES; step >= 1; step--) begin
       logic [3:0] bundle;
       bundle = offer_last + 4'(step);
-      if (complete_q[bundle] & ~changed_q[bundle]) begin
+      if (complete_q[bundle] & settled[bundle]) begin
         pick_found  = 1'b1;
         pick_bundle = bundle;
       end
@@ -703,9 +991,10 @@ module rx_resequencer #(
       offer_bundle <= '0;
       offer_slot   <= '0;
       offer_count  <= '0;
+      offer_after  <= '0;
       offer_last   <= 4'd15;
     end else if (offer_valid) begin
-      if (take | changed_q[offer_bundle]) begin
+      if (take | ~settled[offer_bundle]) begin
         offer_valid <= 1'b0;
       end
     end else if (pick_found) begin
@@ -714,6 +1003,7 @@ module rx_resequencer #(
       offer_last   <= pick_bundle;
       offer_slot   <= start[pick_bundle];
       offer_count  <= {1'b0, 6'(last_slot_q[pick_bundle] - start[pick_bundle])} + 7'd1;
+      offer_after  <= last_slot_q[pick_bundle] + 6'd1;
     end
   end
 
@@ -734,70 +1024,135 @@ module rx_resequencer #(
       changed[bundle] = (advance_valid & advance_bundle == 4'(bundle))
                       | (take & offer_bundle == 4'(bundle))
                       | (op_valid & op_bundle == 4'(bundle));
+      reshaped[bundle] = (advance_valid & advance_bundle == 4'(bundle))
+                       | (take & offer_bundle == 4'(bundle))
+                       | (op_valid & op_bundle == 4'(bundle) & (~op_set | op_start));
       head_moved[bundle] = (advance_valid & advance_bundle == 4'(bundle))
                          | (op_valid & op_bundle == 4'(bundle) & (op_step | op_start));
+    end
+  end
+
+  // sums for the bundle that takes or advances
+  logic [23:0] advance_head;
+  logic [6:0]  advance_pending;
+  logic [6:0]  take_pending;
+
+  assign advance_head    = head[advance_bundle] + 24'(advance_count);
+  assign advance_pending = pending[advance_bundle] - advance_count
+                         + (take & offer_bundle == advance_bundle ? offer_count : 7'd0);
+  assign take_pending    = pending[offer_bundle] + offer_count;
+
+  // decoded writes
+  logic               store_go;
+  logic               start_go;
+  logic               loss_go;
+  logic [BUNDLES-1:0] decide_hit;
+  logic [BUNDLES-1:0] back_hit;
+  logic [BUNDLES-1:0] advance_hit;
+  logic [63:0]        store_slot_hit;
+  logic [63:0]        loss_slot_hit;
+  logic [63:0]        back_slot_hit;
+
+  assign store_go = decide_busy & ~decide_abort & ~decide_pool
+                  & (decide_state == UNSYNCHRONIZED ? fragment_begin
+                                                   : in_window & ~decide_slot_valid & decide_room);
+  assign start_go = outcome == OUTCOME_START;
+  assign loss_go  = outcome == OUTCOME_LOSS;
+
+  always_comb begin
+    for (int bundle = 0; bundle < BUNDLES; bundle++) begin
+      decide_hit[bundle]  = decide_bundle == 4'(bundle);
+      back_hit[bundle]    = back_bundle == 4'(bundle);
+      advance_hit[bundle] = advance_valid & advance_bundle == 4'(bundle);
+    end
+    for (int slot = 0; slot < 64; slot++) begin
+      store_slot_hit[slot] = fragment_sequence[5:0] == 6'(slot);
+      loss_slot_hit[slot]  = decide_head_slot == 6'(slot);
+      back_slot_hit[slot]  = back_slot == 6'(slot);
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int bundle = 0; bundle < BUNDLES; bundle++) begin
-        state[bundle]      <= UNSYNCHRONIZED;
-        head[bundle]       <= '0;
-        start[bundle]      <= '0;
-        pending[bundle]    <= '0;
         slot_valid[bundle] <= '0;
         slot_begin[bundle] <= '0;
         slot_end[bundle]   <= '0;
       end
     end else begin
       for (int bundle = 0; bundle < BUNDLES; bundle++) begin
-        logic [6:0] added;
-        logic [6:0] removed;
-        added   = take & offer_bundle == 4'(bundle) ? offer_count : 7'd0;
-        removed = advance_valid & advance_bundle == 4'(bundle) ? advance_count : 7'd0;
-        pending[bundle] <= pending[bundle] + added - removed;
-        if (take & offer_bundle == 4'(bundle)) begin
-          start[bundle] <= start[bundle] + offer_count[5:0];
-        end
-        if (advance_valid & advance_bundle == 4'(bundle)) begin
-          head[bundle]       <= head[bundle] + 24'(advance_count);
-          slot_valid[bundle] <= slot_valid[bundle] & ~advance_mask;
-        end
-        if (op_valid & op_bundle == 4'(bundle)) begin
-          if (op_set) begin
-            slot_valid[bundle][op_slot] <= 1'b1;
-            slot_begin[bundle][op_slot] <= fragment_begin;
-            slot_end[bundle][op_slot]   <= fragment_end;
-          end
-          if (op_clear) begin
-            slot_valid[bundle][op_slot] <= 1'b0;
-          end
-          if (op_start) begin
-            state[bundle] <= RUNNING;
-            head[bundle]  <= fragment_sequence;
-            start[bundle] <= fragment_sequence[5:0];
-          end
-          if (op_step) begin
-            state[bundle] <= HUNTING;
-            head[bundle]  <= head[bundle] + 24'd1;
-            start[bundle] <= start[bundle] + 6'd1;
-          end
-          if (op_run) begin
-            state[bundle] <= RUNNING;
-          end
-          if (op_unsync) begin
-            state[bundle] <= UNSYNCHRONIZED;
+        for (int slot = 0; slot < 64; slot++) begin
+          logic stored;
+          logic cleared;
+          stored  = store_go & decide_hit[bundle] & store_slot_hit[slot];
+          cleared = (loss_go & decide_head_valid & decide_hit[bundle] & loss_slot_hit[slot])
+                  | (back_go & back_clear & back_hit[bundle] & back_slot_hit[slot])
+                  | (advance_hit[bundle] & advance_mask[slot]);
+          if (stored) begin
+            slot_valid[bundle][slot] <= 1'b1;
+            slot_begin[bundle][slot] <= fragment_begin;
+            slot_end[bundle][slot]   <= fragment_end;
+          end else if (cleared) begin
+            slot_valid[bundle][slot] <= 1'b0;
           end
         end
       end
     end
   end
 
-  // chunks held per bundle
-  always_comb begin
-    held_changed = release_free_valid | (op_set & op_valid);
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int bundle = 0; bundle < BUNDLES; bundle++) begin
+        state[bundle]   <= UNSYNCHRONIZED;
+        head[bundle]    <= '0;
+        start[bundle]   <= '0;
+        pending[bundle] <= '0;
+      end
+    end else begin
+      for (int bundle = 0; bundle < BUNDLES; bundle++) begin
+        logic stepped;
+        stepped = (loss_go & decide_hit[bundle]) | (back_go & back_step & back_hit[bundle]);
+        if (take & offer_bundle == 4'(bundle)) begin
+          pending[bundle] <= take_pending;
+          start[bundle]   <= offer_after;
+        end
+        if (advance_hit[bundle]) begin
+          pending[bundle] <= advance_pending;
+          head[bundle]    <= advance_head;
+        end
+        if (start_go & decide_hit[bundle]) begin
+          state[bundle] <= RUNNING;
+          head[bundle]  <= fragment_sequence;
+          start[bundle] <= fragment_sequence[5:0];
+        end
+        if (stepped) begin
+          state[bundle] <= HUNTING;
+          head[bundle]  <= head[bundle] + 24'd1;
+          start[bundle] <= start[bundle] + 6'd1;
+        end
+        if (back_go & back_run & back_hit[bundle]) begin
+          state[bundle] <= RUNNING;
+        end
+        if (back_go & back_unsync & back_hit[bundle]) begin
+          state[bundle] <= UNSYNCHRONIZED;
+        end
+      end
+    end
   end
+
+  // chunks held per bundle
+  // A store is always on the parser's fragment bundle, whose sum the decision
+  // has formed already.
+  logic       held_store;
+  logic [8:0] held_stored;
+  logic [8:0] held_freed;
+
+  assign held_store   = op_valid & op_set;
+  assign held_changed = release_free_valid | held_store;
+  assign held_stored = 9'(request_room)
+                     - (release_free_valid & release_free_bundle == fragment_bundle
+                        ? 9'(release_free_count) : 9'd0);
+  assign held_freed  = held[release_free_bundle] - 9'(release_free_count);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -806,26 +1161,36 @@ module rx_resequencer #(
       end
     end else begin
       for (int bundle = 0; bundle < BUNDLES; bundle++) begin
-        logic [8:0] added;
-        logic [8:0] removed;
-        added   = op_valid & op_set & op_bundle == 4'(bundle) ? 9'(fragment_chunks) : 9'd0;
-        removed = release_free_valid & release_free_bundle == 4'(bundle) ? 9'(release_free_count) : 9'd0;
-        held[bundle] <= held[bundle] + added - removed;
+        if (held_store & fragment_bundle == 4'(bundle)) begin
+          held[bundle] <= held_stored;
+        end else if (release_free_valid & release_free_bundle == 4'(bundle)) begin
+          held[bundle] <= held_freed;
+        end
       end
     end
   end
 
   // latest sequence per link
+  // A fragment sets its link's valid bit when it synchronizes the bundle, or
+  // on a synchronized bundle when it does not precede H (d = s - H at most
+  // 2**23), so a late fragment never makes its link look ahead.
+  logic known_set;
+  logic half_way;
+
+  assign half_way  = decide_distance == 18'h20000 & fragment_sequence[5:0] == decide_head_slot;
+  assign known_set = fragment_ready
+                   & (decide_state == UNSYNCHRONIZED ? start_go : ~late | half_way);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       latest_valid <= '0;
-      for (int link = 0; link < LINKS; link++) begin
-        latest[link] <= '0;
-      end
     end else begin
       for (int link = 0; link < LINKS; link++) begin
-        if (fragment_ready & fragment_link == 6'(link)) begin
-          latest[link]       <= fragment_sequence;
+        if (link / 16 < GROUPS && check_phase == 2'(link / 16) && check_now
+            && group_passed[link % 16]) begin
+          latest_valid[link] <= 1'b0;
+        end
+        if (known_set & fragment_link == 6'(link)) begin
           latest_valid[link] <= 1'b1;
         end
         if (cfg_link_added[link] | cfg_link_removed[link]) begin
@@ -833,6 +1198,30 @@ module rx_resequencer #(
         end
       end
     end
+  end
+
+  // Each link's sequence has a clock gate of its own, which costs far less
+  // than a load enable on each of its 24 flops.
+  for (genvar link = 0; link < LINKS; link++) begin : g_latest
+    logic        latest_clk;
+    logic [23:0] sequence_q;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (fragment_ready & fragment_link == 6'(link)),
+      .test_enable (scan_mode),
+      .gated_clk   (latest_clk)
+    );
+
+    always_ff @(posedge latest_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        sequence_q <= '0;
+      end else begin
+        sequence_q <= fragment_sequence;
+      end
+    end
+
+    assign latest[link] = sequence_q;
   end
 
   // ==========================================================================
@@ -957,6 +1346,19 @@ module rx_resequencer #(
   // Checks
   // --------------------------------------------------------------------------
 
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+                   store_go == (outcome == OUTCOME_START | outcome == OUTCOME_STORE))
+    else $error("store enable differs from the outcome");
+
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) store_go |-> ~decide_slot_valid)
+    else $error("store into a slot that was full at the load");
+
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) op_valid & op_set |-> decide_bundle == fragment_bundle)
+    else $error("store on a bundle other than the fragment's");
+
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $onehot0(cfg_link_added))
+    else $error("more than one link added in a cycle");
+
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) discard_push |-> discard_room)
     else $error("discard queue overflow");
 
@@ -973,3 +1375,4 @@ module rx_resequencer #(
     else $error("more chunks returned than the bundle holds");
 
 endmodule
+
