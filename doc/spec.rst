@@ -553,8 +553,11 @@ Each of rst_core_n, rst_axil_n and rst_fr_n is synchronized into every domain
 whose flops it clears, for assertion as well as release, by ``reset_sync``. Every
 flop of a domain is therefore cleared at one clock edge, which static timing
 checks, and a reset never clears a flop while the logic that samples it is
-running in another domain. The reset of a domain takes effect two cycles of its
-clock after the pin falls, and ends two cycles after the pin rises. The clock of
+running in another domain. The reset of a domain takes effect three cycles of its
+clock after the pin falls, and ends three cycles after the pin rises. The third
+stage of the core reset synchronizer is a set of copies, one beside each unit,
+that all change at the same edge, so that the recovery and removal paths to the
+unit's flops stay short. The clock of
 a domain must run while its reset is asserted, and each reset pin must stay low
 for at least four cycles of the slowest clock that it reaches (62.5 ns for
 rst_core_n and rst_axil_n, 40 ns for rst_fr_n). A shorter pulse can be seen by

@@ -80,18 +80,38 @@ module mlppp #(
   // Resets
   // --------------------------------------------------------------------------
 
-  logic core_rst_n;
+  // One core reset copy for each unit, in the order of the table below
+  localparam int CORE_RESETS = 14;
+  localparam int RESET_REGS           = 0;
+  localparam int RESET_TX_INGRESS     = 1;
+  localparam int RESET_TX_DIVIDER     = 2;
+  localparam int RESET_TX_BALANCER    = 3;
+  localparam int RESET_TX_LINK_QUEUES = 4;
+  localparam int RESET_TX_SCHEDULER   = 5;
+  localparam int RESET_TX_FRAGMENTER  = 6;
+  localparam int RESET_TX_BUFFER      = 7;
+  localparam int RESET_RX_PARSER      = 8;
+  localparam int RESET_RX_RESEQUENCER = 9;
+  localparam int RESET_RX_REASSEMBLER = 10;
+  localparam int RESET_RX_BUFFER      = 11;
+  localparam int RESET_TX_FIFO        = 12;
+  localparam int RESET_RX_FIFO        = 13;
+
+  logic [CORE_RESETS-1:0] core_rst_n;
   logic axil_rst_n;
   logic fr_rst_n;
   logic fr_seen_core_n;
   logic core_seen_fr_n;
-  logic fifo_core_rst_n;
+  logic tx_fifo_core_rst_n;
+  logic rx_fifo_core_rst_n;
   logic fifo_fr_rst_n;
   logic core_ready_axil;
   logic axil_ready_core;
 
   // Own domain
-  reset_sync u_core_reset (
+  reset_sync #(
+    .COPIES (CORE_RESETS)
+  ) u_core_reset (
     .clk       (clk_core),
     .rst_in_n  (rst_core_n),
     .scan_mode (scan_mode),
@@ -142,7 +162,8 @@ module mlppp #(
   );
 
   // Each FIFO side is held while either domain is in reset
-  assign fifo_core_rst_n = core_rst_n & fr_seen_core_n;
+  assign tx_fifo_core_rst_n = core_rst_n[RESET_TX_FIFO] & fr_seen_core_n;
+  assign rx_fifo_core_rst_n = core_rst_n[RESET_RX_FIFO] & fr_seen_core_n;
   assign fifo_fr_rst_n   = fr_rst_n & core_seen_fr_n;
 
   // --------------------------------------------------------------------------
@@ -233,7 +254,7 @@ module mlppp #(
     .LINKS (LINKS)
   ) u_ctrl_regs (
     .clk                          (clk_core),
-    .rst_n                        (core_rst_n),
+    .rst_n                        (core_rst_n[RESET_REGS]),
     .axil_ready                   (axil_ready_core),
     .scan_mode                    (scan_mode),
     .reg_req                      (reg_req),
@@ -370,7 +391,7 @@ module mlppp #(
 
   tx_ingress u_tx_ingress (
     .clk                       (clk_core),
-    .rst_n                     (core_rst_n),
+    .rst_n                     (core_rst_n[RESET_TX_INGRESS]),
     .tm_tx_tdata               (tm_tx_tdata),
     .tm_tx_tkeep               (tm_tx_tkeep),
     .tm_tx_tlast               (tm_tx_tlast),
@@ -405,7 +426,7 @@ module mlppp #(
 
   tx_divider u_tx_divider (
     .clk                 (clk_core),
-    .rst_n               (core_rst_n),
+    .rst_n               (core_rst_n[RESET_TX_DIVIDER]),
     .cfg_bundle_links    (cfg_bundle_links),
     .packet_valid        (packet_valid),
     .packet_ready        (packet_ready),
@@ -430,7 +451,7 @@ module mlppp #(
     .LINKS (LINKS)
   ) u_tx_balancer (
     .clk                  (clk_core),
-    .rst_n                (core_rst_n),
+    .rst_n                (core_rst_n[RESET_TX_BALANCER]),
     .cfg_link_enable      (cfg_link_enable),
     .cfg_link_bundle      (cfg_link_bundle),
     .cfg_bundle_links     (cfg_bundle_links),
@@ -466,7 +487,7 @@ module mlppp #(
     .LINKS (LINKS)
   ) u_tx_link_queues (
     .clk                 (clk_core),
-    .rst_n               (core_rst_n),
+    .rst_n               (core_rst_n[RESET_TX_LINK_QUEUES]),
     .enqueue_valid       (enqueue_valid),
     .enqueue_link        (enqueue_link),
     .enqueue_descriptor  (enqueue_descriptor),
@@ -483,7 +504,7 @@ module mlppp #(
     .LINKS (LINKS)
   ) u_tx_scheduler (
     .clk                 (clk_core),
-    .rst_n               (core_rst_n),
+    .rst_n               (core_rst_n[RESET_TX_SCHEDULER]),
     .cfg_link_class      (cfg_link_class),
     .queue_ready         (queue_ready),
     .dequeue_valid       (dequeue_valid),
@@ -499,8 +520,8 @@ module mlppp #(
 
   tx_fragmenter u_tx_fragmenter (
     .clk                  (clk_core),
-    .rst_n                (core_rst_n),
-    .fifo_rst_n           (fifo_core_rst_n),
+    .rst_n                (core_rst_n[RESET_TX_FRAGMENTER]),
+    .fifo_rst_n           (tx_fifo_core_rst_n),
     .descriptor_valid     (descriptor_valid),
     .descriptor_ready     (descriptor_ready),
     .descriptor_link      (descriptor_link),
@@ -528,7 +549,7 @@ module mlppp #(
 
   tx_buffer u_tx_buffer (
     .clk                     (clk_core),
-    .rst_n                   (core_rst_n),
+    .rst_n                   (core_rst_n[RESET_TX_BUFFER]),
     .payload_write_valid     (payload_write_valid),
     .payload_write_ready     (payload_write_ready),
     .payload_write_addr      (payload_write_addr),
@@ -551,7 +572,7 @@ module mlppp #(
     .DEPTH (32)
   ) u_tx_fifo (
     .wr_clk   (clk_core),
-    .wr_rst_n (fifo_core_rst_n),
+    .wr_rst_n (tx_fifo_core_rst_n),
     .wr_valid (tx_fifo_wr_valid),
     .wr_ready (tx_fifo_wr_ready),
     .wr_data  (tx_fifo_wr_data),
@@ -683,7 +704,7 @@ module mlppp #(
     .wr_data  (rx_fifo_wr_data),
     .wr_free  (rx_fifo_wr_free),
     .rd_clk   (clk_core),
-    .rd_rst_n (fifo_core_rst_n),
+    .rd_rst_n (rx_fifo_core_rst_n),
     .rd_valid (rx_fifo_rd_valid),
     .rd_ready (rx_fifo_rd_ready),
     .rd_data  (rx_fifo_rd_data)
@@ -693,8 +714,8 @@ module mlppp #(
     .LINKS (LINKS)
   ) u_rx_parser (
     .clk                  (clk_core),
-    .rst_n                (core_rst_n),
-    .fifo_rst_n           (fifo_core_rst_n),
+    .rst_n                (core_rst_n[RESET_RX_PARSER]),
+    .fifo_rst_n           (rx_fifo_core_rst_n),
     .cfg_link_enable      (cfg_link_enable),
     .cfg_link_bundle      (cfg_link_bundle),
     .fifo_rd_valid        (rx_fifo_rd_valid),
@@ -735,7 +756,7 @@ module mlppp #(
     .LINKS (LINKS)
   ) u_rx_resequencer (
     .clk                    (clk_core),
-    .rst_n                  (core_rst_n),
+    .rst_n                  (core_rst_n[RESET_RX_RESEQUENCER]),
     .scan_mode              (scan_mode),
     .cfg_link_enable        (cfg_link_enable),
     .cfg_link_bundle        (cfg_link_bundle),
@@ -787,7 +808,7 @@ module mlppp #(
 
   rx_reassembler u_rx_reassembler (
     .clk                 (clk_core),
-    .rst_n               (core_rst_n),
+    .rst_n               (core_rst_n[RESET_RX_REASSEMBLER]),
     .cfg_mrru            (cfg_mrru),
     .release_valid       (release_valid),
     .release_ready       (release_ready),
@@ -836,7 +857,7 @@ module mlppp #(
 
   rx_buffer u_rx_buffer (
     .clk                (clk_core),
-    .rst_n              (core_rst_n),
+    .rst_n              (core_rst_n[RESET_RX_BUFFER]),
     .chunk_alloc_valid  (chunk_alloc_valid),
     .chunk_alloc_ready  (chunk_alloc_ready),
     .chunk_alloc_id     (chunk_alloc_id),
