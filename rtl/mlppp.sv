@@ -3,7 +3,7 @@
 // ============================================================================
 
 module mlppp #(
-  parameter int LINKS = 64
+  parameter int LINKS = 24
 ) (
   // clocks and resets
   input  logic        clk_core,
