@@ -593,7 +593,64 @@ tester drives the 25 MHz scan clock on clk_core, clk_axil and clk_fr, scan_en
 and scan_mode are high, scan_mode bypasses the reset synchronizers and enables
 every clock gate. Each scan chain stays within one clock domain.
 
-7. Verification
+7. Floorplan and power
+======================
+
+The outline is a rectangle of 1.5 to 1, long east-west. Its size is derived
+from the netlist so that the placed standard cells and the macros fill 62% of
+the core:
+
+.. code-block:: text
+
+   core area   = (standard cells with scan flops x 1.10 + macros) / 0.62
+   core width  = sqrt(1.5 x core area),  core height = core width / 1.5
+
+The factor 1.10 allows for the buffers, clock tree and hold repair added after
+synthesis. The macros take 1,519,699 um2 (eight 512x64 at 150,103 um2 and four
+512x32 at 79,720 um2). The outline is frozen with the RTL, and the figures of
+each layout run are in its run record.
+
+The twelve macros are turned (R90) so that their pin edge faces east. They
+stand in five columns in the eastern part of the core, each column 191.34 um
+wide, with a pin channel of 80 um east of each column. The transmit macros fill
+the south row and the receive macros the north row, with a channel of 150 um
+between the rows, and a strip of 300 um is left between the fifth column and
+the east edge for the framer-side logic.
+
+.. list-table:: Macro columns, west to east
+   :header-rows: 1
+
+   * - Column
+     - South row
+     - North row
+   * - 1 to 4
+     - Transmit buffer banks 0 to 3
+     - Receive buffer banks 0 to 3
+   * - 5
+     - Link-queue macros 0 and 1, stacked
+     - Reorder macros 0 and 1, stacked
+
+Pins are placed by edge as the interface description lists them, on Metal2 to
+Metal5. The grid has Metal1 rails, Metal5 straps running east-west and
+TopMetal1 straps running north-south, which are also the block's supply pins.
+Because a turned macro's Metal4 supply stripes run east-west, parallel to
+Metal5, TopMetal1 straps are placed over every macro column with via stacks
+down to Metal4 over the VDD!, VDDARRAY! and VSS! stripes, at least two of each
+net on each macro. The static drop is held to 3% of the supply on each rail at
+the slow corner.
+
+The core clock enters at the southwest corner. A buffered trunk on Metal4 and
+Metal5 with a double-width rule carries it to a root near the centroid of its
+sinks, and the tree is built from there with bounded skew: insertion delay at
+most 3.0 ns and skew at most 0.6 ns at the slow corner. Each SRAM clock pin is
+taken off the tree and joined to an early branch, so that A_CLK leads its own
+A_DOUT flops by 0.2 to 0.4 ns. The A_DOUT budget needs that lead: the period of
+7.8125 ns, less 0.234 ns of uncertainty, 6.81 to 6.84 ns of access with 5%
+derate and 0.30 ns of flop setup, leaves 0.44 ns for wire and skew. clk_axil
+follows the same route and is balanced to clk_core at the registers where they
+exchange data, and clk_fr has a small tree in the eastern strip.
+
+8. Verification
 ===============
 
 A transaction-level reference model in SystemVerilog, written from this
