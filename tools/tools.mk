@@ -45,3 +45,26 @@ SIM_LIBS = +define+FUNCTIONAL \
 SIM_RUN = $(SIM_TOOL) sim --timescale 1ns/1ps --threads 4 $(SIM_LIBS)
 
 SIM_VERSION = $(SIM_TOOL) --version
+
+# The scan and reset checks run on three threads. A netlist runs without the
+# cells' timing paths.
+CHECK_SIM_RUN   = $(SIM_TOOL) sim --timescale 1ns/1ps --threads 3 $(SIM_LIBS)
+NETLIST_SIM_RUN = $(CHECK_SIM_RUN) -nospecify
+
+# ------------------------------------------------------------------------------
+# Equivalence
+# ------------------------------------------------------------------------------
+
+# eqcheck proves the hand-off netlist against a reference that gatesyn writes
+# from the RTL, with the synthesis stages as hints. Only exit 0 of eqcheck
+# passes; the proof is kept as a file so that make redoes it on a change.
+EQUIV_DIR   = $(CHECK_DIR)/equiv
+EQUIV_PROOF = $(EQUIV_DIR)/proved
+
+$(EQUIV_PROOF): $(HANDOFF_DIR)/$(TOP).v $(SYNTH_DIR)/synth.v $(RTL_FILES) tools/equiv.sh tools/equiv.yaml.in
+	rm -f $@
+	bash tools/equiv.sh $(HANDOFF_DIR)/$(TOP).v $(SYNTH_DIR)/files.f $(SYNTH_DIR)/stages \
+	  $(KIT_DIR) $(TOP) $(EQUIV_DIR)
+	touch $@
+
+EQUIV_VERSION = $(EQUIV_TOOL) --version
