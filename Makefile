@@ -4,8 +4,6 @@
 
 SHELL := /bin/bash
 
-include tools/tools.mk
-
 DESIGN_JSON ?= design.json
 BUILD       ?= build
 THREADS     ?= 8
@@ -16,17 +14,22 @@ TOP       := $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv
 RTL_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
 SDC_FILE  := constraints/func.sdc
 
-KIT_DIR   := $(BUILD)/kit
-SYNTH_DIR := $(BUILD)/synth
-PLACE_DIR := $(BUILD)/place
-CHECK_DIR := $(BUILD)/checks
+KIT_DIR     := $(BUILD)/kit
+SYNTH_DIR   := $(BUILD)/synth
+PLACE_DIR   := $(BUILD)/place
+HANDOFF_DIR := $(PLACE_DIR)/handoff
+CHECK_DIR   := $(BUILD)/checks
 
 OPENROAD  := openroad -exit -no_splash
 PICTURE   := QT_QPA_PLATFORM=offscreen $(OPENROAD)
 
+# The tool layer names its own targets from the folders above.
+include tools/tools.mk
+
 STAGE_ENV = KIT_DIR=$(KIT_DIR) STAGE_DIR=$(PLACE_DIR) TOP=$(TOP) SDC_FILE=$(SDC_FILE) \
             NETLIST=$(SYNTH_DIR)/synth.v THREADS=$(THREADS) \
-            CORE_WIDTH=$(CORE_WIDTH) CORE_HEIGHT=$(CORE_HEIGHT)
+            CORE_WIDTH=$(CORE_WIDTH) CORE_HEIGHT=$(CORE_HEIGHT) \
+            LEADS_FILE=$(PLACE_DIR)/6_eco_leads.txt
 
 FLOW_COMMON := flow/settings.tcl flow/setup.tcl $(SDC_FILE) $(KIT_DIR)/memories.txt
 
@@ -40,8 +43,8 @@ HASH = mkdir -p $(@D) && \
 # Time each stage into its own record.
 TIMED = /usr/bin/time -f '%e s elapsed, %M kB peak' -o $@.time
 
-.PHONY: all kit synth floorplan pdn place cts route eco picture \
-        check check-floorplan check-withdrawn test-checks clean FORCE \
+.PHONY: all kit synth floorplan pdn place cts route eco clock-eco picture handoff gds equiv \
+        check check-floorplan check-withdrawn check-clocks check-flow test-checks clean FORCE \
         sim model signoff-function signoff-early signoff ci
 
 all: place picture check
@@ -86,6 +89,10 @@ place:     $(PLACE_DIR)/3_place.odb
 cts:       $(PLACE_DIR)/4_cts.odb
 route:     $(PLACE_DIR)/5_route.odb
 eco:       $(PLACE_DIR)/6_eco.odb
+clock-eco: $(PLACE_DIR)/7_clock.odb
+
+# The stage that the checks and the hand-off views read
+LAST_STAGE := 7_clock
 
 $(PLACE_DIR)/1_floorplan.hash: HASH_EXTRA = $(CORE_WIDTH) $(CORE_HEIGHT) $(TOP) $(THREADS)
 $(PLACE_DIR)/1_floorplan.hash: FORCE $(SYNTH_DIR)/synth.v $(FLOW_COMMON) flow/floorplan.tcl flow/scan.tcl
@@ -97,7 +104,7 @@ $(PLACE_DIR)/2_pdn.hash: FORCE $(PLACE_DIR)/1_floorplan.odb $(FLOW_COMMON) flow/
 $(PLACE_DIR)/3_place.hash: FORCE $(PLACE_DIR)/2_pdn.odb $(FLOW_COMMON) flow/place.tcl
 	@$(HASH)
 
-$(PLACE_DIR)/4_cts.hash: FORCE $(PLACE_DIR)/3_place.odb $(FLOW_COMMON) flow/cts.tcl
+$(PLACE_DIR)/4_cts.hash: FORCE $(PLACE_DIR)/3_place.odb $(FLOW_COMMON) flow/cts.tcl flow/clocks.tcl
 	@$(HASH)
 
 $(PLACE_DIR)/5_route.hash: FORCE $(PLACE_DIR)/4_cts.odb $(FLOW_COMMON) flow/route.tcl
@@ -106,17 +113,82 @@ $(PLACE_DIR)/5_route.hash: FORCE $(PLACE_DIR)/4_cts.odb $(FLOW_COMMON) flow/rout
 $(PLACE_DIR)/6_eco.hash: FORCE $(PLACE_DIR)/5_route.odb $(FLOW_COMMON) flow/eco.tcl
 	@$(HASH)
 
+$(PLACE_DIR)/7_clock.hash: FORCE $(PLACE_DIR)/6_eco.odb $(PLACE_DIR)/6_eco_leads.txt $(FLOW_COMMON) \
+                           flow/clock_eco.tcl flow/clocks.tcl
+	@$(HASH)
+
+# SRAM clock leads of the extracted ECO stage, as the clock check reads them
+$(PLACE_DIR)/6_eco_leads.txt: $(PLACE_DIR)/6_eco.odb scripts/check_clocks.tcl
+	-KIT_DIR=$(KIT_DIR) DEF_FILE=$(PLACE_DIR)/6_eco.def SDC_FILE=$(SDC_FILE) LEADS_FILE=$@ \
+	  RC_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules \
+	  $(OPENROAD) scripts/check_clocks.tcl > $(PLACE_DIR)/6_eco_clocks.log 2>&1
+	test -s $@
+
 $(PLACE_DIR)/1_floorplan.odb: STAGE_SCRIPT = flow/floorplan.tcl
 $(PLACE_DIR)/2_pdn.odb:       STAGE_SCRIPT = flow/pdn.tcl
 $(PLACE_DIR)/3_place.odb:     STAGE_SCRIPT = flow/place.tcl
 $(PLACE_DIR)/4_cts.odb:       STAGE_SCRIPT = flow/cts.tcl
 $(PLACE_DIR)/5_route.odb:     STAGE_SCRIPT = flow/route.tcl
 $(PLACE_DIR)/6_eco.odb:       STAGE_SCRIPT = flow/eco.tcl
+$(PLACE_DIR)/7_clock.odb:     STAGE_SCRIPT = flow/clock_eco.tcl
 
 $(PLACE_DIR)/%.odb: $(PLACE_DIR)/%.hash
 	$(TIMED) env $(STAGE_ENV) $(PNR_RUN) $(STAGE_SCRIPT) > $(PLACE_DIR)/$*.log 2>&1 \
 	  || { tail -20 $(PLACE_DIR)/$*.log; exit 1; }
 	@cat $@.time
+
+# ==============================================================================
+# Hand-off views
+# ==============================================================================
+
+HANDOFF_ENV = $(STAGE_ENV) HANDOFF_DIR=$(HANDOFF_DIR) LAST_STAGE=$(LAST_STAGE)
+
+handoff: $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP)_slow.lib $(HANDOFF_DIR)/$(TOP)_fast.lib \
+         $(HANDOFF_DIR)/func.sdc $(HANDOFF_DIR)/shift.sdc $(HANDOFF_DIR)/$(TOP).gds
+
+# Netlist, LEF abstract and SPEF of each corner
+$(HANDOFF_DIR)/$(TOP).v: $(PLACE_DIR)/$(LAST_STAGE).odb flow/handoff.tcl
+	@mkdir -p $(@D)
+	$(TIMED) env $(HANDOFF_ENV) $(PNR_RUN) flow/handoff.tcl > $(HANDOFF_DIR)/handoff.log 2>&1 \
+	  || { tail -20 $(HANDOFF_DIR)/handoff.log; exit 1; }
+
+# The timing views take their port drivers from the top that uses them.
+$(HANDOFF_DIR)/model.sdc: $(SDC_FILE)
+	@mkdir -p $(@D)
+	grep -v '^ *set_driving_cell' $< > $@
+
+$(HANDOFF_DIR)/$(TOP)_%.lib: $(PLACE_DIR)/$(LAST_STAGE).odb $(HANDOFF_DIR)/model.sdc flow/timing_view.tcl
+	env $(HANDOFF_ENV) SDC_FILE=$(HANDOFF_DIR)/model.sdc CORNER=$* $(PNR_RUN) flow/timing_view.tcl \
+	  > $(HANDOFF_DIR)/view_$*.log 2>&1 || { tail -20 $(HANDOFF_DIR)/view_$*.log; exit 1; }
+
+$(HANDOFF_DIR)/%.sdc: $(PLACE_DIR)/$(LAST_STAGE).odb constraints/%.sdc flow/mode_sdc.tcl
+	@mkdir -p $(@D)
+	env $(HANDOFF_ENV) SDC_FILE=constraints/$*.sdc MODE=$* $(PNR_RUN) flow/mode_sdc.tcl \
+	  > $(HANDOFF_DIR)/sdc_$*.log 2>&1 || { tail -20 $(HANDOFF_DIR)/sdc_$*.log; exit 1; }
+
+# ==============================================================================
+# GDS
+# ==============================================================================
+
+gds: $(HANDOFF_DIR)/$(TOP).gds
+
+GDS_LEFS = $(KIT_DIR)/lef/sg13g2_tech.lef $(KIT_DIR)/lef/sg13g2_stdcell.lef \
+           $(sort $(wildcard $(KIT_DIR)/lef/RM_IHPSG13_*.lef))
+
+$(HANDOFF_DIR)/$(TOP).gds: $(PLACE_DIR)/$(LAST_STAGE).odb flow/gds.py
+	@mkdir -p $(@D)
+	$(TIMED) klayout -zz -rd tech_file=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyt \
+	  -rd def_file=$(PLACE_DIR)/$(LAST_STAGE).def -rd lef_files="$(GDS_LEFS)" \
+	  -rd gds_files="$(sort $(wildcard $(KIT_DIR)/gds/*.gds))" -rd out_file=$@ -r flow/gds.py \
+	  > $(HANDOFF_DIR)/gds.log 2>&1 || { tail -20 $(HANDOFF_DIR)/gds.log; exit 1; }
+	@tail -1 $(HANDOFF_DIR)/gds.log
+
+# ==============================================================================
+# Equivalence
+# ==============================================================================
+
+# The last netlist of the flow against the RTL
+equiv: $(EQUIV_PROOF)
 
 # ==============================================================================
 # Picture
@@ -145,6 +217,18 @@ check-floorplan: $(PLACE_DIR)/3_place.odb
 check-withdrawn: $(SYNTH_DIR)/synth.v $(PLACE_DIR)/3_place.odb
 	python3 scripts/check_withdrawn.py --netlist $(SYNTH_DIR)/synth.v --def $(PLACE_DIR)/3_place.def
 
+# Core clock insertion delay, skew and SRAM leads at the slow corner, on the
+# extracted last layout
+check-clocks: $(PLACE_DIR)/$(LAST_STAGE).odb
+	KIT_DIR=$(KIT_DIR) DEF_FILE=$(PLACE_DIR)/$(LAST_STAGE).def SDC_FILE=$(SDC_FILE) \
+	  RC_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules \
+	  $(OPENROAD) scripts/check_clocks.tcl 2>&1 | grep -v '^\[INFO ODB'; exit $${PIPESTATUS[0]}
+
+# Faults and negative slack after the last layout stage, less the pending list
+check-flow: $(PLACE_DIR)/$(LAST_STAGE).odb
+	python3 scripts/check_flow.py --faults $(PLACE_DIR)/reports/$(LAST_STAGE)_faults.rpt \
+	  --corners $(PLACE_DIR)/reports/$(LAST_STAGE)_corners.rpt --log $(PLACE_DIR)/$(LAST_STAGE).log
+
 # Each check must fail on its bad input, and say why.
 test-checks: $(KIT_DIR)/memories.txt
 	@mkdir -p $(CHECK_DIR)
@@ -156,6 +240,15 @@ test-checks: $(KIT_DIR)/memories.txt
 	python3 tests/cases/withdrawn/make_gds.py $(CHECK_DIR)/withdrawn.gds
 	! python3 scripts/check_withdrawn.py --gds $(CHECK_DIR)/withdrawn.gds > $(CHECK_DIR)/withdrawn_gds.log 2>&1
 	grep -q 'FAIL.*RM_IHPSG13_1P_1024x64_c2_bm_bist' $(CHECK_DIR)/withdrawn_gds.log
+	! KIT_DIR=$(KIT_DIR) DEF_FILE=tests/cases/clocks/late_sram.def SDC_FILE=tests/cases/clocks/clock.sdc \
+	  $(OPENROAD) scripts/check_clocks.tcl > $(CHECK_DIR)/late_sram.log 2>&1
+	grep -q 'lead u_tx_buffer.u_bank0  *FAIL' $(CHECK_DIR)/late_sram.log
+	! python3 scripts/check_flow.py --faults tests/cases/flow/faults.rpt --corners tests/cases/flow/corners.rpt \
+	  --log tests/cases/flow/stage.log --pending tests/cases/flow/pending > $(CHECK_DIR)/flow_faults.log 2>&1
+	grep -q 'router_violations  *FAIL' $(CHECK_DIR)/flow_faults.log
+	grep -q 'setup slow  *FAIL' $(CHECK_DIR)/flow_faults.log
+	grep -q 'unmatched_constraints  *FAIL' $(CHECK_DIR)/flow_faults.log
+	grep -q 'hold fast  *open' $(CHECK_DIR)/flow_faults.log
 	@echo "Every check failed on its bad input."
 
 
@@ -201,3 +294,54 @@ ci: signoff-function place check test-checks signoff-early
 
 clean:
 	rm -rf $(KIT_DIR) $(SYNTH_DIR) $(PLACE_DIR) $(CHECK_DIR)
+
+# ==============================================================================
+# Scan shift and reset checks
+# ==============================================================================
+
+.PHONY: scan-check xcheck test-scan
+
+SCAN_DIR   := $(BUILD)/scan
+SCAN_CASES := $(SCAN_DIR)/cases
+SCAN_DB    ?= $(PLACE_DIR)/3_place.odb
+XCHECK_DIR ?= $(SCAN_DIR)/xcheck
+XCHECK_RTL ?= $(RTL_FILES)
+
+SCAN_SHIFT = python3 scripts/scan_shift.py --bench tests/scan/scan_shift_tb.sv \
+  --cells tests/scan/scan_cells.sv --simulator "$(NETLIST_SIM_RUN)"
+
+# The netlist is written again from the placed database on every run, and
+# the flow is never started from here, because others may be rerunning it.
+$(SCAN_DIR)/stitched.v: FORCE
+	@mkdir -p $(@D)
+	test -s $(SCAN_DB)
+	DB_FILE=$(SCAN_DB) NETLIST_FILE=$@ $(PNR_RUN) scripts/scan_shift.tcl > $(SCAN_DIR)/netlist.log 2>&1 \
+	  || { tail -5 $(SCAN_DIR)/netlist.log; exit 1; }
+
+# Trace of every chain, then a shift through all of them in the simulator
+scan-check: $(SCAN_DIR)/stitched.v
+	$(SCAN_SHIFT) --netlist $< --out $(SCAN_DIR)/shift
+
+# Control outputs of the RTL after the three resets, in four states
+xcheck:
+	@mkdir -p $(XCHECK_DIR)
+	cd $(XCHECK_DIR) && timeout 600 $(CHECK_SIM_RUN) $(abspath $(XCHECK_RTL)) $(CURDIR)/tb/xcheck_tb.sv \
+	  --top xcheck_tb > sim.log 2>&1; status=$$?; tail -3 sim.log; \
+	  test $$status -eq 0 && test "$$(tail -1 sim.log)" = "XCHECK PASS"
+
+# Both checks must fail on their bad inputs: a chain cut at one scan input, a
+# flop whose scan enable is tied low, and an output that loses its reset.
+test-scan: $(SCAN_DIR)/stitched.v
+	@mkdir -p $(SCAN_CASES)
+	python3 tests/cases/scan/break_chain.py scd $< $(SCAN_CASES)/cut_scd.v
+	! $(SCAN_SHIFT) --netlist $(SCAN_CASES)/cut_scd.v --out $(SCAN_CASES)/cut_scd > $(SCAN_CASES)/cut_scd.log 2>&1
+	grep -q 'FAIL trace chain [0-9]*: cut after' $(SCAN_CASES)/cut_scd.log
+	python3 tests/cases/scan/break_chain.py sce $< $(SCAN_CASES)/cut_sce.v
+	! $(SCAN_SHIFT) --netlist $(SCAN_CASES)/cut_sce.v --out $(SCAN_CASES)/cut_sce > $(SCAN_CASES)/cut_sce.log 2>&1
+	grep -q 'FAIL shift chain [0-9]*: ' $(SCAN_CASES)/cut_sce.log
+	python3 tests/cases/scan/drop_reset.py rtl/ctrl_axil.sv $(SCAN_CASES)/rtl
+	! $(MAKE) --no-print-directory xcheck XCHECK_DIR=$(SCAN_CASES)/xcheck \
+	  XCHECK_RTL="$(patsubst rtl/ctrl_axil.sv,$(SCAN_CASES)/rtl/ctrl_axil.sv,$(RTL_FILES))" \
+	  > $(SCAN_CASES)/xcheck.log 2>&1
+	grep -q 'FAIL axil_bvalid is x' $(SCAN_CASES)/xcheck/sim.log
+	@echo "The scan and reset checks failed on their bad inputs."

@@ -1,29 +1,109 @@
 # ==============================================================================
-# cts.tcl  Clock trees, port timing and repair after the tree
+# cts.tcl  Clock trunks, trees, SRAM branches and repair
 # ==============================================================================
 
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] clocks.tcl]
 
+read_timing_views {slow fast}
 read_stage $stage_dir/3_place.odb
 
 set_dont_use $::flow(dont_use)
 
+set block [ord::get_db_block]
+
 # ==============================================================================
-# Clock trees
+# Trunks
 # ==============================================================================
 
-# The kit's fanout limit of 8 holds on the clock nets too, so the leaf
-# clusters stay at 8 sinks.
+set trunk_layers [string map {- :} $::cts(trunk_layers)]
+create_ndr -name clock_trunk -width [list $trunk_layers *2] -spacing [list $trunk_layers *2]
+
+# The SRAM clock pins leave the core clock before its tree is built, and join
+# two branches, one for each macro row, taken off the trunk ahead of the root
+# once the tree stands. Left on the clock, their early arrival made the tree
+# builder give up its skew limit for the registers.
+set sram_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend sram_pins [$inst findITerm A_CLK]
+  }
+}
+foreach iterm $sram_pins {
+  $iterm disconnect
+}
+
+# clk_core runs to the centroid of its registers. clk_axil takes the same
+# way, four rows higher, and turns off at the same point towards its own.
+set core_sinks [clock_sink_centroid clk_core]
+set core_trunk [build_trunk clk_core $core_sinks 0]
+set axil_trunk [build_trunk clk_axil [clock_sink_centroid clk_axil] 1 $core_sinks]
+
+set south_pins {}
+set north_pins {}
+set middle_y [expr {([[$block getCoreArea] yMin] + [[$block getCoreArea] yMax]) / 2}]
+foreach iterm $sram_pins {
+  if {[lindex [$iterm getAvgXY] 2] < $middle_y} {
+    lappend south_pins $iterm
+  } else {
+    lappend north_pins $iterm
+  }
+}
+set feed [dict get $core_trunk feed]
+set sram_branches [list \
+  [build_branch $feed $south_pins clk_core_sram_south] \
+  [build_branch $feed $north_pins clk_core_sram_north]]
+
+# ==============================================================================
+# Trees
+# ==============================================================================
+
+# The trunks and branches stay as they are built. The tree builder starts
+# below them and balances the gated branches of ctrl_regs with the rest.
+set kept_nets {}
+foreach inst [concat [dict get $core_trunk cells] [dict get $axil_trunk cells]] {
+  lappend kept_nets [[[$inst findITerm A] getNet] getName]
+}
+foreach inst $sram_branches {
+  lappend kept_nets [[[$inst findITerm X] getNet] getName]
+}
+foreach inst [concat [dict get $core_trunk cells] [dict get $axil_trunk cells] $sram_branches] {
+  set_dont_touch [get_cells [$inst getName]]
+}
+set_cts_config -skip_nets $kept_nets
+
 set_wire_rc -clock -layer Metal4
-clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
-  -sink_clustering_size 8 -max_skew $::cts(max_skew)
+clock_tree_synthesis -root_buf $::cts(trunk_buffer) -buf_list $::cts(tree_buffers) \
+  -sink_clustering_size 8 -max_skew $::cts(tree_skew)
 
-set ::clock_tree_built 1
-read_constraints
+# ==============================================================================
+# SRAM leads and clk_axil balance
+# ==============================================================================
+
+foreach branch $sram_branches pins [list $south_pins $north_pins] {
+  foreach iterm $pins {
+    $iterm connect [[$branch findITerm X] getNet]
+  }
+}
+
+estimate_parasitics -placement
+foreach iterm $sram_pins {
+  set_sram_lead $iterm slow
+}
+balance_trunk [dict get $axil_trunk feed_pin] \
+  [crossing_registers clk_axil clk_core] [crossing_registers clk_core clk_axil] slow
+
+detailed_placement
+check_placement
 
 # ==============================================================================
 # Repair
 # ==============================================================================
+
+# Port budgets count from the mean clock arrival once the tree stands, so the
+# constraints are read again before any repair.
+set ::clock_tree_built 1
+read_constraints
 
 estimate_parasitics -placement
 repair_timing -setup
@@ -40,7 +120,7 @@ estimate_parasitics -placement
 set report_dir $stage_dir/reports
 file mkdir $report_dir
 report_clock_slack $report_dir/4_cts_slack.rpt
-report_clock_skew > $report_dir/4_cts_skew.rpt
+report_corner_slack $report_dir/4_cts_corners.rpt
 report_clock_latency > $report_dir/4_cts_latency.rpt
 report_worst_paths $report_dir/4_cts_paths.rpt
 

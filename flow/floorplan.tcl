@@ -4,6 +4,8 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 
+read_timing_views slow
+
 read_verilog $::env(NETLIST)
 link_design $::env(TOP)
 read_constraints

@@ -4,6 +4,8 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 
+read_timing_views slow
+
 read_stage $stage_dir/1_floorplan.odb
 
 set block [ord::get_db_block]

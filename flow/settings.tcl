@@ -14,6 +14,13 @@ set ::flow(track_x_pitch)  0.48
 set ::flow(track_y_pitch)  0.42
 set ::flow(withdrawn)      RM_IHPSG13_1P_1024x64_c2_bm_bist
 
+# Liberty corners of the cells and of the memories, which the kit
+# characterises at -55 C where the cells stop at -40 C.
+set ::flow(corner_libs) {
+  slow {slow_1p08V_125C slow_1p08V_125C}
+  fast {fast_1p32V_m40C fast_1p32V_m55C}
+}
+
 # Clock gates are instantiated by hand, and latches are never wanted.
 set ::flow(dont_use)       {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dlh* sg13g2_dll*}
 
@@ -64,12 +71,40 @@ set ::place(density)  0.70
 # Clock tree
 # ==============================================================================
 
+# The trunk buffers stand about 400 um apart on double-width Metal4 and
+# Metal5. The register tree keeps its own skew well inside the block's
+# 0.6 ns, because the SRAM clock pins are set early on purpose.
+set ::cts(trunk_buffer)        sg13g2_buf_16
+set ::cts(trunk_step)          400.0
+set ::cts(trunk_layers)        Metal4-Metal5
+set ::cts(tree_buffers)        {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set ::cts(tree_skew)           0.25
+set ::cts(max_latency)         3.0
+set ::cts(max_skew)            0.6
+
+# Each SRAM clock pin leads its own read data flops by this much.
+set ::cts(sram_lead)           0.3
+set ::cts(sram_lead_range)     {0.2 0.4}
+set ::cts(sram_lead_tolerance) 0.025
+set ::cts(sram_driver)         sg13g2_buf_8
+set ::cts(delay_cells)         {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_4 sg13g2_buf_1}
+
+# clk_axil is delayed at its root until its registers are clocked within
+# this much of the core registers they exchange data with.
+set ::cts(axil_balance)        0.05
+
 # Hold into the SRAMs needs extra margin at the kit's fast corner.
-set ::cts(max_skew)     0.6
-set ::cts(hold_margin)  0.1
+set ::cts(hold_margin)         0.1
 
 # ==============================================================================
 # Routing
 # ==============================================================================
 
 set ::route(layer_adjustments) {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+
+# Diodes at the SRAM pins, and a margin under the antenna ratios
+set ::route(diode_cell)        sg13g2_antennanp
+set ::route(antenna_margin)    10
+
+# Fill cells only: the kit's decap cells break rule M1.b beside some cells.
+set ::route(fill_cells)        {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

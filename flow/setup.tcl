@@ -25,10 +25,17 @@ foreach lef [lsort [glob $kit_dir/lef/RM_IHPSG13_*.lef]] {
 # ------------------------------------------------------------------------------
 
 # Placement is timed at the slow corner alone. The fast corner joins at the
-# clock tree, where hold is repaired.
-read_liberty $kit_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-foreach lib [lsort [glob $kit_dir/lib/RM_IHPSG13_*_slow_1p08V_125C.lib]] {
-  read_liberty $lib
+# clock tree, where hold is repaired. A stage names its corners before it
+# reads its database, and a hand-off view loads only its own.
+proc read_timing_views {corners} {
+  define_corners {*}$corners
+  foreach corner $corners {
+    lassign [dict get $::flow(corner_libs) $corner] cell_corner memory_corner
+    read_liberty -corner $corner $::kit_dir/lib/sg13g2_stdcell_${cell_corner}.lib
+    foreach lib [lsort [glob $::kit_dir/lib/RM_IHPSG13_*_${memory_corner}.lib]] {
+      read_liberty -corner $corner $lib
+    }
+  }
 }
 
 # ------------------------------------------------------------------------------
@@ -49,6 +56,18 @@ proc read_stage {database} {
   read_db $database
   read_constraints
   source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+}
+
+# Lower left corner of the row site at or below a point, in database units
+proc snap_to_row {x y} {
+  set block [ord::get_db_block]
+  set core  [$block getCoreArea]
+  set site  [[lindex [$block getRows] 0] getSite]
+  set x [expr {max([$core xMin], min($x, [$core xMax] - 4 * [$site getWidth]))}]
+  set y [expr {max([$core yMin], min($y, [$core yMax] - [$site getHeight]))}]
+  set x [expr {[$core xMin] + (($x - [$core xMin]) / [$site getWidth]) * [$site getWidth]}]
+  set y [expr {[$core yMin] + (($y - [$core yMin]) / [$site getHeight]) * [$site getHeight]}]
+  return [list $x $y]
 }
 
 proc write_stage {name} {
@@ -120,4 +139,121 @@ proc report_worst_paths {report_file} {
   close $channel
   report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -sort_by_slack \
     -fields {slew cap fanout} -digits 3 >> $report_file
+}
+
+# Setup and hold WNS, TNS and failing endpoints at each corner
+proc report_corner_slack {report_file} {
+  set channel [open $report_file w]
+  puts $channel [format "%-8s %-6s %10s %12s %8s" corner check "WNS (ns)" "TNS (ns)" failing]
+  foreach corner [lmap scene [sta::scenes] {$scene name}] {
+    foreach {check delay} {setup max hold min} {
+      set worst ""
+      foreach path [find_timing_paths -path_delay $delay -scenes $corner -group_path_count 1 \
+                      -endpoint_path_count 1 -sort_by_slack] {
+        set slack [get_property $path slack]
+        if {$worst eq "" || $slack < $worst} {
+          set worst $slack
+        }
+      }
+      set total 0.0
+      set failing 0
+      foreach path [find_timing_paths -path_delay $delay -scenes $corner -group_path_count 1000000 \
+                      -endpoint_path_count 1 -slack_max 0] {
+        set total [expr {$total + [get_property $path slack]}]
+        incr failing
+      }
+      puts $channel [format "%-8s %-6s %10.3f %12.3f %8d" $corner $check \
+        [expr {$worst eq "" ? 0.0 : $worst}] $total $failing]
+    }
+  }
+  close $channel
+}
+
+# Counts that the block's own flow check reads after routing
+proc report_layout_faults {report_file drc_file} {
+  set block [ord::get_db_block]
+  set core  [$block getCoreArea]
+  set grid  [[ord::get_db_tech] getManufacturingGrid]
+
+  check_setup -verbose -unconstrained_endpoints > $report_file.unconstrained
+  set unconstrained 0
+  set channel [open $report_file.unconstrained r]
+  foreach line [split [read $channel] "\n"] {
+    if {[regexp {^  \S} $line]} {
+      incr unconstrained
+    }
+  }
+  close $channel
+
+  # Macros: fixed, inside the core, on the grid, clear of each other
+  set illegal_macros 0
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    lassign [$inst getLocation] x y
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}
+        || [$box xMin] < [$core xMin] || [$box yMin] < [$core yMin]
+        || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]
+        || $x % $grid || $y % $grid} {
+      incr illegal_macros
+    }
+    foreach other $boxes {
+      if {[$box xMin] < [$other xMax] && [$other xMin] < [$box xMax]
+          && [$box yMin] < [$other yMax] && [$other yMin] < [$box yMax]} {
+        incr illegal_macros
+      }
+    }
+    lappend boxes $box
+  }
+
+  set open_supplies 0
+  set unrouted 0
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        incr open_supplies
+      }
+    }
+  }
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
+      incr unrouted
+    }
+  }
+  set grid_faults 0
+  foreach net {VDD VSS} {
+    if {[catch {check_power_grid -net $net} message]} {
+      incr grid_faults
+    }
+  }
+
+  set drc 0
+  if {[file exists $drc_file]} {
+    set channel [open $drc_file r]
+    foreach line [split [read $channel] "\n"] {
+      if {[string match "violation type*" $line]} {
+        incr drc
+      }
+    }
+    close $channel
+  }
+
+  set channel [open $report_file w]
+  foreach {item value} [list \
+      unconstrained_endpoints $unconstrained \
+      illegal_macros          $illegal_macros \
+      unconnected_supply_pins $open_supplies \
+      power_grid_faults       $grid_faults \
+      unrouted_nets           $unrouted \
+      router_violations       $drc \
+      antenna_violations      [check_antennas]] {
+    puts $channel [format "%-24s %d" $item $value]
+  }
+  close $channel
 }

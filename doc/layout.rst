@@ -1,0 +1,181 @@
+=====================================================
+MLPPP bundle engine: layout flow
+=====================================================
+
+1. Flow
+=======
+
+The block is laid out flat by ``make``, one stage at a time, and each stage
+saves its database and a DEF under ``build/place/``. A stage runs again only
+when the content of one of its inputs changes. The tools that run each stage
+are listed in ``tools/README.rst``.
+
+The stages and their make targets are listed below.
+
+.. list-table:: Layout stages
+   :header-rows: 1
+
+   * - Target
+     - Stage
+     - Corners timed
+   * - ``floorplan``, ``pdn``, ``place``
+     - Outline, macros, pins, scan swap, grid, timing-driven placement
+     - slow
+   * - ``cts``
+     - Clock trunks, trees, SRAM branches, repair of setup and hold
+     - slow, fast
+   * - ``route``
+     - Diodes at the SRAM pins, global route, repair, antenna repair,
+       detailed route, fill
+     - slow, fast
+   * - ``eco``
+     - Repair on extracted parasitics, incremental route
+     - slow, fast
+   * - ``clock-eco``
+     - SRAM clock leads set from the extracted layout
+     - slow, fast
+   * - ``handoff``
+     - Netlist, LEF abstract, Liberty and SPEF per corner, SDC per mode, GDS
+     - each alone
+
+The slow corner is slow_1p08V_125C for the cells and the SRAMs. The fast
+corner is fast_1p32V_m40C for the cells and fast_1p32V_m55C for the SRAMs,
+which the kit characterises at a lower temperature. Hold is repaired with a
+margin of 0.1 ns at both corners, because hold into the SRAM inputs needs it at
+the fast corner. The derates of 5% come from the constraints.
+
+2. Clock structure
+==================
+
+2.1 Trunks
+----------
+
+clk_core and clk_axil enter at the southwest corner. Each runs on a buffered
+trunk of sg13g2_buf_16 cells about 400 um apart, north from its pin and then
+east, on Metal4 and Metal5 with a rule of double width and double spacing. The
+clk_core trunk ends at the centroid of its registers, where its last buffer is
+the root of the tree. The clk_axil trunk runs four rows above it to the same
+turn and then to the centroid of its own registers.
+
+The tree builder starts below the roots and leaves the trunks as they are. It
+balances the branches behind the clock gates of ctrl_regs with the rest of the
+tree, at a skew of its own of at most 0.25 ns and with at most eight sinks on
+each net, as the kit's fanout limit asks. clk_fr gets its own tree from its pin
+on the east edge.
+
+2.2 SRAM branches
+-----------------
+
+The twelve SRAM clock pins are taken off clk_core before the tree is built,
+because the tree builder gives up its skew limit for the registers while pins
+that early are among its sinks. Once the tree stands, they join two buffers on
+the last trunk net, one for each macro row. Each pin gets a buffer of its own,
+with delay cells in front of it, so that it leads the read data flops of its
+wrapper by 0.2 to 0.4 ns. The delay cells are first set by the router's
+estimate at the tree stage.
+
+The router's estimate reads the wire-heavy register tree slower than the
+extraction that sign-off uses, so after the first route the leads measured by
+the clock check fell short by 0.12 to 0.32 ns. The stage ``clock-eco`` reads
+the leads that the clock check measures on the extracted layout, and removes
+or adds delay cells at each SRAM until its lead is aimed at 0.3 ns, the middle
+of its flops' spread.
+
+2.3 clk_axil balance
+--------------------
+
+Once the trees stand, delay cells go in at the clk_axil root until the mean
+latency of the ctrl_axil registers on paths to and from clk_core is within
+0.05 ns of that of the clk_core registers at the other end.
+
+3. Checks
+=========
+
+The flow's own checks are run by make and each one fails on the bad input
+that ``make test-checks`` gives it.
+
+.. list-table:: Checks of the layout
+   :header-rows: 1
+
+   * - Target
+     - What fails
+   * - ``check-floorplan``
+     - Utilisation, outline, macro orientation and pin edges, keep-outs,
+       routing layers, scan chains
+   * - ``check-withdrawn``
+     - The withdrawn SRAM in the netlist, the DEF or the GDS
+   * - ``check-clocks``
+     - clk_core insertion delay over 3.0 ns or skew over 0.6 ns over every
+       sink, SRAM clock pins included, or an SRAM lead outside 0.2 to 0.4 ns,
+       at the slow corner on the extracted last stage
+   * - ``check-flow``
+     - An unconstrained endpoint, a constraint that names nothing, an illegal
+       macro, an unconnected supply pin, a fault of the grid, an unrouted net,
+       a router violation or negative slack at a corner, unless signoff/pending
+       lists it
+   * - ``equiv``
+     - Anything but a proof that the hand-off netlist equals the RTL
+
+The flow check reads the pending list by the keys of the sign-off command. Its
+negative slack is excused by a row such as
+``mlppp:slack:setup/func/slow_1p08V_125C``, and the other faults by rows of the
+checks constrained, sdc, macros, grid and routing.
+
+4. Results
+==========
+
+The figures below are from the run at 24 links, 147,385 synthesized cells,
+through the clock ECO. Slack is read on the router's extraction, with the 5%
+derates of the constraints.
+
+.. list-table:: Slack after the clock ECO, functional mode
+   :header-rows: 1
+
+   * - Corner
+     - Setup WNS (ns)
+     - Hold WNS (ns)
+     - Failing endpoints
+   * - slow
+     - 0.581
+     - 0.394
+     - 0
+   * - fast
+     - 2.981
+     - 0.121
+     - 0
+
+The clock check read the figures below on the same layout, extracted by
+OpenROAD at the slow corner.
+
+.. list-table:: Core clock at the slow corner
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Limit
+   * - Insertion delay, latest sink
+     - 1.944 ns
+     - 3.0 ns
+   * - Skew over every sink, SRAM clock pins included
+     - 0.563 ns
+     - 0.6 ns
+   * - SRAM leads, eleven macros
+     - 0.220 to 0.391 ns
+     - 0.2 to 0.4 ns
+   * - SRAM lead, u_tx_buffer.u_bank1
+     - 0.258 to 0.405 ns
+     - 0.2 to 0.4 ns
+
+The routed layout has no router violation, no antenna violation, no unrouted
+net and no unconnected supply pin. The flow check still fails on 20
+unconstrained endpoints: thirteen unread AXI4-Lite address and data bits and
+the first stages of the seven reset synchronizers, whose data pins are tied.
+
+The equivalence check of the hand-off netlist ran out of its budget of
+1,800 s without an answer, so the netlist is not proved equal to the RTL.
+
+Shift mode is not timed by the flow. A sign-off run of slack on an earlier
+layout of the same flow met every functional check at all three corners and
+missed hold in shift mode, on six to twelve crossing paths between clk_fr and
+clk_core registers (-0.27 ns at the slow corner) and on 62 to 68 fr_tx_
+outputs (-0.17 ns).

@@ -1,0 +1,158 @@
+# ==============================================================================
+# check_clocks.tcl  Core clock latency, skew and SRAM leads
+# ==============================================================================
+
+source [file join [file dirname [info script]] .. flow settings.tcl]
+
+set failures 0
+
+proc result {item passed detail} {
+  puts [format "  %-40s %-5s %s" $item [expr {$passed ? "pass" : "FAIL"}] $detail]
+  if {!$passed} {
+    incr ::failures
+  }
+}
+
+# ==============================================================================
+# Inputs
+# ==============================================================================
+
+set def_file $::env(DEF_FILE)
+set kit_dir  $::env(KIT_DIR)
+if {![file readable $def_file]} {
+  error "no DEF at $def_file"
+}
+set corner_libs [dict get $::flow(corner_libs) slow]
+
+read_lef $kit_dir/lef/sg13g2_tech.lef
+read_lef $kit_dir/lef/sg13g2_stdcell.lef
+foreach lef [lsort [glob $kit_dir/lef/RM_IHPSG13_*.lef]] {
+  read_lef $lef
+}
+read_liberty $kit_dir/lib/sg13g2_stdcell_[lindex $corner_libs 0].lib
+foreach lib [lsort [glob $kit_dir/lib/RM_IHPSG13_*_[lindex $corner_libs 1].lib]] {
+  read_liberty $lib
+}
+read_def $def_file
+
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+
+# A routed DEF is extracted. Before routing, the placement estimate takes the
+# platform's clock wire values, which are well above Metal4 and Metal5.
+if {[info exists ::env(RC_RULES)] && $::env(RC_RULES) ne ""} {
+  extract_parasitics -ext_model_file $::env(RC_RULES)
+} else {
+  estimate_parasitics -placement
+}
+
+puts "Clock check of $def_file at the slow corner"
+
+# ==============================================================================
+# Sinks of the core clock
+# ==============================================================================
+
+# Latency of a rising clock edge, midway between its early and late arrival
+proc latency {pin} {
+  with_output_to_variable ::arrival_text [list report_arrival -digits 4 $pin]
+  if {![regexp {\(clk_core \^\) r ([-0-9.]+):([-0-9.]+)} $::arrival_text -> early late]} {
+    return ""
+  }
+  return [expr {($early + $late) / 2.0}]
+}
+
+# Registers and SRAM clock pins; clock gates are part of the tree.
+set sinks [dict create]
+set unclocked {}
+set block [ord::get_db_block]
+foreach pin [all_registers -clock clk_core -clock_pins] {
+  if {[string match *lgcp* [get_property [get_cells -of_objects $pin] ref_name]]} {
+    continue
+  }
+  dict set sinks [get_full_name $pin] $pin
+}
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros [$inst getName]
+    dict set sinks [$inst getName]/A_CLK [get_pins [$inst getName]/A_CLK]
+  }
+}
+
+set latencies [dict create]
+dict for {name pin} $sinks {
+  set time [latency $pin]
+  if {$time eq ""} {
+    lappend unclocked $name
+  } else {
+    dict set latencies $name $time
+  }
+}
+
+# ==============================================================================
+# Insertion delay and skew
+# ==============================================================================
+
+result "core clock sinks" [expr {[llength $unclocked] == 0 && [dict size $latencies] > 0}] \
+  [expr {[llength $unclocked] ? "no clock at [lindex $unclocked 0] and [expr {[llength $unclocked] - 1}] more" :
+         "[dict size $latencies] sinks, [llength $macros] of them SRAM clock pins"}]
+
+if {[dict size $latencies] > 0} {
+  set ordered [lsort -real -stride 2 -index 1 [dict get $latencies]]
+  lassign [lrange $ordered 0 1] early_pin early
+  lassign [lrange $ordered end-1 end] late_pin late
+  result "insertion delay" [expr {$late <= $::cts(max_latency)}] \
+    [format "%.3f ns at %s, limit %.1f ns" $late $late_pin $::cts(max_latency)]
+  result "skew" [expr {$late - $early <= $::cts(max_skew)}] \
+    [format "%.3f ns, from %.3f ns at %s, limit %.1f ns" [expr {$late - $early}] $early $early_pin $::cts(max_skew)]
+}
+
+# ==============================================================================
+# SRAM leads
+# ==============================================================================
+
+# Each SRAM clock pin leads every read data flop of its own wrapper. The leads
+# can also be written to a table, from which the flow's clock ECO sets them.
+lassign $::cts(sram_lead_range) least most
+set table {}
+foreach macro [lsort $macros] {
+  set wrapper [string range $macro 0 end-[string length .u_macro]]
+  if {![dict exists $latencies $macro/A_CLK]} {
+    result "lead $wrapper" 0 "no clock at $macro/A_CLK"
+    continue
+  }
+  set clock_pin [dict get $latencies $macro/A_CLK]
+  set leads {}
+  foreach pin [get_pins -quiet $wrapper.rdata*/CLK] {
+    if {[dict exists $latencies [get_full_name $pin]]} {
+      lappend leads [expr {[dict get $latencies [get_full_name $pin]] - $clock_pin}]
+    }
+  }
+  if {[llength $leads] == 0} {
+    result "lead $wrapper" 0 "no read data flops found"
+    continue
+  }
+  set smallest [tcl::mathfunc::min {*}$leads]
+  set largest  [tcl::mathfunc::max {*}$leads]
+  lappend table [format "%-34s %8.4f %8.4f" $macro $smallest $largest]
+  result "lead $wrapper" [expr {$smallest >= $least && $largest <= $most}] \
+    [format "%.3f to %.3f ns over %d flops, limits %.1f to %.1f ns" $smallest $largest [llength $leads] $least $most]
+}
+
+if {[info exists ::env(LEADS_FILE)] && $::env(LEADS_FILE) ne ""} {
+  set channel [open $::env(LEADS_FILE) w]
+  puts $channel [join $table "\n"]
+  close $channel
+}
+
+# ==============================================================================
+# Verdict
+# ==============================================================================
+
+if {$failures > 0} {
+  puts "CLOCK CHECK FAIL ($failures)"
+  exit 1
+}
+puts "CLOCK CHECK PASS"
