@@ -7,7 +7,8 @@ patience = 3
 
 [files]
 synth = "build/synth/synth.v"
-def = "build/place/3_place.def"
+def = "build/place/7_clock.def"
+gds = "build/place/handoff/mlppp.gds"
 
 # ============================================================================
 # Memories
