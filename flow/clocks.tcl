@@ -94,7 +94,7 @@ proc build_trunk {port target lane {turn ""}} {
   set index 0
   foreach station $stations {
     incr index
-    set output [odb::dbNet_create $block ${port}_trunk_$index]
+    set output [odb::dbNet_create $block ${port}_trunk_${index}_net]
     $output setSigType CLOCK
     lappend cells [add_clock_buffer ${port}_trunk_$index $::cts(trunk_buffer) $station $input $output]
     set feed $input
@@ -121,6 +121,8 @@ proc build_trunk {port target lane {turn ""}} {
 }
 
 # One buffer at the centroid of the pins it is to drive, fed from a trunk net.
+# Nets take a suffix of their own, because a netlist reader refuses a cell
+# and a net of the same name.
 # The pins join its net later.
 proc build_branch {feed pins name} {
   set block [ord::get_db_block]
@@ -132,7 +134,7 @@ proc build_branch {feed pins name} {
     incr sum_y $y
   }
   set centre [list [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]]
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
   return [add_clock_buffer $name $::cts(trunk_buffer) $centre $feed $net]
 }
