@@ -214,8 +214,9 @@ check-floorplan: $(PLACE_DIR)/3_place.odb
 	KIT_DIR=$(KIT_DIR) DEF_FILE=$(CHECK_DEF) \
 	  $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | grep -v '^\[INFO ODB'; exit $${PIPESTATUS[0]}
 
-check-withdrawn: $(SYNTH_DIR)/synth.v $(PLACE_DIR)/3_place.odb
-	python3 scripts/check_withdrawn.py --netlist $(SYNTH_DIR)/synth.v --def $(PLACE_DIR)/3_place.def
+check-withdrawn: $(SYNTH_DIR)/synth.v $(PLACE_DIR)/3_place.odb $(HANDOFF_DIR)/$(TOP).gds
+	python3 scripts/check_withdrawn.py --netlist $(SYNTH_DIR)/synth.v --def $(PLACE_DIR)/3_place.def \
+	  --gds $(HANDOFF_DIR)/$(TOP).gds
 
 # Core clock insertion delay, skew and SRAM leads at the slow corner, on the
 # extracted last layout
@@ -289,7 +290,7 @@ signoff:
 # Continuous integration
 # ==============================================================================
 
-ci: signoff-function place check test-checks signoff-early
+ci: signoff-function clock-eco check check-flow test-checks scan-check xcheck test-scan signoff-early
 	@echo "ci: every step passed"
 
 clean:

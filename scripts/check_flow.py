@@ -46,6 +46,9 @@ def same_item(item, pattern):
 
 def excused(pending, name, check, item):
     for key, reason in pending:
+        # The project's own rows carry no colon: flow_ and the item.
+        if key == "flow_" + item:
+            return reason
         parts = key.split(":")
         if len(parts) < 2 or not fnmatch.fnmatchcase(name, parts[0]) or parts[1] != check:
             continue

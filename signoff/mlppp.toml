@@ -47,6 +47,15 @@ input_ns = [0.0, 10.0]
 output_ns = [0.0, 10.0]
 
 # ============================================================================
+# Decks
+# ============================================================================
+
+# The kit's extra rules run on one core and take over an hour on this die;
+# a release run leaves them out at this size too.
+[decks]
+extra_rules = false
+
+# ============================================================================
 # Crossings
 # ============================================================================
 
