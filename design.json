@@ -82,7 +82,8 @@
       "+test=rx_pool",
       "+test=tx_drops",
       "+test=tx_balance",
-      "+test=config"
+      "+test=config",
+      "+test=counterexamples"
     ]
   },
   "spec": "doc/spec.rst",

@@ -8,7 +8,7 @@ package mlppp_model;
   // Sizes and encodings
   // ==========================================================================
 
-  localparam int LINKS         = 64;
+  localparam int LINK_NUMBERS  = 64;
   localparam int BUNDLES       = 16;
   localparam int WINDOW        = 64;
   localparam int POOL_CHUNKS   = 256;
@@ -24,6 +24,12 @@ package mlppp_model;
   localparam int STATE_UNSYNC  = 0;
   localparam int STATE_HUNTING = 1;
   localparam int STATE_RUNNING = 2;
+
+  // outcome of a fragment at the window
+  localparam int PLACED_IN_WINDOW = 0;
+  localparam int PLACED_SYNC      = 1;
+  localparam int PLACED_UNSYNC    = 2;
+  localparam int PLACED_LATE      = 3;
 
   // per-bundle counters
   localparam int TX_PACKETS      = 0;
@@ -143,8 +149,8 @@ package mlppp_model;
   class rx_model;
 
     // configuration
-    bit       link_enable [LINKS];
-    int       link_bundle [LINKS];
+    bit       link_enable [LINK_NUMBERS];
+    int       link_bundle [LINK_NUMBERS];
     int       mrru        [BUNDLES];
     int       chunk_limit [BUNDLES];
 
@@ -153,8 +159,8 @@ package mlppp_model;
     int       head        [BUNDLES];
     int       held        [BUNDLES];
     fragment  slot        [BUNDLES][WINDOW];
-    int       latest      [LINKS];
-    bit       latest_valid[LINKS];
+    int       latest      [LINK_NUMBERS];
+    bit       latest_valid[LINK_NUMBERS];
     int       pool_free;
 
     // results
@@ -170,7 +176,7 @@ package mlppp_model;
     endfunction
 
     function void reset();
-      for (int l = 0; l < LINKS; l++) begin
+      for (int l = 0; l < LINK_NUMBERS; l++) begin
         link_enable[l] = 0;
         link_bundle[l] = 0;
         latest[l] = 0;
@@ -206,9 +212,24 @@ package mlppp_model;
         latest_valid[link] = 0;
       if (enable && (!was_enabled || bundle != was_bundle)) begin
         latest_valid[link] = 0;
-        unsynchronize(bundle);
+        if (!has_other_link(bundle, link))
+          unsynchronize(bundle);
       end
       settle();
+    endfunction
+
+    function bit has_other_link(int bundle, int link);
+      for (int l = 0; l < LINK_NUMBERS; l++)
+        if (l != link && link_enable[l] && link_bundle[l] == bundle)
+          return 1;
+      return 0;
+    endfunction
+
+    // A link's latest value stops counting once the head has passed it.
+    function void clear_passed(int bundle);
+      for (int l = 0; l < LINK_NUMBERS; l++)
+        if (link_enable[l] && link_bundle[l] == bundle && latest_valid[l] && precedes(latest[l], head[bundle]))
+          latest_valid[l] = 0;
     endfunction
 
     function void unsynchronize(int bundle);
@@ -235,6 +256,7 @@ package mlppp_model;
         counter[bundle][RX_LOST]++;
       head[bundle] = (head[bundle] + 1) & SEQ_MASK;
       state[bundle] = STATE_HUNTING;
+      clear_passed(bundle);
     endfunction
 
     function int fullest_bundle();
@@ -249,6 +271,7 @@ package mlppp_model;
     // fragment at the parser
     function void arrive(fragment item);
       int bundle;
+      int outcome;
       if (item.stray || !item.header_ok || item.data.size() == 0 || item.data.size() > MAX_RX_BYTES) begin
         bad_header++;
         return;
@@ -263,9 +286,10 @@ package mlppp_model;
       counter[bundle][RX_FRAGMENTS]++;
       if (!acquire(item.chunks))
         return;
-      place(item);
+      outcome = place(item);
       latest[item.link] = item.sequence_number;
-      latest_valid[item.link] = 1;
+      if (outcome == PLACED_SYNC || outcome == PLACED_IN_WINDOW)
+        latest_valid[item.link] = 1;
       settle();
     endfunction
 
@@ -295,20 +319,23 @@ package mlppp_model;
       pool_free += item.chunks;
     endfunction
 
-    function void place(fragment item);
+    function int place(fragment item);
       int bundle;
       int distance;
       int index;
       int guard;
+      int outcome;
       bundle = item.bundle;
+      outcome = PLACED_IN_WINDOW;
       if (state[bundle] == STATE_UNSYNC) begin
         if (!item.first) begin
           counter[bundle][RX_DROP_ARRIVAL]++;
           give_back(item);
-          return;
+          return PLACED_UNSYNC;
         end
         head[bundle] = item.sequence_number;
         state[bundle] = STATE_RUNNING;
+        outcome = PLACED_SYNC;
       end
       guard = 0;
       forever begin
@@ -317,25 +344,25 @@ package mlppp_model;
         if (distance >= HALF_SPACE) begin
           counter[bundle][RX_DROP_ARRIVAL]++;
           give_back(item);
-          return;
+          return PLACED_LATE;
         end
         if (distance < WINDOW && slot[bundle][index] != null) begin
           counter[bundle][RX_DROP_ARRIVAL]++;
           give_back(item);
-          return;
+          return outcome;
         end
         if (distance >= WINDOW || held[bundle] + item.chunks > chunk_limit[bundle]) begin
           loss_step(bundle);
         end else begin
           slot[bundle][index] = item;
           held[bundle] += item.chunks;
-          return;
+          return outcome;
         end
         settle();
         guard++;
         if (guard > 2 * HALF_SPACE) begin
           errors.push_back("receive model: placement did not end");
-          return;
+          return PLACED_LATE;
         end
       end
     endfunction
@@ -353,7 +380,7 @@ package mlppp_model;
         end
       end
       found = 0;
-      for (int l = 0; l < LINKS; l++) begin
+      for (int l = 0; l < LINK_NUMBERS; l++) begin
         if (link_enable[l] && link_bundle[l] == bundle) begin
           if (!latest_valid[l] || !precedes(gap, latest[l]))
             return 0;
@@ -407,6 +434,7 @@ package mlppp_model;
         slot[bundle][(head[bundle] + i) % WINDOW] = null;
       end
       head[bundle] = (head[bundle] + count) & SEQ_MASK;
+      clear_passed(bundle);
       if (total > mrru[bundle]) begin
         counter[bundle][RX_DROP_MRRU]++;
       end else begin
@@ -431,6 +459,7 @@ package mlppp_model;
             end else begin
               discard(b, head[b] % WINDOW);
               head[b] = (head[b] + 1) & SEQ_MASK;
+              clear_passed(b);
             end
             changed = 1;
           end else if (head_complete(b, count)) begin
@@ -460,13 +489,13 @@ package mlppp_model;
     bit       assembling  [BUNDLES];
     byte unsigned assembly[BUNDLES][$];
     int       lengths     [BUNDLES][$];
-    bit       allowed     [LINKS][BUNDLES];
+    bit       allowed     [LINK_NUMBERS][BUNDLES];
     longint   packets_seen[BUNDLES];
     longint   fragments_seen[BUNDLES];
     longint   skipped     [BUNDLES];
     longint   truncated   [BUNDLES];
     longint   gaps        [BUNDLES];
-    longint   link_fragments[LINKS];
+    longint   link_fragments[LINK_NUMBERS];
     longint   trimmed;
     string    errors[$];
 
@@ -488,7 +517,7 @@ package mlppp_model;
         truncated[b] = 0;
         gaps[b] = 0;
       end
-      for (int l = 0; l < LINKS; l++) begin
+      for (int l = 0; l < LINK_NUMBERS; l++) begin
         link_fragments[l] = 0;
         for (int b = 0; b < BUNDLES; b++)
           allowed[l][b] = 0;
@@ -503,6 +532,7 @@ package mlppp_model;
     // fragment seen whole on fr_tx_
     function void arrive(fragment item);
       int bundle;
+      int outcome;
       if (item.data.size() == 0) begin
         errors.push_back($sformatf("transmit fragment on link %0d with no payload", item.link));
         return;

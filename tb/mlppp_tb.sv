@@ -176,9 +176,13 @@ module mlppp_tb;
   localparam logic [11:0] REG_COUNTERS        = 12'h400;
 
   localparam logic [31:0] ID_VALUE            = 32'h4D4C_5050;
-  localparam logic [31:0] CONFIG_VALUE        = 32'h0000_1040;
   localparam int          MRRU_RESET          = 1500;
   localparam int          CHUNK_LIMIT_RESET   = 64;
+
+  // CONFIG as the design reports it, with the link count read at start
+  function automatic logic [31:0] config_value(int links);
+    return {19'h0, 5'(BUNDLES), 1'b0, 7'(links)};
+  endfunction
 
   function automatic logic [11:0] link_address(int link);
     return REG_LINK_CFG + 12'(4 * link);
@@ -201,6 +205,9 @@ module mlppp_tb;
   // ==========================================================================
 
   string       test_name;
+  int          link_count;
+  event        test_start;
+  bit          test_done;
   bit          verbose;
   int          seed;
   int          failures;
@@ -507,14 +514,14 @@ module mlppp_tb;
   // Configuration shadow
   // ==========================================================================
 
-  bit cfg_enable[LINKS];
-  int cfg_bundle[LINKS];
-  int cfg_rate[LINKS];
+  bit cfg_enable[LINK_NUMBERS];
+  int cfg_bundle[LINK_NUMBERS];
+  int cfg_rate[LINK_NUMBERS];
   int cfg_mrru[BUNDLES];
   int cfg_limit[BUNDLES];
 
   function automatic void shadow_reset();
-    for (int l = 0; l < LINKS; l++) begin
+    for (int l = 0; l < LINK_NUMBERS; l++) begin
       cfg_enable[l] = 1'b0;
       cfg_bundle[l] = 0;
       cfg_rate[l] = 0;
@@ -528,7 +535,7 @@ module mlppp_tb;
   function automatic int active_links(int bundle);
     int count;
     count = 0;
-    for (int l = 0; l < LINKS; l++)
+    for (int l = 0; l < LINK_NUMBERS; l++)
       if (cfg_enable[l] && cfg_bundle[l] == bundle)
         count++;
     return count;
@@ -670,7 +677,7 @@ module mlppp_tb;
   // Framer, transmit side
   // ==========================================================================
 
-  fragment fr_tx_open[LINKS];
+  fragment fr_tx_open[LINK_NUMBERS];
   int      fr_tx_ready_percent;
   bit      fr_tx_hold;
   bit      fr_tx_stalled;
@@ -737,7 +744,7 @@ module mlppp_tb;
     fr_tx_last_beat <= {fr_tx_data, fr_tx_keep, fr_tx_sof, fr_tx_eof, fr_tx_link};
     // a fragment cut by either reset never completes on the line
     if (rst_fr_n !== 1'b1 || rst_core_n !== 1'b1) begin
-      for (int l = 0; l < LINKS; l++)
+      for (int l = 0; l < LINK_NUMBERS; l++)
         fr_tx_open[l] = null;
     end
     fr_tx_ready <= !fr_tx_hold && chance(fr_tx_ready_percent);
@@ -753,6 +760,7 @@ module mlppp_tb;
   int      far_beat;
   bit      far_pause;
   int      far_gap_percent;
+  bit      far_alternate;
   int      far_sequence[BUNDLES];
   int      far_turn[BUNDLES];
   int      far_links[BUNDLES][$];
@@ -810,7 +818,7 @@ module mlppp_tb;
   function automatic void far_links_from_shadow();
     for (int b = 0; b < BUNDLES; b++)
       far_links[b].delete();
-    for (int l = 0; l < LINKS; l++)
+    for (int l = 0; l < LINK_NUMBERS; l++)
       if (cfg_enable[l])
         far_links[cfg_bundle[l]].push_back(l);
   endfunction
@@ -876,7 +884,8 @@ module mlppp_tb;
       far_beat = 0;
       far_busy = 1'b1;
     end
-    if (far_busy && rst_fr_n === 1'b1) begin
+    // with far_alternate, valid drops for a cycle after every beat
+    if (far_busy && rst_fr_n === 1'b1 && !(far_alternate && accepted)) begin
       far_drive();
     end else begin
       fr_rx_valid <= 1'b0;
@@ -948,6 +957,8 @@ module mlppp_tb;
   // ==========================================================================
 
   int     tm_rx_ready_percent;
+  int     tm_rx_toggle;
+  longint tm_rx_beats;
   bit     tm_rx_hold;
   bit     tm_rx_in_packet;
   int     tm_rx_bundle;
@@ -983,6 +994,7 @@ module mlppp_tb;
       if (tm_rx_in_packet && tm_rx_tvalid !== 1'b1)
         tm_rx_gaps++;
       if (tm_rx_tvalid === 1'b1 && tm_rx_tready === 1'b1) begin
+        tm_rx_beats++;
         if (!tm_rx_in_packet) begin
           tm_rx_bundle = tm_rx_tuser;
           tm_rx_gaps = 0;
@@ -1006,7 +1018,10 @@ module mlppp_tb;
     end
     if (rst_core_n !== 1'b1)
       tm_rx_in_packet = 1'b0;
-    tm_rx_tready <= !tm_rx_hold && chance(tm_rx_ready_percent);
+    if (tm_rx_toggle > 0)
+      tm_rx_tready <= !tm_rx_hold && (core_cycle / tm_rx_toggle) % 2 == 0;
+    else
+      tm_rx_tready <= !tm_rx_hold && chance(tm_rx_ready_percent);
   end
 
   // model errors are reported as they appear
@@ -1078,59 +1093,89 @@ module mlppp_tb;
     end
   endfunction
 
+  // The drain waits run in one process of their own, and the tasks only
+  // hand it a request. Every call of a waiting task is expanded in place in
+  // the compiled bench, which this keeps small.
+  bit    drain_request;
+  bit    drain_rx;
+  int    drain_limit;
+  string drain_what;
+
   task automatic wait_tx_drained(int limit_cycles, string what);
-    int waited;
-    bit busy;
-    waited = 0;
-    do begin
-      core_cycles(64);
-      waited += 64;
-      busy = tm_tx_queue.size() > 0 || tm_tx_busy;
-      for (int b = 0; b < BUNDLES; b++)
-        if (tx.outstanding(b) > 0)
-          busy = 1'b1;
-    end while (busy && waited < limit_cycles);
-    if (busy) begin
-      for (int b = 0; b < BUNDLES; b++)
-        if (tx.outstanding(b) > 0)
-          note($sformatf("bundle %0d: %0d transmit packets outstanding, next sequence %0d, %0d pending",
-                         b, tx.outstanding(b), tx.next_sequence[b], tx.pending[b].size()));
-      fail($sformatf("%s: transmit traffic did not drain", what));
-    end
+    drain_rx = 1'b0;
+    drain_limit = limit_cycles;
+    drain_what = what;
+    drain_request = 1'b1;
+    wait (!drain_request);
   endtask
 
   task automatic wait_rx_drained(int limit_cycles, string what);
+    drain_rx = 1'b1;
+    drain_limit = limit_cycles;
+    drain_what = what;
+    drain_request = 1'b1;
+    wait (!drain_request);
+  endtask
+
+  function automatic bit tx_busy();
+    if (tm_tx_queue.size() > 0 || tm_tx_busy)
+      return 1'b1;
+    for (int b = 0; b < BUNDLES; b++)
+      if (tx.outstanding(b) > 0)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic bit rx_busy();
+    if (far_queue.size() > 0 || far_busy)
+      return 1'b1;
+    for (int b = 0; b < BUNDLES; b++)
+      if (rx.released[b].size() > 0)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  initial begin
     int waited;
     bit busy;
-    waited = 0;
-    do begin
-      core_cycles(64);
-      waited += 64;
-      busy = far_queue.size() > 0 || far_busy;
-      for (int b = 0; b < BUNDLES; b++)
-        if (rx.released[b].size() > 0)
-          busy = 1'b1;
-    end while (busy && waited < limit_cycles);
-    if (busy) begin
-      for (int b = 0; b < BUNDLES; b++)
-        if (rx.released[b].size() > 0) begin
-          logic [31:0] status;
-          logic [31:0] counts[COUNTERS];
-          read_reg(status_address(b), status);
-          for (int k = RX_FRAGMENTS; k < COUNTERS; k++)
-            read_reg(counter_address(b, k), counts[k]);
-          note($sformatf("bundle %0d: %0d received packets still expected, model head %0d in state %0d",
-                         b, rx.released[b].size(), rx.head[b], rx.state[b]));
-          note($sformatf("bundle %0d: status 0x%08h, fragments %0d packets %0d lost %0d arrival drops %0d discards %0d over MRRU %0d",
-                         b, status, counts[RX_FRAGMENTS], counts[RX_PACKETS], counts[RX_LOST],
-                         counts[RX_DROP_ARRIVAL], counts[RX_DISCARD], counts[RX_DROP_MRRU]));
-          note($sformatf("bundle %0d: model fragments %0d packets %0d lost %0d arrival drops %0d discards %0d",
-                         b, rx.counter[b][RX_FRAGMENTS], rx.counter[b][RX_PACKETS], rx.counter[b][RX_LOST],
-                         rx.counter[b][RX_DROP_ARRIVAL], rx.counter[b][RX_DISCARD]));
-        end
-      fail($sformatf("%s: received packets did not all leave on tm_rx_", what));
+    drain_request = 1'b0;
+    forever begin
+      wait (drain_request);
+      waited = 0;
+      do begin
+        core_cycles(64);
+        waited += 64;
+        busy = drain_rx ? rx_busy() : tx_busy();
+      end while (busy && waited < drain_limit);
+      if (busy && !drain_rx) begin
+        for (int b = 0; b < BUNDLES; b++)
+          if (tx.outstanding(b) > 0)
+            note($sformatf("bundle %0d: %0d transmit packets outstanding, next sequence %0d, %0d pending",
+                           b, tx.outstanding(b), tx.next_sequence[b], tx.pending[b].size()));
+        fail($sformatf("%s: transmit traffic did not drain", drain_what));
+      end
+      if (busy && drain_rx) begin
+        for (int b = 0; b < BUNDLES; b++)
+          if (rx.released[b].size() > 0) begin
+            logic [31:0] status;
+            logic [31:0] counts[COUNTERS];
+            read_reg(status_address(b), status);
+            for (int k = RX_FRAGMENTS; k < COUNTERS; k++)
+              read_reg(counter_address(b, k), counts[k]);
+            note($sformatf("bundle %0d: %0d received packets still expected, model head %0d in state %0d",
+                           b, rx.released[b].size(), rx.head[b], rx.state[b]));
+            note($sformatf("bundle %0d: status 0x%08h, fragments %0d packets %0d lost %0d arrival drops %0d discards %0d over MRRU %0d",
+                           b, status, counts[RX_FRAGMENTS], counts[RX_PACKETS], counts[RX_LOST],
+                           counts[RX_DROP_ARRIVAL], counts[RX_DISCARD], counts[RX_DROP_MRRU]));
+            note($sformatf("bundle %0d: model fragments %0d packets %0d lost %0d arrival drops %0d discards %0d",
+                           b, rx.counter[b][RX_FRAGMENTS], rx.counter[b][RX_PACKETS], rx.counter[b][RX_LOST],
+                           rx.counter[b][RX_DROP_ARRIVAL], rx.counter[b][RX_DISCARD]));
+          end
+        fail($sformatf("%s: received packets did not all leave on tm_rx_", drain_what));
+      end
+      drain_request = 1'b0;
     end
-  endtask
+  end
 
   task automatic drain_all(string what);
     wait_tx_drained(200000, what);
@@ -1140,22 +1185,33 @@ module mlppp_tb;
 
   // Counter check against both models. Loose counters may differ where the
   // outcome depends on timing that the specification leaves free.
+  function automatic bit quiet_bundle(int bundle);
+    if (active_links(bundle) > 0 || tx.fragments_seen[bundle] != 0)
+      return 1'b0;
+    for (int k = 0; k < COUNTERS; k++)
+      if (tx_count[bundle][k] != 0 || rx.counter[bundle][k] != 0)
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // Bundles with no link and no expected count are left to the sweep at the
+  // end of the run, which keeps the checks in mid-test short.
   task automatic check_counters(string what, bit loose_rx, bit loose_tx);
     logic [31:0] value;
     longint expected;
     for (int b = 0; b < BUNDLES; b++) begin
+      if (quiet_bundle(b))
+        continue;
       for (int k = 0; k < COUNTERS; k++) begin
+        if (k <= TX_DROP_RESET ? loose_tx : loose_rx)
+          continue;
         read_reg(counter_address(b, k), value);
         if (k <= TX_DROP_RESET) begin
-          if (loose_tx)
-            continue;
           expected = k == TX_FRAGMENTS ? tx.fragments_seen[b] : tx_count[b][k];
           // packets dropped for size may or may not count as accepted whole
           if (k == TX_PACKETS && value != 32'(expected) && value == 32'(expected - tx_count[b][TX_DROP_SIZE]))
             continue;
         end else begin
-          if (loose_rx)
-            continue;
           expected = rx.counter[b][k];
         end
         if (value != 32'(expected))
@@ -1168,6 +1224,13 @@ module mlppp_tb;
     end
   endtask
 
+  task automatic check_quiet_counters();
+    for (int b = 0; b < BUNDLES; b++)
+      if (quiet_bundle(b))
+        for (int k = 0; k < COUNTERS; k++)
+          expect_reg(counter_address(b, k), 0, $sformatf("quiet bundle %0d", b));
+  endtask
+
   task automatic check_idle_state(string what);
     logic [31:0] value;
     expect_reg(REG_TX_PAYLOAD_FREE, PAYLOAD_WORDS, {what, ": TX_PAYLOAD_FREE after drain"});
@@ -1178,6 +1241,17 @@ module mlppp_tb;
         fail($sformatf("%s: BUNDLE_STATUS[%0d] reads 0x%08h, expected %0d links in state %0d",
                        what, b, value, active_links(b), rx.state[b]));
     end
+  endtask
+
+  // The member-link count comes from CONFIG, so that every test runs at any
+  // legal value of the design's parameter.
+  task automatic read_link_count();
+    logic [31:0] value;
+    read_reg(REG_CONFIG, value);
+    link_count = int'(value[6:0]);
+    note($sformatf("CONFIG reads 0x%08h, %0d member links", value, link_count));
+    if (link_count < 24 || link_count > LINK_NUMBERS || value != config_value(link_count))
+      fail($sformatf("CONFIG reads 0x%08h, expected 24 to 64 links and 16 bundles", value));
   endtask
 
   // ==========================================================================
@@ -1222,6 +1296,7 @@ module mlppp_tb;
     failures = 0;
     checks_on = 1'b0;
     finished = 1'b0;
+    test_done = 1'b0;
     core_cycle = 0;
     axil_current = null;
     axil_order = 0;
@@ -1244,6 +1319,7 @@ module mlppp_tb;
     far_beat = 0;
     far_pause = 1'b0;
     far_gap_percent = 0;
+    far_alternate = 1'b0;
     rx_open = null;
     fr_rx_beats = 0;
     rx_fragments_accepted = 0;
@@ -1252,11 +1328,13 @@ module mlppp_tb;
     tm_rx_in_packet = 1'b0;
     tm_rx_bundle = 0;
     tm_rx_skipped = 0;
+    tm_rx_toggle = 0;
+    tm_rx_beats = 0;
     window_open = 1'b0;
     window_cycles = 0;
     window_tx_bytes = 0;
     window_rx_bytes = 0;
-    for (int l = 0; l < LINKS; l++)
+    for (int l = 0; l < LINK_NUMBERS; l++)
       fr_tx_open[l] = null;
     for (int b = 0; b < BUNDLES; b++) begin
       tm_tx_serial[b] = 0;
@@ -1277,20 +1355,16 @@ module mlppp_tb;
     note($sformatf("test %s, seed %0d, core period %f ns", test_name, seed, period_ns));
 
     reset_all();
+    read_link_count();
 
-    case (test_name)
-      "workload":         test_workload();
-      "registers":        test_registers();
-      "reset_core":       test_reset_core();
-      "reset_axil":       test_reset_axil();
-      "reset_fr":         test_reset_fr();
-      "rx_loss":          test_rx_loss();
-      "rx_pool":          test_rx_pool();
-      "tx_drops":         test_tx_drops();
-      "tx_balance":       test_tx_balance();
-      "config":           test_config();
-      default:            fail($sformatf("unknown test %s", test_name));
-    endcase
+    if (!(test_name inside {"workload", "registers", "reset_core", "reset_axil", "reset_fr", "rx_loss",
+                            "rx_pool", "tx_drops", "tx_balance", "config", "counterexamples"})) begin
+      fail($sformatf("unknown test %s", test_name));
+      test_done = 1'b1;
+    end
+    -> test_start;
+    wait (test_done);
+    check_quiet_counters();
 
     core_cycles(20);
     finished = 1'b1;
@@ -1300,6 +1374,21 @@ module mlppp_tb;
       $display("BENCH FAIL %0d failures", failures);
     $finish;
   end
+
+  // Each test runs in a process of its own. The simulator compiles every
+  // process into one function, and a single function holding all the tests
+  // takes minutes to compile.
+  initial begin @(test_start); if (test_name == "workload")        begin test_workload();        test_done = 1'b1; end end
+  initial begin @(test_start); if (test_name == "registers")       begin test_registers();       test_done = 1'b1; end end
+  initial begin @(test_start); if (test_name == "reset_core")      begin test_reset_core();      test_done = 1'b1; end end
+  initial begin @(test_start); if (test_name == "reset_axil")      begin test_reset_axil();      test_done = 1'b1; end end
+  initial begin @(test_start); if (test_name == "reset_fr")        begin test_reset_fr();        test_done = 1'b1; end end
+  initial begin @(test_start); if (test_name == "rx_loss")         begin test_rx_loss();         test_done = 1'b1; end end
+  initial begin @(test_start); if (test_name == "rx_pool")         begin test_rx_pool();         test_done = 1'b1; end end
+  initial begin @(test_start); if (test_name == "tx_drops")        begin test_tx_drops();        test_done = 1'b1; end end
+  initial begin @(test_start); if (test_name == "tx_balance")      begin test_tx_balance();      test_done = 1'b1; end end
+  initial begin @(test_start); if (test_name == "config")          begin test_config();          test_done = 1'b1; end end
+  initial begin @(test_start); if (test_name == "counterexamples") begin test_counterexamples(); test_done = 1'b1; end end
 
   initial begin
     longint limit_us;

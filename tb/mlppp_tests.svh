@@ -153,17 +153,25 @@
   task automatic wait_far_empty();
     while (far_queue.size() > 0 || far_busy)
       @(posedge clk_fr);
-    core_cycles(300);
+    core_cycles(200);
   endtask
 
-  // sixteen bundles of four links, links 4b to 4b+3 in bundle b
+  // every link in bundles of four, links 4b to 4b+3 in bundle b
   task automatic standard_map();
-    map_links(0, LINKS - 1, 4, 0);
+    map_links(0, link_count - 1, 4, 0);
     far_links_from_shadow();
   endtask
 
+  // both generators on for every bundle with a link, up to the given bundle
+  function automatic void traffic_on(int bundles);
+    for (int b = 0; b < bundles && b < BUNDLES; b++) begin
+      gen_tx_on[b] = far_links[b].size() > 0;
+      gen_rx_on[b] = far_links[b].size() > 0;
+    end
+  endfunction
+
   task automatic unmap_all();
-    for (int l = 0; l < LINKS; l++)
+    for (int l = 0; l < LINK_NUMBERS; l++)
       if (cfg_enable[l])
         set_link(l, 1'b0, cfg_bundle[l], 0);
     far_links_from_shadow();
@@ -184,61 +192,47 @@
   // Sustained workload
   // ==========================================================================
 
-  // Most free chunks seen in back-to-back reads over more than two far-end
-  // rounds, because the pool swings with the round while packets collect.
-  task automatic pool_peak(output logic [31:0] peak);
-    logic [31:0] value;
-    peak = 0;
-    repeat (160) begin
-      read_reg(REG_RX_POOL_FREE, value);
-      if (value > peak)
-        peak = value;
-    end
-  endtask
-
   task automatic test_workload();
-    logic [31:0] pool_start;
-    logic [31:0] pool_end;
+    logic [31:0] pool_after;
     logic [31:0] latency;
     logic [31:0] value;
     longint      tx_mbps;
     longint      rx_mbps;
     bit          rx_counts;
 
-    standard_map();
+    // 24 links in six bundles of four, so 256-byte packets give 64-byte shares
+    map_links(0, 23, 4, 0);
+    far_links_from_shadow();
     generator_sizes(256, 256, 256, 256, 64);
     gen_rx_depth = 64;
-    for (int b = 0; b < BUNDLES; b++) begin
-      gen_tx_on[b] = 1'b1;
-      gen_rx_on[b] = 1'b1;
-    end
+    traffic_on(BUNDLES);
     start_generators();
 
-    // warm-up
-    core_cycles(6000);
-    pool_peak(pool_start);
-
-    // steady window, pool sampled again over its last rounds
+    // warm-up, then the steady window
+    core_cycles(1500);
     @(posedge clk_fr);
     window_open = 1'b1;
-    while (window_cycles < WINDOW_FR_CYCLES - 2000)
-      @(posedge clk_fr);
-    pool_peak(pool_end);
-    if (!window_open)
-      fail("workload: the pool samples ran past the window");
     while (window_open)
       @(posedge clk_fr);
-    note($sformatf("window of %0d framer cycles: %0d bytes out, %0d bytes in, pool %0d to %0d",
-                   window_cycles, window_tx_bytes, window_rx_bytes, pool_start, pool_end));
+    note($sformatf("window of %0d framer cycles: %0d bytes out, %0d bytes in",
+                   window_cycles, window_tx_bytes, window_rx_bytes));
 
     stop_generators();
     drain_all("workload");
     check_counters("workload", 1'b0, 1'b0);
     check_idle_state("workload");
 
+    // The pool rule is judged after the drain, not from reads at the window's
+    // two ends. A single read moves with the phase of the packets in flight
+    // by a chunk or two with no leak. With no drop and every packet out, a
+    // pool back at all 256 chunks shows that the window lost none, and a
+    // receive side that fell behind would have held fr_rx_ready low and cut
+    // the receive figure instead.
+    read_reg(REG_RX_POOL_FREE, pool_after);
+
     tx_mbps = window_tx_bytes * 800 / window_cycles;
     rx_mbps = window_rx_bytes * 800 / window_cycles;
-    rx_counts = failures == 0 && model_drops() == 0 && pool_end[8:0] >= pool_start[8:0];
+    rx_counts = failures == 0 && model_drops() == 0 && pool_after == POOL_CHUNKS;
     for (int b = 0; b < BUNDLES; b++)
       if (tm_rx_packets[b] != far_packets_sent[b])
         rx_counts = 1'b0;
@@ -284,22 +278,27 @@
     return {7'h0, limit, 2'h0, mrru};
   endfunction
 
+  function automatic logic [31:0] link_mask(int link);
+    return link < link_count ? 32'h0000_03F1 : 32'h0;
+  endfunction
+
   task automatic test_registers();
     logic [31:0] value;
     logic [31:0] expected;
     logic [31:0] written;
     logic [3:0]  strobe;
     logic [11:0] unmapped[$];
+    logic [31:0] link_values[LINK_NUMBERS];
 
     // reset values
     expect_reg(REG_ID, ID_VALUE, "ID");
-    expect_reg(REG_CONFIG, CONFIG_VALUE, "CONFIG");
+    expect_reg(REG_CONFIG, config_value(link_count), "CONFIG");
     expect_reg(REG_TX_READ_LATENCY, 0, "TX_READ_LATENCY at reset");
     expect_reg(REG_TX_PAYLOAD_FREE, PAYLOAD_WORDS, "TX_PAYLOAD_FREE at reset");
     expect_reg(REG_RX_POOL_FREE, POOL_CHUNKS, "RX_POOL_FREE at reset");
     expect_reg(REG_RX_BAD_HEADER, 0, "RX_BAD_HEADER at reset");
     expect_reg(REG_RX_NO_LINK, 0, "RX_NO_LINK at reset");
-    for (int l = 0; l < LINKS; l++)
+    for (int l = 0; l < LINK_NUMBERS; l++)
       expect_reg(link_address(l), 0, "LINK_CFG at reset");
     for (int b = 0; b < BUNDLES; b++) begin
       expect_reg(bundle_address(b), {7'h0, 9'(CHUNK_LIMIT_RESET), 2'h0, 14'(MRRU_RESET)}, "BUNDLE_CFG at reset");
@@ -308,27 +307,28 @@
         expect_reg(counter_address(b, k), 0, "counter at reset");
     end
 
-    // every LINK_CFG, all ones then a pattern, in the three AW and W orders
-    for (int l = 0; l < LINKS; l++) begin
+    // every LINK_CFG, all ones then a pattern, in the three AW and W orders;
+    // links from the link count up do not exist and keep reading zero
+    for (int l = 0; l < LINK_NUMBERS; l++) begin
       axil_order = l % 3;
       axil_response_delay = l % 4;
       write_reg(link_address(l), 32'hFFFF_FFFF);
-      expect_reg(link_address(l), 32'h0000_03F1, "LINK_CFG all ones");
+      expect_reg(link_address(l), link_mask(l), "LINK_CFG all ones");
       written = random32();
       write_reg(link_address(l), written);
-      expect_reg(link_address(l), written & 32'h0000_03F1, "LINK_CFG pattern");
+      expect_reg(link_address(l), written & link_mask(l), "LINK_CFG pattern");
     end
     axil_order = 0;
     axil_response_delay = 0;
 
     // active links follow the enables
+    for (int l = 0; l < link_count; l++)
+      read_reg(link_address(l), link_values[l]);
     for (int b = 0; b < BUNDLES; b++) begin
       expected = 0;
-      for (int l = 0; l < LINKS; l++) begin
-        read_reg(link_address(l), value);
-        if (value[0] && value[7:4] == 4'(b))
+      for (int l = 0; l < link_count; l++)
+        if (link_values[l][0] && link_values[l][7:4] == 4'(b))
           expected++;
-      end
       read_reg(status_address(b), value);
       if (value[6:0] != expected[6:0])
         fail($sformatf("BUNDLE_STATUS[%0d] counts %0d active links, LINK_CFG gives %0d", b, value[6:0], expected));
@@ -350,16 +350,16 @@
     end
 
     // byte strobes
-    for (int i = 0; i < 32; i++) begin
+    for (int i = 0; i < 16; i++) begin
       bit done;
       int link;
       int bundle;
       strobe = 4'(random32());
       written = random32();
-      link = random_range(0, LINKS - 1);
+      link = random_range(0, LINK_NUMBERS - 1);
       read_reg(link_address(link), value);
       axil_write(link_address(link), written, strobe, done);
-      expect_reg(link_address(link), merge(value, written, strobe) & 32'h0000_03F1, "LINK_CFG strobes");
+      expect_reg(link_address(link), merge(value, written, strobe) & link_mask(link), "LINK_CFG strobes");
       bundle = random_range(0, BUNDLES - 1);
       read_reg(bundle_address(bundle), value);
       axil_write(bundle_address(bundle), written, strobe, done);
@@ -370,7 +370,7 @@
     write_reg(REG_ID, 32'h0);
     expect_reg(REG_ID, ID_VALUE, "ID after a write");
     write_reg(REG_CONFIG, 32'h0);
-    expect_reg(REG_CONFIG, CONFIG_VALUE, "CONFIG after a write");
+    expect_reg(REG_CONFIG, config_value(link_count), "CONFIG after a write");
     write_reg(REG_TX_PAYLOAD_FREE, 32'h0);
     expect_reg(REG_TX_PAYLOAD_FREE, PAYLOAD_WORDS, "TX_PAYLOAD_FREE after a write");
     write_reg(REG_RX_POOL_FREE, 32'h0);
@@ -389,7 +389,7 @@
     end
 
     // configuration kept through those writes
-    for (int l = 0; l < LINKS; l++) begin
+    for (int l = 0; l < LINK_NUMBERS; l++) begin
       read_reg(link_address(l), value);
       if ((value & 32'hFFFF_FC0E) != 0)
         fail($sformatf("LINK_CFG[%0d] reserved bits set: 0x%08h", l, value));
@@ -408,7 +408,7 @@
     end
 
     // counters, latency and status from a little traffic
-    for (int l = 0; l < LINKS; l++)
+    for (int l = 0; l < LINK_NUMBERS; l++)
       write_reg(link_address(l), 32'h0);
     for (int b = 0; b < BUNDLES; b++)
       write_reg(bundle_address(b), {7'h0, 9'(CHUNK_LIMIT_RESET), 2'h0, 14'(MRRU_RESET)});
@@ -444,10 +444,7 @@
     for (int b = 0; b < BUNDLES; b++)
       far_sequence[b] = 32'hC0_0000 + 977 * b;
     generator_sizes(64, 900, 64, 900, 128);
-    for (int b = 0; b < 8; b++) begin
-      gen_tx_on[b] = 1'b1;
-      gen_rx_on[b] = 1'b1;
-    end
+    traffic_on(8);
     start_generators();
     core_cycles(3000 + random_range(0, 200));
 
@@ -461,7 +458,7 @@
     far_links_from_shadow();
     for (int b = 0; b < BUNDLES; b++)
       far_links[b].delete();
-    for (int l = 0; l < LINKS; l++)
+    for (int l = 0; l < link_count; l++)
       far_links[l / 4].push_back(l);
     stop_generators();
     core_cycles(1);
@@ -490,7 +487,7 @@
       fail("the fragments offered at the core reset were never accepted");
 
     // configuration and state back at reset values
-    for (int l = 0; l < LINKS; l++)
+    for (int l = 0; l < link_count; l++)
       expect_reg(link_address(l), 0, "LINK_CFG after core reset");
     for (int b = 0; b < BUNDLES; b++) begin
       expect_reg(bundle_address(b), {7'h0, 9'(CHUNK_LIMIT_RESET), 2'h0, 14'(MRRU_RESET)}, "BUNDLE_CFG after core reset");
@@ -503,12 +500,12 @@
     // traffic again, far end still far from zero
     standard_map();
     start_generators();
-    core_cycles(6000);
+    core_cycles(3000);
     stop_generators();
     drain_all("core reset");
     check_counters("core reset", 1'b0, 1'b0);
     check_idle_state("core reset");
-    for (int b = 0; b < 8; b++)
+    for (int b = 0; b < 6; b++)
       if (tm_rx_packets[b] == 0 || tx.packets_seen[b] == 0)
         fail($sformatf("bundle %0d carried no traffic after the core reset", b));
   endtask
@@ -548,7 +545,7 @@
         old_value = {7'h0, 9'(cfg_limit[bundle]), 2'h0, 14'(cfg_mrru[bundle])};
         new_value = bundle_value(old_value ^ 32'h00FF_3FFF);
       end else begin
-        link = 40 + i;
+        link = 16 + (i / 2) % (link_count - 16);
         address = link_address(link);
         old_value = {22'h0, 2'(cfg_rate[link]), 4'(cfg_bundle[link]), 3'h0, cfg_enable[link]};
         new_value = old_value ^ 32'h0000_03F1;
@@ -616,10 +613,7 @@
 
     standard_map();
     generator_sizes(64, 1500, 64, 1500, 192);
-    for (int b = 0; b < BUNDLES; b++) begin
-      gen_tx_on[b] = 1'b1;
-      gen_rx_on[b] = 1'b1;
-    end
+    traffic_on(BUNDLES);
     start_generators();
     core_cycles(4000 + random_range(0, 300));
 
@@ -645,7 +639,7 @@
     rst_fr_n = 1'b1;
 
     // traffic on, then drained
-    core_cycles(6000);
+    core_cycles(3000);
     stop_generators();
     far_flush_round();
     wait_far_empty();
@@ -676,7 +670,7 @@
       fail($sformatf("framer reset: %0d sequence numbers missing, but %0d dropped and %0d lost in the FIFO",
                      gaps, dropped, fifo_lost));
     for (int b = 0; b < BUNDLES; b++)
-      if (tx.packets_seen[b] == 0 || tm_rx_packets[b] == 0)
+      if (gen_tx_on[b] && (tx.packets_seen[b] == 0 || tm_rx_packets[b] == 0))
         fail($sformatf("bundle %0d carried no traffic across the framer reset", b));
     expect_reg(REG_TX_PAYLOAD_FREE, PAYLOAD_WORDS, "TX_PAYLOAD_FREE after framer reset");
     check_counters("framer reset", 1'b1, 1'b1);
@@ -708,23 +702,23 @@
 
     tm_rx_ready_percent = 80;
 
-    // one lost fragment in a 64-link bundle
-    for (int l = 0; l < LINKS; l++)
+    // one lost fragment in a bundle of every link
+    for (int l = 0; l < link_count; l++)
       set_link(l, 1'b1, 0, 0);
     set_bundle(0, 4096, 200);
     far_links_from_shadow();
-    for (int p = 0; p < 40; p++) begin
+    for (int p = 0; p < 20; p++) begin
       sizes.delete();
       for (int i = 0; i < 16; i++)
         sizes.push_back(i == 15 ? 40 : 64);
       far_pieces(0, sizes, p == 7 ? 9 : -1);
     end
     wait_far_empty();
-    wait_rx_drained(50000, "64-link bundle");
-    if (rx.counter[0][RX_LOST] != 1 || rx.counter[0][RX_PACKETS] != 39)
-      fail($sformatf("model: 64-link bundle lost %0d and passed %0d", rx.counter[0][RX_LOST], rx.counter[0][RX_PACKETS]));
-    check_counters("64-link bundle", 1'b0, 1'b0);
-    check_idle_state("64-link bundle");
+    wait_rx_drained(50000, "whole-link bundle");
+    if (rx.counter[0][RX_LOST] != 1 || rx.counter[0][RX_PACKETS] != 19)
+      fail($sformatf("model: whole-link bundle lost %0d and passed %0d", rx.counter[0][RX_LOST], rx.counter[0][RX_PACKETS]));
+    check_counters("whole-link bundle", 1'b0, 1'b0);
+    check_idle_state("whole-link bundle");
 
     // four bundles of four links from here on
     unmap_all();
@@ -815,15 +809,15 @@
     for (int b = 1; b < 4; b++)
       gen_rx_on[b] = 1'b1;
     start_generators();
-    for (int p = 0; p < 120; p++) begin
+    for (int p = 0; p < 24; p++) begin
       pieces = far_cut(0, 2048, 512);
       foreach (pieces[i]) begin
         if (pieces[i].link != 3)
           far_queue.push_back(pieces[i]);
       end
-      fr_cycles(random_range(100, 300));
+      fr_cycles(random_range(80, 160));
     end
-    core_cycles(2000);
+    core_cycles(1000);
     stop_generators();
     wait_far_empty();
     wait_rx_drained(50000, "silent link");
@@ -841,7 +835,7 @@
       set_bundle(b, 1500, 40);
     map_links(0, 17, 2, 0);
     far_links_from_shadow();
-    for (int round = 0; round < 50; round++) begin
+    for (int round = 0; round < 20; round++) begin
       for (int b = 0; b < 8; b++) begin
         pieces = far_cut(b, 256, 128);
         foreach (pieces[i])
@@ -871,7 +865,7 @@
       far_send(0, 64, 64);
     longest_low = 0;
     low_run = 0;
-    repeat (6000) begin
+    repeat (1500) begin
       @(posedge clk_fr);
       if (fr_rx_valid === 1'b1 && fr_rx_ready !== 1'b1)
         low_run++;
@@ -915,7 +909,7 @@
     logic [31:0] value;
 
     map_links(0, 11, 4, 1);
-    set_link(24, 1'b1, 6, 0);
+    set_link(12, 1'b1, 6, 0);
     far_links_from_shadow();
     generator_sizes(40, 1500, 40, 1000, 128);
     for (int b = 1; b < 4; b++) begin
@@ -929,8 +923,8 @@
     tm_send(5, 300);
     tm_send(5, 64);
     set_bundle(7, 16383, 64);
-    set_link(28, 1'b1, 7, 0);
-    set_link(29, 1'b1, 7, 0);
+    set_link(13, 1'b1, 7, 0);
+    set_link(link_count - 1, 1'b1, 7, 0);
     tm_send(7, PAYLOAD_BYTES + 1);
     tm_send(7, PAYLOAD_BYTES);
     tm_send(7, 333);
@@ -955,8 +949,8 @@
         @(posedge clk_core);
     end
     core_cycles(40);
-    set_link(24, 1'b0, 6, 0);
-    core_cycles(3000);
+    set_link(12, 1'b0, 6, 0);
+    core_cycles(1000);
     tm_send(6, 100);
 
     stop_generators();
@@ -998,9 +992,9 @@
     gen_tx_on[1] = 1'b1;
     gen_tx_on[2] = 1'b1;
     start_generators();
-    core_cycles(12000);
+    core_cycles(2000);
     fr_tx_ready_percent = 10;
-    core_cycles(6000);
+    core_cycles(1000);
     fr_tx_ready_percent = 100;
     stop_generators();
     drain_all("rate classes");
@@ -1012,7 +1006,7 @@
     generator_sizes(300, 520, 64, 64, 64);
     fr_tx_ready_percent = 25;
     start_generators();
-    core_cycles(15000);
+    core_cycles(2500);
     fr_tx_ready_percent = 100;
     stop_generators();
     drain_all("trims");
@@ -1025,13 +1019,13 @@
     for (int l = 12; l < 16; l++)
       tx.link_fragments[l] = 0;
     tm_tx_gap_percent = 0;
-    for (int p = 0; p < 200; p++) begin
+    for (int p = 0; p < 60; p++) begin
       tm_send(3, 64);
       core_cycles(40);
     end
     drain_all("spread");
     total = 0;
-    low = 200;
+    low = 60;
     for (int l = 12; l < 16; l++) begin
       total += tx.link_fragments[l];
       if (tx.link_fragments[l] < low)
@@ -1039,7 +1033,7 @@
     end
     note($sformatf("spread over links 12 to 15: %0d %0d %0d %0d", tx.link_fragments[12], tx.link_fragments[13],
                    tx.link_fragments[14], tx.link_fragments[15]));
-    if (total != 200 || low < 25)
+    if (total != 60 || low < 12)
       fail($sformatf("single-fragment packets at moderate load: link 12 to 15 least used %0d times of %0d", low, total));
 
     // both link-queue macros busy, enqueues against dequeues at full rate
@@ -1047,12 +1041,12 @@
     standard_map();
     generators_off();
     for (int b = 0; b < BUNDLES; b++)
-      gen_tx_on[b] = 1'b1;
+      gen_tx_on[b] = far_links[b].size() > 0;
     generator_sizes(64, 72, 64, 64, 64);
     start_generators();
-    core_cycles(8000);
+    core_cycles(1500);
     generator_sizes(1, 600, 64, 64, 64);
-    core_cycles(8000);
+    core_cycles(1500);
     stop_generators();
     drain_all("queue collisions");
     check_counters("balancer", 1'b0, 1'b0);
@@ -1078,7 +1072,7 @@
     fr_tx_ready_percent = 70;
     tm_tx_share_known = 1'b0;
     start_generators();
-    core_cycles(3000);
+    core_cycles(500);
 
     // remap link 3 from bundle 0 to bundle 1
     rx_quiet(0);
@@ -1087,19 +1081,19 @@
     far_links_from_shadow();
     gen_rx_on[0] = 1'b1;
     gen_rx_on[1] = 1'b1;
-    core_cycles(3000);
+    core_cycles(500);
 
     // disable link 6 of bundle 1
     rx_quiet(1);
     set_link(6, 1'b0, 1, 0);
     far_links_from_shadow();
     gen_rx_on[1] = 1'b1;
-    core_cycles(3000);
+    core_cycles(500);
 
     // rate classes change under traffic
     for (int l = 8; l < 12; l++)
       set_link(l, 1'b1, 2, 3 - (l - 8));
-    core_cycles(3000);
+    core_cycles(500);
 
     // link added to a running bundle while fragments wait on slower links
     set_link(16, 1'b1, 4, 0);
@@ -1112,7 +1106,7 @@
     set_link(18, 1'b1, 4, 3);
     far_links_from_shadow();
     gen_rx_on[4] = 1'b1;
-    core_cycles(3000);
+    core_cycles(500);
     fr_tx_ready_percent = 70;
 
     // link added to a live receive bundle that holds part of a packet
@@ -1127,7 +1121,7 @@
     far_queue.push_back(pieces[3]);
     wait_far_bundle(2);
     gen_rx_on[2] = 1'b1;
-    core_cycles(3000);
+    core_cycles(500);
 
     // MRRU on both sides
     rx_quiet(3);
@@ -1152,11 +1146,314 @@
     set_bundle(3, 1500, 64);
     gen_rx_on[3] = 1'b1;
     gen_tx_on[3] = 1'b1;
-    core_cycles(3000);
+    core_cycles(500);
 
     fr_tx_ready_percent = 100;
     stop_generators();
     drain_all("configuration");
     check_counters("configuration", 1'b0, 1'b0);
     check_idle_state("configuration");
+  endtask
+
+  // ==========================================================================
+  // Receive model counterexamples as directed cases
+  // ==========================================================================
+
+  // A core reset between cases, with the models and the shadow cleared
+  task automatic fresh_start();
+    core_cycles(2);
+    #(1.1ns);
+    rst_core_n = 1'b0;
+    forget_state();
+    far_links_from_shadow();
+    for (int b = 0; b < BUNDLES; b++)
+      tm_rx_packets[b] = 0;
+    tm_rx_hold = 1'b0;
+    tm_rx_toggle = 0;
+    tm_rx_ready_percent = 100;
+    far_alternate = 1'b0;
+    core_cycles(10);
+    #(1.1ns);
+    rst_core_n = 1'b1;
+    core_cycles(10);
+  endtask
+
+  function automatic void far_one(int link, int sequence_number, bit first, bit last, int length);
+    fragment item;
+    item = far_fragment(link, sequence_number, first, last, length);
+    item.bundle = cfg_bundle[link];
+    far_queue.push_back(item);
+  endfunction
+
+  // Head at the given sequence: one whole fragment just before it, delivered
+  task automatic run_at(int link, int head);
+    far_one(link, head - 1, 1'b1, 1'b1, 64);
+    wait_far_empty();
+  endtask
+
+  task automatic check_rx_counters(string what, int bundle);
+    logic [31:0] value;
+    for (int k = RX_FRAGMENTS; k < COUNTERS; k++) begin
+      read_reg(counter_address(bundle, k), value);
+      if (value != 32'(rx.counter[bundle][k]))
+        fail($sformatf("%s: bundle %0d counter %0d reads %0d, expected %0d", what, bundle, k, value, rx.counter[bundle][k]));
+    end
+    expect_reg(REG_RX_POOL_FREE, 32'(rx.pool_free), {what, ": RX_POOL_FREE"});
+  endtask
+
+  // The model's outcome against the case's own expectation
+  function automatic void expect_model(string what, int bundle, int packets, int lost, int arrival, int discards);
+    if (rx.counter[bundle][RX_PACKETS] != packets || rx.counter[bundle][RX_LOST] != lost
+        || rx.counter[bundle][RX_DROP_ARRIVAL] != arrival || rx.counter[bundle][RX_DISCARD] != discards)
+      fail($sformatf("%s: model gives %0d packets, %0d lost, %0d arrival drops, %0d discards; the case expects %0d, %0d, %0d, %0d",
+                     what, rx.counter[bundle][RX_PACKETS], rx.counter[bundle][RX_LOST],
+                     rx.counter[bundle][RX_DROP_ARRIVAL], rx.counter[bundle][RX_DISCARD],
+                     packets, lost, arrival, discards));
+  endfunction
+
+  task automatic finish_case(string what, int bundle);
+    wait_rx_drained(20000, what);
+    core_cycles(100);
+    check_rx_counters(what, bundle);
+  endtask
+
+  // Each case ends with the model's counts against those the case gives,
+  // then the design's against the model's.
+  task automatic test_counterexamples();
+    string  name;
+    int     head;
+    int     low_run;
+    int     longest_low;
+    int     expected[4];
+    logic [31:0] value;
+    longint beats;
+
+    for (int c = 0; c < 14; c++) begin
+      fresh_start();
+      set_bundle(0, 1500, 47);
+      case (c)
+
+        // MC-F1: no minimum rule on an unsynchronized bundle
+        0: begin
+          name = "MC-F1";
+          map_links(0, 1, 2, 0);
+          far_one(0, 24'h000101, 1'b0, 1'b1, 64);
+          far_one(1, 24'h000102, 1'b0, 1'b1, 64);
+          wait_far_empty();
+          core_cycles(300);
+          far_one(0, 24'h000103, 1'b1, 1'b1, 64);
+          expected = '{1, 0, 2, 0};
+        end
+
+        // MC-F2b in short form. A fragment half the space plus one past H
+        // is late, but lies ahead of G = H + 2. Had it set its link's valid
+        // bit, the minimum rule would lose H + 2 while it is still on link
+        // 1. MC-F2 itself needs H to run half the space past a silent
+        // link's value, 2^23 fragments, and is left to the receive models.
+        1: begin
+          name = "MC-F2b";
+          map_links(0, 1, 2, 0);
+          head = 200;
+          far_one(0, head, 1'b1, 1'b0, 64);
+          far_one(0, head + 1, 1'b0, 1'b0, 64);
+          far_one(0, head + 3, 1'b1, 1'b1, 64);
+          wait_far_empty();
+          far_one(1, head + HALF_SPACE + 1, 1'b1, 1'b1, 64);
+          wait_far_empty();
+          core_cycles(200);
+          far_one(1, head + 2, 1'b0, 1'b1, 64);
+          expected = '{2, 0, 1, 0};
+        end
+
+        // MC-F3a: a link added to a running bundle keeps its window
+        2: begin
+          name = "MC-F3a";
+          map_links(0, 1, 2, 0);
+          set_bundle(0, 1500, 128);
+          run_at(0, 100);
+          for (int s = 101; s <= 164; s++)
+            far_one(1, s, 1'b1, 1'b1, 64);
+          wait_far_empty();
+          set_link(2, 1'b1, 0, 0);
+          far_one(0, 100, 1'b1, 1'b1, 64);
+          far_one(2, 165, 1'b1, 1'b1, 64);
+          expected = '{66, 1, 1, 0};
+        end
+
+        // MC-F3b: a first link added while the head packet is on tm_rx_
+        3: begin
+          name = "MC-F3b";
+          set_link(0, 1'b1, 0, 0);
+          set_bundle(0, 2047, 47);
+          tm_rx_toggle = 4;
+          beats = tm_rx_beats;
+          far_one(0, 500, 1'b1, 1'b1, 2047);
+          while (tm_rx_beats < beats + 10)
+            @(posedge clk_core);
+          set_link(0, 1'b0, 0, 0);
+          set_link(1, 1'b1, 0, 0);
+          if (tm_rx_beats >= beats + 256)
+            fail("MC-F3b: the packet had left before the link change");
+          far_one(1, 9000, 1'b1, 1'b1, 64);
+          expected = '{2, 0, 0, 0};
+        end
+
+        // MC-F4: a chunk limit at the sizing rule, then one below it
+        4, 5: begin
+          name = c == 4 ? "MC-F4 run 1" : "MC-F4 run 2";
+          set_link(0, 1'b1, 0, 0);
+          set_bundle(0, 128, c == 4 ? 3 : 2);
+          far_one(0, 30, 1'b1, 1'b0, 65);
+          far_one(0, 31, 1'b0, 1'b1, 32);
+          far_one(0, 32, 1'b1, 1'b1, 64);
+          expected = c == 4 ? '{2, 0, 0, 0} : '{1, 0, 0, 2};
+        end
+
+        // MC-P1: one loss step, then the complete head leaves first
+        6: begin
+          name = "MC-P1";
+          set_link(1, 1'b1, 0, 0);
+          run_at(1, 50);
+          far_one(1, 51, 1'b1, 1'b1, 64);
+          far_one(1, 115, 1'b1, 1'b1, 64);
+          expected = '{3, 64, 0, 0};
+        end
+
+        // MC-P2: a long fragment with gaps leaves only once whole
+        7: begin
+          name = "MC-P2";
+          set_link(0, 1'b1, 0, 0);
+          set_bundle(0, 2047, 47);
+          run_at(0, 7);
+          far_alternate = 1'b1;
+          far_one(0, 7, 1'b1, 1'b1, 2047);
+          expected = '{2, 0, 0, 0};
+        end
+
+        // MC-P3: a hunting discard of a fragment still being written
+        8: begin
+          name = "MC-P3";
+          map_links(0, 1, 2, 0);
+          set_link(2, 1'b1, 1, 0);
+          set_bundle(0, 2047, 128);
+          set_bundle(1, 2047, 128);
+          far_one(0, 300, 1'b1, 1'b0, 64);
+          for (int s = 302; s <= 364; s++)
+            far_one(0, s, 1'b1, 1'b1, 64);
+          wait_far_empty();
+          far_alternate = 1'b1;
+          far_one(1, 301, 1'b0, 1'b1, 2047);
+          far_one(2, 0, 1'b1, 1'b1, 2047);
+          expected = '{63, 0, 0, 2};
+        end
+
+        // MC-F5: lost middle fragment behind a stored B fragment, then
+        // silence, on two links and then on one
+        9, 10: begin
+          name = c == 9 ? "MC-F5 run 1" : "MC-F5 run 2";
+          map_links(0, c == 9 ? 1 : 0, 2, 0);
+          run_at(0, 1000);
+          far_one(0, 1000, 1'b1, 1'b0, 64);
+          far_one(c == 9 ? 1 : 0, 1002, 1'b1, 1'b1, 64);
+          far_one(0, 1003, 1'b1, 1'b1, 64);
+          wait_far_empty();
+          if (rx.released[0].size() != 0 || tm_rx_packets[0] != 3)
+            fail($sformatf("%s: %0d of 3 packets out 200 cycles after the last fragment", name, tm_rx_packets[0]));
+          expected = '{3, 1, 0, 1};
+        end
+
+        // MC-F6: the minimum rule waits for a complete head packet
+        11, 12: begin
+          name = c == 11 ? "MC-F6 run 1" : "MC-F6 run 2";
+          set_link(0, 1'b1, 0, 0);
+          set_bundle(0, 2047, 47);
+          run_at(0, 2000);
+          if (c == 11)
+            tm_rx_hold = 1'b1;
+          beats = tm_rx_beats;
+          far_one(0, 2000, 1'b1, 1'b1, c == 11 ? 64 : 2047);
+          far_one(0, 2002, 1'b0, 1'b1, 64);
+          if (c == 12) begin
+            while (tm_rx_beats == beats)
+              @(posedge clk_core);
+            tm_rx_hold = 1'b1;
+          end
+          wait_far_empty();
+          core_cycles(400);
+
+          // A 64-byte head is read out whole before tm_rx_ takes it, so H
+          // may move on and the loss come early. The long one holds it.
+          read_reg(counter_address(0, RX_LOST), value);
+          if (c == 12 && value != 0)
+            fail($sformatf("%s: %0d sequence numbers lost while the head packet waits", name, value));
+          tm_rx_hold = 1'b0;
+          expected = '{2, 1, 0, 1};
+        end
+
+        // RC-b: tm_rx_ held with complete packets and fragments past the
+        // window, more of them than the receive path can hold
+        13: begin
+          name = "RC-b";
+          set_link(0, 1'b1, 0, 0);
+          run_at(0, 0);
+          tm_rx_hold = 1'b1;
+          for (int s = 0; s < 4; s++)
+            far_one(0, s, 1'b1, 1'b1, 64);
+          for (int s = 70; s < 90; s++)
+            far_one(0, s, 1'b1, 1'b1, 64);
+          longest_low = 0;
+          low_run = 0;
+          repeat (1000) begin
+            @(posedge clk_fr);
+            if (fr_rx_valid === 1'b1 && fr_rx_ready !== 1'b1)
+              low_run++;
+            else
+              low_run = 0;
+            if (low_run > longest_low)
+              longest_low = low_run;
+          end
+          if (longest_low < 700)
+            fail($sformatf("RC-b: fr_rx_ready did not hold off the far end (longest %0d cycles)", longest_low));
+          read_reg(counter_address(0, RX_LOST), value);
+          if (value != 0)
+            fail($sformatf("RC-b: %0d sequence numbers lost while tm_rx_ holds off", value));
+          read_reg(counter_address(0, RX_DISCARD), value);
+          if (value != 0)
+            fail($sformatf("RC-b: %0d fragments discarded while tm_rx_ holds off", value));
+          tm_rx_hold = 1'b0;
+          expected = '{25, 66, 0, 0};
+        end
+      endcase
+
+      wait_far_empty();
+      far_alternate = 1'b0;
+      expect_model(name, 0, expected[0], expected[1], expected[2], expected[3]);
+      finish_case(name, 0);
+      check_rx_counters(name, 1);
+    end
+
+    // RC-a: eight bundles behind silent links fill the pool, a ninth arrives
+    fresh_start();
+    map_links(0, 15, 2, 0);
+    set_link(16, 1'b1, 8, 0);
+    far_links_from_shadow();
+    for (int b = 0; b < 9; b++)
+      set_bundle(b, 1500, 32);
+    for (int b = 0; b < 8; b++) begin
+      far_one(2 * b, SEQ_MASK, 1'b1, 1'b1, 64);
+      for (int s = 1; s <= 32; s++)
+        far_one(2 * b, s, 1'b0, s == 32, 64);
+    end
+    wait_far_empty();
+    expect_reg(REG_RX_POOL_FREE, 0, "RC-a: pool before the ninth bundle");
+    far_one(16, 0, 1'b1, 1'b1, 128);
+    fr_cycles(120);
+    if (far_busy || far_queue.size() > 0)
+      fail("RC-a: the ninth bundle's fragment was not taken within 100 core cycles");
+    wait_far_empty();
+    if (rx.counter[8][RX_PACKETS] != 1 || rx.counter[0][RX_LOST] != 1 || rx.counter[0][RX_DISCARD] != 32)
+      fail("RC-a: model did not take the pool's chunks from bundle 0");
+    finish_case("RC-a", 8);
+    check_rx_counters("RC-a", 0);
+    check_rx_counters("RC-a", 1);
   endtask

@@ -2,11 +2,12 @@
 // reset_window.sv : clock edges at which a domain is surely in reset
 // ============================================================================
 
-// The design takes a reset two edges after the pin falls and leaves it two
-// edges after the pin rises. One extra edge of margin is allowed at the fall.
+// The design takes a reset three edges after the pin falls and leaves it
+// three edges after the pin rises. A ready output whose flop follows the
+// FIFO's free count falls one edge later, so the fall allows one extra edge.
 module reset_window #(
   parameter int FALL_EDGES = 4,
-  parameter int RISE_EDGES = 2
+  parameter int RISE_EDGES = 3
 ) (
   input  logic clk,
   input  logic rst_n,
