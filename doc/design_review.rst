@@ -28,7 +28,7 @@ the flow run that covers the finding.
        bundle could hold the whole pool.
      - Every fragment updates its link's latest sequence. Per-bundle chunk
        limit. A full window or a bundle at its limit declares the head lost.
-     - rx_loss, rx_pool, model
+     - rx_loss, rx_pool, counterexamples, receive models
    * - R2
      - high
      - The head packet streamed out before it was complete, so a later loss
@@ -109,7 +109,8 @@ the flow run that covers the finding.
        allowed.
      - Early clock branch for every SRAM clock pin, leading its A_DOUT flops
        by 0.2 to 0.4 ns.
-     - Placed timing now; the clock-tree run is still to come
+     - Clock stage of the layout flow and the project's clock check, which
+       reports the lead of every SRAM
    * - R14
      - medium
      - The single-port link-queue and reorder macros were written and read
@@ -123,14 +124,14 @@ the flow run that covers the finding.
        silent link and a fragment for a ninth bundle waited for good.
      - Pool rule: if no head packet is complete, the bundle holding the most
        chunks takes a loss step.
-     - rx_pool, model
+     - rx_pool, counterexamples (RC-a), receive models
    * - S2
      - high
      - With tm_rx_ held back, a fragment beyond the window declared a
        complete head packet lost.
      - The overflow rule waits while the head packet is complete or being
        sent, and fr_rx_ready falls instead.
-     - rx_pool, model
+     - rx_pool, counterexamples (RC-b), receive models
    * - S3
      - medium
      - An asynchronous reset assertion cleared flops in mid-capture by
@@ -143,14 +144,15 @@ the flow run that covers the finding.
      - Links not yet heard from were left out of the minimum, so a fragment
        in transit on a slow link was declared lost.
      - No loss from the minimum until every enabled link of the bundle has a
-       valid latest sequence.
-     - config, model
+       valid latest sequence, and a link joining a bundle that has one keeps
+       the bundle's window.
+     - config, counterexamples (MC-F3), receive models
    * - S5
      - medium
      - A packet within the MRRU in 72-byte fragments needed more chunks than
        the bundle's limit.
      - Chunk-limit sizing rule in the specification, section 4.5.
-     - rx_pool
+     - rx_pool, counterexamples (MC-F4)
    * - S6
      - medium
      - At moderate load every single-fragment packet went to the lowest

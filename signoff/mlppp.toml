@@ -56,8 +56,33 @@ output_ns = [0.0, 10.0]
 extra_rules = false
 
 # ============================================================================
+# Structure
+# ============================================================================
+
+[[allow]]
+what = "constant_output"
+names = ["axil_bresp", "axil_rresp", "fr_tx_link[6]", "fr_tx_link[7]"]
+reason = "every AXI4-Lite response is OKAY, and link numbers are 6 bits wide, so these outputs are constant by the interface description"
+
+[[allow]]
+what = "unread_input"
+names = ["axil_araddr[0]", "axil_araddr[1]", "axil_awaddr[0]", "axil_awaddr[1]",
+         "axil_wdata[14]", "axil_wdata[15]", "axil_wdata[25]", "axil_wdata[26]", "axil_wdata[27]",
+         "axil_wdata[28]", "axil_wdata[29]", "axil_wdata[30]", "axil_wdata[31]"]
+reason = "registers are word-addressed, and no writable register has a field in these data bits"
+
+# ============================================================================
 # Crossings
 # ============================================================================
+
+# In functional mode the scan outputs carry the last flop of each chain, which
+# can be a FIFO register of the other clock; nothing reads them in that mode.
+[[crossing]]
+scheme = "other"
+from = ["u_tx_fifo.rd_data*", "u_rx_fifo.storage*"]
+to = ["scan_out*"]
+modes = ["func"]
+reason = "scan outputs are read only in shift mode, where every chain runs on the scan clock"
 
 [[crossing]]
 scheme = "synchroniser"
