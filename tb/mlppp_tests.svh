@@ -966,6 +966,24 @@
     tx_count[6][TX_DROP_NOLINK] = value;
     if (tx.expected[5].size() != 0 || tx.expected[7].size() != 0)
       fail("transmit drops: a packet that must be dropped is still expected");
+
+    // Every packet record taken while the framer holds off, twice, so that
+    // the record pointers wrap at a different place each time
+    for (int round = 0; round < 2; round++) begin
+      longint accepted;
+      accepted = tm_tx_packets_total;
+      fr_tx_hold = 1'b1;
+      for (int p = 0; p < 100; p++)
+        tm_send(1, 1 + p % 8);
+      core_cycles(1500);
+      note($sformatf("packet records: %0d of 100 small packets taken while fr_tx_ready is low",
+                     tm_tx_packets_total - accepted));
+      if (tm_tx_packets_total - accepted < 64 || tm_tx_packets_total - accepted >= 100)
+        fail($sformatf("packet records: %0d of 100 small packets taken while fr_tx_ready is low",
+                       tm_tx_packets_total - accepted));
+      fr_tx_hold = 1'b0;
+      drain_all("packet records");
+    end
     check_counters("transmit drops", 1'b0, 1'b0);
     check_idle_state("transmit drops");
   endtask
@@ -1228,7 +1246,7 @@
     logic [31:0] value;
     longint beats;
 
-    for (int c = 0; c < 14; c++) begin
+    for (int c = 0; c < 15; c++) begin
       fresh_start();
       set_bundle(0, 1500, 47);
       case (c)
@@ -1423,6 +1441,21 @@
           tm_rx_hold = 1'b0;
           expected = '{25, 66, 0, 0};
         end
+
+        // A link whose latest number lies behind the first missing one
+        // still holds the minimum, so H + 2 must wait for link 15.
+        14: begin
+          name = "link behind";
+          map_links(14, 15, 2, 0);
+          run_at(14, 400);
+          far_one(14, 400, 1'b1, 1'b0, 64);
+          far_one(15, 401, 1'b0, 1'b0, 64);
+          far_one(14, 403, 1'b1, 1'b1, 64);
+          wait_far_empty();
+          core_cycles(300);
+          far_one(15, 402, 1'b0, 1'b1, 64);
+          expected = '{3, 0, 0, 0};
+        end
       endcase
 
       wait_far_empty();
@@ -1456,4 +1489,101 @@
     finish_case("RC-a", 8);
     check_rx_counters("RC-a", 0);
     check_rx_counters("RC-a", 1);
+
+    // Counter carries: a long loss on bundle 8, many packets on bundle 6
+    fresh_start();
+    set_link(12, 1'b1, 6, 0);
+    set_link(16, 1'b1, 8, 0);
+    far_links_from_shadow();
+    set_bundle(6, 1500, 47);
+    set_bundle(8, 1500, 47);
+    run_at(16, 1000);
+    far_one(16, 1000, 1'b1, 1'b1, 64);
+    far_one(16, 1400, 1'b1, 1'b1, 64);
+    for (int s = 0; s < 300; s++)
+      far_one(12, 5000 + s, 1'b1, 1'b1, 24);
+    wait_far_empty();
+    expect_model("counter carries", 8, 3, 399, 0, 0);
+    expect_model("counter carries", 6, 300, 0, 0, 0);
+    finish_case("counter carries", 8);
+    check_rx_counters("counter carries", 6);
+
+    // Loss on every bundle at once, each with a stored B fragment at slot
+    // 23 that the loss discards
+    fresh_start();
+    for (int b = 0; b < BUNDLES; b++) begin
+      set_link(b, 1'b1, b, 0);
+      set_bundle(b, 1500, 47);
+    end
+    far_links_from_shadow();
+    for (int b = 0; b < BUNDLES; b++)
+      far_one(b, 64 * b + 1046, 1'b1, 1'b1, 64);
+    wait_far_empty();
+    for (int b = 0; b < BUNDLES; b++)
+      far_one(b, 64 * b + 1047, 1'b1, 1'b0, 48 + 8 * b);
+    for (int b = 0; b < BUNDLES; b++) begin
+      far_one(b, 64 * b + 1049, 1'b1, 1'b1, 40);
+      far_one(b, 64 * b + 1050, 1'b1, 1'b0, 72);
+    end
+    for (int b = 0; b < BUNDLES; b++)
+      far_one(b, 64 * b + 1051, 1'b0, 1'b1, 16 + 4 * b);
+    wait_far_empty();
+    for (int b = 0; b < BUNDLES; b++)
+      expect_model("every bundle", b, 3, 1, 0, 1);
+    wait_rx_drained(20000, "every bundle");
+    core_cycles(100);
+    for (int b = 0; b < BUNDLES; b++)
+      check_rx_counters("every bundle", b);
+
+    // The overflow rule on every bundle with a B fragment in slot H (23),
+    // then packets of one to four fragments beyond the window
+    fresh_start();
+    for (int b = 0; b < BUNDLES; b++) begin
+      set_link(b, 1'b1, b, 0);
+      set_bundle(b, 1500, 47);
+    end
+    far_links_from_shadow();
+    for (int b = 0; b < BUNDLES; b++)
+      far_one(b, 64 * b + 3094, 1'b1, 1'b1, 64);
+    wait_far_empty();
+    for (int b = 0; b < BUNDLES; b++)
+      far_one(b, 64 * b + 3095, 1'b1, 1'b0, 64);
+    for (int i = 0; i < 12; i++)
+      for (int b = 0; b < BUNDLES; b++)
+        far_one(b, 64 * b + 3165 + i, i % (b % 4 + 1) == 0, (i + 1) % (b % 4 + 1) == 0, 32 + 4 * i);
+    wait_far_empty();
+    for (int b = 0; b < BUNDLES; b++)
+      expect_model("overflow on every bundle", b, 1 + 12 / (b % 4 + 1), 69, 0, 1);
+    wait_rx_drained(20000, "overflow on every bundle");
+    core_cycles(100);
+    for (int b = 0; b < BUNDLES; b++)
+      check_rx_counters("overflow on every bundle", b);
+
+    // Every slot of every bundle, first with whole packets, then with packets
+    // of three fragments whose B slots differ between neighbouring bundles
+    fresh_start();
+    for (int b = 0; b < BUNDLES; b++) begin
+      set_link(b, 1'b1, b, 0);
+      set_bundle(b, 1500, 47);
+    end
+    far_links_from_shadow();
+    for (int b = 0; b < BUNDLES; b++)
+      far_one(b, 64 * b + 5007, 1'b1, 1'b1, 16);
+    wait_far_empty();
+    for (int i = 0; i < 129; i++)
+      for (int b = 0; b < BUNDLES; b++) begin
+        int step;
+        step = i - 64 - b % 3;
+        if (step < 0)
+          far_one(b, 64 * b + 5008 + i, 1'b1, 1'b1, 8);
+        else if (step < 63)
+          far_one(b, 64 * b + 5008 + i, step % 3 == 0, step % 3 == 2, 8 + i % 8);
+      end
+    wait_far_empty();
+    for (int b = 0; b < BUNDLES; b++)
+      expect_model("every slot", b, 86 + b % 3, 0, 0, 0);
+    wait_rx_drained(20000, "every slot");
+    core_cycles(100);
+    for (int b = 0; b < BUNDLES; b++)
+      check_rx_counters("every slot", b);
   endtask
