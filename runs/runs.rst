@@ -1,0 +1,55 @@
+=====================================================
+Runs
+=====================================================
+
+Each run that decided something has a record beside this table. Slack is at
+the slow corner and hold at the fast corner, in ns. Area is the core area.
+
+.. list-table:: Runs of the layout flow and the sign-off command
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold WNS
+     - Overflow
+     - DRC
+     - Area (mm2)
+   * - 01 first synthesis, 64 links
+     - cee9042
+     - Synthesis, 196,325 cells
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - 02 first placement, 64 links
+     - 64baa1e
+     - Placement
+     - −8.343
+     - −1075.4
+     - 
+     - 
+     - 
+     - 8.34
+   * - 03 placement, 24 links
+     - a42667e
+     - Placement, 169,313 instances
+     - +0.113
+     - 0
+     - 
+     - 1% of the die over 100%
+     - 
+     - 7.77
+   * - 04 routed, whole sign-off run
+     - 38a182a, bench c180fa6
+     - GDS, sign-off
+     - +0.581 (flow); functional setup met in sign-off
+     - 0
+     - +0.121 (flow); shift mode −1.040 in sign-off
+     - 0
+     - 0 router violations
+     - 7.77
