@@ -40,7 +40,7 @@ Sign-off results, by check:
 
    PASS  bench, equiv, coverage, gatesim, size, placement, macros, grid,
          antenna, parasitics, corners, routing, power, ir, constrained,
-         sdc, exceptions
+         sdc, exceptions, drc (main rules), lvs
    FAIL  slack       hold/shift: -1.040 ns (slow), 89 endpoints;
                      output_hold/shift: -0.451 ns, 71 fr_tx_ outputs
    FAIL  clocks      port_skew/shift/clk_scan: 1.210 ns (at most 1.2)
