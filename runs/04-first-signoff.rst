@@ -66,6 +66,9 @@ reset scheme open. New directed cases raised the mutant score to 26 of 30
 and 16 of 20 (commit 30e03de, mutant check run alone). The rest stands in
 ``signoff/pending``.
 
-Not checked in this run: the equivalence tool's own proof of the final netlist
+The sign-off's RTL check (the final netlist against the RTL, by proof and
+random runs) had not finished after 100 minutes when this record was written,
+so its verdict is not known. Not checked in this run: the equivalence tool's
+own proof of the final netlist
 against the RTL, which gave no answer within its 1,800 s budget; the drop
 with the chip's TopMetal2 grid in front of the block's pins.
