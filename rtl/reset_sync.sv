@@ -29,6 +29,18 @@ module reset_sync #(
     copy <= {COPIES{stable}};
   end
 
-  assign rst_out_n = scan_mode ? {COPIES{rst_in_n}} : copy;
+  // The bypass is one kit multiplexer for each copy, so that synthesis can't
+  // merge it with the logic behind it. A merged form can keep a redundant
+  // term from the pin to the output, which is then a path from the
+  // asynchronous pin to the loads that no synchronizer stands on, although
+  // scan_mode is low.
+  for (genvar i = 0; i < COPIES; i++) begin : g_bypass
+    sg13g2_mux2_1 u_bypass (
+      .A0 (copy[i]),
+      .A1 (rst_in_n),
+      .S  (scan_mode),
+      .X  (rst_out_n[i])
+    );
+  end
 
 endmodule
