@@ -13,6 +13,7 @@ CORE_HEIGHT ?=
 TOP       := $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["top"])' $(DESIGN_JSON))
 RTL_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
 SDC_FILE  := constraints/func.sdc
+SHIFT_SDC := constraints/shift.sdc
 
 KIT_DIR     := $(BUILD)/kit
 SYNTH_DIR   := $(BUILD)/synth
@@ -26,12 +27,12 @@ PICTURE   := QT_QPA_PLATFORM=offscreen $(OPENROAD)
 # The tool layer names its own targets from the folders above.
 include tools/tools.mk
 
-STAGE_ENV = KIT_DIR=$(KIT_DIR) STAGE_DIR=$(PLACE_DIR) TOP=$(TOP) SDC_FILE=$(SDC_FILE) \
+STAGE_ENV = KIT_DIR=$(KIT_DIR) STAGE_DIR=$(PLACE_DIR) TOP=$(TOP) SDC_FILE=$(SDC_FILE) SHIFT_SDC_FILE=$(SHIFT_SDC) \
             NETLIST=$(SYNTH_DIR)/synth.v THREADS=$(THREADS) \
             CORE_WIDTH=$(CORE_WIDTH) CORE_HEIGHT=$(CORE_HEIGHT) \
             LEADS_FILE=$(PLACE_DIR)/6_eco_leads.txt
 
-FLOW_COMMON := flow/settings.tcl flow/setup.tcl $(SDC_FILE) $(KIT_DIR)/memories.txt
+FLOW_COMMON := flow/settings.tcl flow/setup.tcl $(SDC_FILE) $(SHIFT_SDC) $(KIT_DIR)/memories.txt
 
 # Each stage runs when the hash of its inputs' content changes, not their
 # dates. The hash file is rewritten only then, so make's date test on it
@@ -248,6 +249,7 @@ test-checks: $(KIT_DIR)/memories.txt
 	  --log tests/cases/flow/stage.log --pending tests/cases/flow/pending > $(CHECK_DIR)/flow_faults.log 2>&1
 	grep -q 'router_violations  *FAIL' $(CHECK_DIR)/flow_faults.log
 	grep -q 'setup slow  *FAIL' $(CHECK_DIR)/flow_faults.log
+	grep -q 'hold shift_slow  *FAIL' $(CHECK_DIR)/flow_faults.log
 	grep -q 'unmatched_constraints  *FAIL' $(CHECK_DIR)/flow_faults.log
 	grep -q 'hold fast  *open' $(CHECK_DIR)/flow_faults.log
 	@echo "Every check failed on its bad input."

@@ -9,6 +9,7 @@ read_timing_views {slow fast}
 
 set ::clock_tree_built 1
 read_stage $stage_dir/6_eco.odb
+read_shift_mode {slow fast}
 
 set_dont_use $::flow(dont_use)
 

@@ -93,6 +93,15 @@ foreach iterm $sram_pins {
 balance_trunk [dict get $axil_trunk feed_pin] \
   [crossing_registers clk_axil clk_core] [crossing_registers clk_core clk_axil] slow
 
+# In shift mode one scan clock drives all three pins, so clk_fr is delayed at
+# its root until its FIFO registers are clocked with the core registers
+# across the FIFOs. Left early, its registers missed hold into the core's
+# synchronizers by 1 ns and its ports broke the shift mode's port skew.
+set fr_root_pins [get_pins -of_objects [get_nets -of_objects [get_ports clk_fr]] -filter "direction == input"]
+lassign [pad_clock $fr_root_pins [crossing_registers clk_fr clk_core] \
+  [mean_arrival [crossing_registers clk_core clk_fr] slow] $::cts(fr_balance) slow] reached added
+puts [format "Clock balance: clk_fr at %.3f ns, %d delay cells" $reached [llength $added]]
+
 detailed_placement
 check_placement
 
@@ -104,6 +113,7 @@ check_placement
 # constraints are read again before any repair.
 set ::clock_tree_built 1
 read_constraints
+read_shift_mode {slow fast}
 
 estimate_parasitics -placement
 repair_timing -setup

@@ -150,12 +150,23 @@ proc connect_chain {block flops in_port out_port} {
     set net [odb::dbNet_create $block $in_port]
     $scan_in connect $net
   }
+  set first [lindex $flops 0]
   foreach flop $flops {
     set scd [$flop findITerm SCD]
     $scd disconnect
     $scd connect $net
     set net [flop_output $block $flop]
   }
+
+  # The ports were buffered before the chains existed, so each scan port gets
+  # its own buffer here, beside its pin.
+  set in_buffer [port_buffer $block $scan_in]
+  set in_net [[$first findITerm SCD] getNet]
+  [$first findITerm SCD] disconnect
+  [$in_buffer findITerm A] connect $in_net
+  set buffered [odb::dbNet_create $block [$in_buffer getName]_net]
+  [$in_buffer findITerm X] connect $buffered
+  [$first findITerm SCD] connect $buffered
 
   # The RTL ties scan_out low until the chains exist.
   set scan_out [$block findBTerm $out_port]
@@ -178,5 +189,22 @@ proc connect_chain {block flops in_port out_port} {
       odb::dbNet_destroy $old
     }
   }
-  $scan_out connect $net
+  set out_buffer [port_buffer $block $scan_out]
+  [$out_buffer findITerm A] connect $net
+  set buffered [odb::dbNet_create $block [$out_buffer getName]_net]
+  [$out_buffer findITerm X] connect $buffered
+  $scan_out connect $buffered
+}
+
+proc port_buffer {block bterm} {
+  set master [[ord::get_db] findMaster $::scan(port_buffer)]
+  set name [string map {[ _ ] {}} [$bterm getName]]_buffer
+  set buffer [odb::dbInst_create $block $master $name]
+  set pin [$bterm getBBox]
+  set core [$block getCoreArea]
+  set x [expr {max([$core xMin], min(([$pin xMin] + [$pin xMax]) / 2, [$core xMax] - [$master getWidth]))}]
+  set y [expr {max([$core yMin], min(([$pin yMin] + [$pin yMax]) / 2, [$core yMax] - [$master getHeight]))}]
+  $buffer setLocation {*}[snap_to_row $x $y]
+  $buffer setPlacementStatus PLACED
+  return $buffer
 }

@@ -67,6 +67,9 @@ set ::pdn(macro_vias_min)      2
 
 set ::place(density)  0.70
 
+# Scan ports are buffered once the chains are stitched.
+set ::scan(port_buffer) sg13g2_buf_2
+
 # ==============================================================================
 # Clock tree
 # ==============================================================================
@@ -87,11 +90,14 @@ set ::cts(sram_lead)           0.3
 set ::cts(sram_lead_range)     {0.2 0.4}
 set ::cts(sram_lead_tolerance) 0.025
 set ::cts(sram_driver)         sg13g2_buf_8
+set ::cts(sram_driver_sizes)   {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set ::cts(sram_trim_limit)     0.005
 set ::cts(delay_cells)         {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_4 sg13g2_buf_1}
 
 # clk_axil is delayed at its root until its registers are clocked within
 # this much of the core registers they exchange data with.
 set ::cts(axil_balance)        0.05
+set ::cts(fr_balance)          0.05
 
 # Hold into the SRAMs needs extra margin at the kit's fast corner.
 set ::cts(hold_margin)         0.1

@@ -46,10 +46,36 @@ proc read_timing_views {corners} {
 # the tree is built, so stages after the tree set ::clock_tree_built before
 # they read the constraints.
 proc read_constraints {} {
+  set_mode func
   read_sdc $::env(SDC_FILE)
   if {[info exists ::clock_tree_built]} {
     set_propagated_clock [all_clocks]
   }
+}
+
+# Shift mode joins the stages after the tree, where one scan clock drives all
+# three domains, so that repair sees its hold paths across the FIFOs and at
+# the framer ports. Its scenes are named after the mode and the corner.
+proc read_shift_mode {corners} {
+  set wrapper $::stage_dir/shift_mode.sdc
+  set channel [open $wrapper w]
+  puts $channel "source [file normalize $::env(SHIFT_SDC_FILE)]"
+  puts $channel "set_propagated_clock \[all_clocks\]"
+  close $channel
+
+  # The scenes come first, because the port budgets measure the clock
+  # arrival in them as the constraints are read.
+  set_mode shift
+  foreach corner $corners {
+    lassign [dict get $::flow(corner_libs) $corner] cell_corner memory_corner
+    set libraries [list $::kit_dir/lib/sg13g2_stdcell_${cell_corner}.lib]
+    foreach library [lsort [glob $::kit_dir/lib/RM_IHPSG13_*_${memory_corner}.lib]] {
+      lappend libraries $library
+    }
+    define_scene shift_$corner -mode shift -liberty $libraries
+  }
+  read_sdc -mode shift $wrapper
+  set_mode func
 }
 
 proc read_stage {database} {
@@ -175,15 +201,40 @@ proc report_layout_faults {report_file drc_file} {
   set core  [$block getCoreArea]
   set grid  [[ord::get_db_tech] getManufacturingGrid]
 
-  check_setup -verbose -unconstrained_endpoints > $report_file.unconstrained
-  set unconstrained 0
-  set channel [open $report_file.unconstrained r]
+  # The timer's own list also names input ports that nothing reads, and the
+  # reset synchronizers' first stages, whose only bound is a maximum delay
+  # from an unclocked pin. Those are counted apart.
+  check_setup -verbose -unconstrained_endpoints > $report_file.setup
+  set unconstrained {}
+  set unread_inputs 0
+  set bounded 0
+  set channel [open $report_file.setup r]
   foreach line [split [read $channel] "\n"] {
-    if {[regexp {^  \S} $line]} {
-      incr unconstrained
+    if {![regexp {^  (\S+)} $line -> name]} {
+      continue
     }
+    set port [get_ports -quiet $name]
+    if {$port ne "" && [get_property $port direction] eq "input"
+        && [llength [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port]]] == 0} {
+      incr unread_inputs
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {$pin ne "" && [llength [find_timing_paths -path_delay max -to $pin -unconstrained]] > 0
+        && [get_property [lindex [find_timing_paths -path_delay max -to $pin -unconstrained] 0] slack] < 1e10} {
+      incr bounded
+      continue
+    }
+    lappend unconstrained $name
   }
   close $channel
+  set channel [open $report_file.unconstrained w]
+  puts $channel "Unconstrained endpoints: [llength $unconstrained] (unread inputs $unread_inputs, bounded by a maximum delay $bounded)"
+  foreach name $unconstrained {
+    puts $channel "  $name"
+  }
+  close $channel
+  set unconstrained [llength $unconstrained]
 
   # Macros: fixed, inside the core, on the grid, clear of each other
   set illegal_macros 0

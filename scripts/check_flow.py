@@ -128,8 +128,11 @@ def main():
             detail = "%s and %d more" % (endpoints[0], len(endpoints) - 1)
         result(item, check, item, counts[item], counts[item] > 0, detail)
 
-    for corner, check, worst, total, failing in corners:
-        result("%s %s" % (check, corner), "slack", "%s/%s/%s" % (check, args.mode, corner),
+    # A scene of another mode carries its name ahead of the corner (shift_slow).
+    for scene, check, worst, total, failing in corners:
+        mode, _, corner = scene.rpartition("_")
+        mode = mode or args.mode
+        result("%s %s" % (check, scene), "slack", "%s/%s/%s" % (check, mode, corner),
                "%.3f" % worst, worst < 0, "TNS %.3f ns over %d endpoints" % (total, failing) if worst < 0 else "")
 
     if failures:
