@@ -237,6 +237,7 @@ test-checks: $(KIT_DIR)/memories.txt
 	! KIT_DIR=$(KIT_DIR) DEF_FILE=tests/cases/floorplan/turned_macro.def \
 	  $(OPENROAD) scripts/check_floorplan.tcl > $(CHECK_DIR)/turned_macro.log 2>&1
 	grep -q 'macro pin edge east  *FAIL' $(CHECK_DIR)/turned_macro.log
+	grep -q 'frozen outline  *FAIL' $(CHECK_DIR)/turned_macro.log
 	! python3 scripts/check_withdrawn.py --netlist tests/cases/withdrawn/netlist.v > $(CHECK_DIR)/withdrawn_netlist.log 2>&1
 	grep -q 'FAIL.*RM_IHPSG13_1P_1024x64_c2_bm_bist' $(CHECK_DIR)/withdrawn_netlist.log
 	python3 tests/cases/withdrawn/make_gds.py $(CHECK_DIR)/withdrawn.gds

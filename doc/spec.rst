@@ -605,10 +605,37 @@ the core:
    core area   = (standard cells with scan flops x 1.10 + macros) / 0.62
    core width  = sqrt(1.5 x core area),  core height = core width / 1.5
 
-The factor 1.10 allows for the buffers, clock tree and hold repair added after
-synthesis. The macros take 1,519,699 um2 (eight 512x64 at 150,103 um2 and four
-512x32 at 79,720 um2). The outline is frozen with the RTL, and the figures of
-each layout run are in its run record.
+The standard cell area counts every cell of the synthesized netlist, each flop
+at the area of the scan flop that replaces it after the floorplan. Tap, fill
+and antenna cells are not counted. The factor 1.10 allows for the buffers,
+clock tree and hold repair added after synthesis. The macros take 1,519,699
+um2 (eight 512x64 at 150,103 um2 and four 512x32 at 79,720 um2). The width is
+rounded to the 0.48 um site and the height to the 3.78 um row, and a margin of
+10.08 um east and west and 11.34 um north and south surrounds the core.
+
+The outline is frozen with the RTL. The table gives its derivation from the
+netlist of the RTL freeze.
+
+.. list-table:: Outline at RTL freeze
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - Standard cells with scan flops
+     - 3,005,383 um2
+   * - Macros
+     - 1,519,699 um2
+   * - Core area, (3,005,383 x 1.10 + 1,519,699) / 0.62
+     - 7,783,259 um2
+   * - Core, rounded to sites and rows
+     - 3416.64 x 2279.34 um (7,787,684 um2), 1.499 to 1
+   * - Utilization by this definition
+     - 62.0% (58.1% without the factor 1.10)
+   * - Die
+     - 3436.80 x 2302.02 um (7,911,582 um2)
+
+The floorplan check holds the core to these figures, and each layout run's
+record gives the utilization that placement reached.
 
 The twelve macros are turned (R90) so that their pin edge faces east. They
 stand in five columns in the eastern part of the core, each column 191.34 um

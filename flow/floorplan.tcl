@@ -46,16 +46,23 @@ set row_height [expr {double([$site getHeight]) / $dbu}]
 set core_area   [expr {($cell_area * $::floorplan(growth) + $macro_area) / $::floorplan(utilisation)}]
 set core_width  [expr {sqrt($core_area * $::floorplan(aspect))}]
 set core_height [expr {$core_width / $::floorplan(aspect)}]
+set core_width  [expr {round($core_width / $site_width) * $site_width}]
+set core_height [expr {round($core_height / $row_height) * $row_height}]
+
+puts [format "Floorplan: cells %.0f um2, macros %.0f um2, derived core %.2f x %.2f um, ratio %.3f, utilisation %.1f%% (%.1f%% with growth)" \
+  $cell_area $macro_area $core_width $core_height [expr {$core_width / $core_height}] \
+  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}] \
+  [expr {100.0 * ($cell_area * $::floorplan(growth) + $macro_area) / ($core_width * $core_height)}]]
+
+set core_width  $::floorplan(core_width)
+set core_height $::floorplan(core_height)
 if {[info exists ::env(CORE_WIDTH)] && $::env(CORE_WIDTH) ne ""} {
   set core_width  $::env(CORE_WIDTH)
   set core_height $::env(CORE_HEIGHT)
 }
-set core_width  [expr {round($core_width / $site_width) * $site_width}]
-set core_height [expr {round($core_height / $row_height) * $row_height}]
-
-puts [format "Floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, ratio %.3f, utilisation %.1f%%" \
-  $cell_area $macro_area $core_width $core_height [expr {$core_width / $core_height}] \
-  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+puts [format "Floorplan: core %.2f x %.2f um, utilisation %.1f%% (%.1f%% with growth)" $core_width $core_height \
+  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}] \
+  [expr {100.0 * ($cell_area * $::floorplan(growth) + $macro_area) / ($core_width * $core_height)}]]
 
 # ==============================================================================
 # Outline and rows

@@ -30,12 +30,16 @@ set ::flow(dont_use)       {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_d
 
 # The core is sized from the netlist: standard cells with their scan twins,
 # grown by the expected share of buffers, clock tree and hold repair, plus the
-# macros, over the utilisation target. CORE_WIDTH and CORE_HEIGHT override it.
+# macros, over the utilisation target. The outline was derived so from the
+# netlist of the RTL freeze and is kept from then on, so that the stage
+# reports the derivation beside it. CORE_WIDTH and CORE_HEIGHT override it.
 set ::floorplan(utilisation)      0.62
 set ::floorplan(utilisation_tol)  0.03
 set ::floorplan(aspect)           1.5
 set ::floorplan(aspect_tol)       0.01
 set ::floorplan(growth)           1.10
+set ::floorplan(core_width)       3416.64
+set ::floorplan(core_height)      2279.34
 set ::floorplan(core_margin_x)    10.08
 set ::floorplan(core_margin_y)    11.34
 

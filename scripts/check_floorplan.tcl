@@ -59,6 +59,11 @@ puts "Floorplan check of $def_file"
 set width  [microns [$core dx]]
 set height [microns [$core dy]]
 set ratio  [expr {$width / $height}]
+result "frozen outline" \
+  [expr {abs($width - $::floorplan(core_width)) < 0.005 && abs($height - $::floorplan(core_height)) < 0.005}] \
+  [format "core %.2f x %.2f um (frozen %.2f x %.2f um), die %.2f x %.2f um, %.0f um2" $width $height \
+    $::floorplan(core_width) $::floorplan(core_height) [microns [$die dx]] [microns [$die dy]] \
+    [expr {[microns [$die dx]] * [microns [$die dy]]}]]
 result "outline ratio" \
   [expr {abs($ratio - $::floorplan(aspect)) <= $::floorplan(aspect_tol)}] \
   [format "core %.2f x %.2f um, %.3f:1 (target %.2f +- %.2f)" $width $height $ratio \
