@@ -29,8 +29,7 @@ include tools/tools.mk
 
 STAGE_ENV = KIT_DIR=$(KIT_DIR) STAGE_DIR=$(PLACE_DIR) TOP=$(TOP) SDC_FILE=$(SDC_FILE) SHIFT_SDC_FILE=$(SHIFT_SDC) \
             NETLIST=$(SYNTH_DIR)/synth.v THREADS=$(THREADS) \
-            CORE_WIDTH=$(CORE_WIDTH) CORE_HEIGHT=$(CORE_HEIGHT) \
-            LEADS_FILE=$(PLACE_DIR)/6_eco_leads.txt
+            CORE_WIDTH=$(CORE_WIDTH) CORE_HEIGHT=$(CORE_HEIGHT)
 
 FLOW_COMMON := flow/settings.tcl flow/setup.tcl $(SDC_FILE) $(SHIFT_SDC) $(KIT_DIR)/memories.txt
 
@@ -90,10 +89,10 @@ place:     $(PLACE_DIR)/3_place.odb
 cts:       $(PLACE_DIR)/4_cts.odb
 route:     $(PLACE_DIR)/5_route.odb
 eco:       $(PLACE_DIR)/6_eco.odb
-clock-eco: $(PLACE_DIR)/7_clock.odb
+clock-eco: $(PLACE_DIR)/8_clock.odb
 
 # The stage that the checks and the hand-off views read
-LAST_STAGE := 7_clock
+LAST_STAGE := 8_clock
 
 $(PLACE_DIR)/1_floorplan.hash: HASH_EXTRA = $(CORE_WIDTH) $(CORE_HEIGHT) $(TOP) $(THREADS)
 $(PLACE_DIR)/1_floorplan.hash: FORCE $(SYNTH_DIR)/synth.v $(FLOW_COMMON) flow/floorplan.tcl flow/scan.tcl
@@ -114,15 +113,21 @@ $(PLACE_DIR)/5_route.hash: FORCE $(PLACE_DIR)/4_cts.odb $(FLOW_COMMON) flow/rout
 $(PLACE_DIR)/6_eco.hash: FORCE $(PLACE_DIR)/5_route.odb $(FLOW_COMMON) flow/eco.tcl
 	@$(HASH)
 
+# The SRAM clock leads are set in two rounds, each from the leads that the
+# clock check reads on the extracted stage before it. The second round moves
+# only the pins that the first left off centre after its reroute.
 $(PLACE_DIR)/7_clock.hash: FORCE $(PLACE_DIR)/6_eco.odb $(PLACE_DIR)/6_eco_leads.txt $(FLOW_COMMON) \
                            flow/clock_eco.tcl flow/clocks.tcl
 	@$(HASH)
 
-# SRAM clock leads of the extracted ECO stage, as the clock check reads them
-$(PLACE_DIR)/6_eco_leads.txt: $(PLACE_DIR)/6_eco.odb scripts/check_clocks.tcl
-	-KIT_DIR=$(KIT_DIR) DEF_FILE=$(PLACE_DIR)/6_eco.def SDC_FILE=$(SDC_FILE) LEADS_FILE=$@ \
+$(PLACE_DIR)/8_clock.hash: FORCE $(PLACE_DIR)/7_clock.odb $(PLACE_DIR)/7_clock_leads.txt $(FLOW_COMMON) \
+                           flow/clock_eco.tcl flow/clocks.tcl
+	@$(HASH)
+
+$(PLACE_DIR)/%_leads.txt: $(PLACE_DIR)/%.odb scripts/check_clocks.tcl
+	-KIT_DIR=$(KIT_DIR) DEF_FILE=$(PLACE_DIR)/$*.def SDC_FILE=$(SDC_FILE) LEADS_FILE=$@ \
 	  RC_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules \
-	  $(OPENROAD) scripts/check_clocks.tcl > $(PLACE_DIR)/6_eco_clocks.log 2>&1
+	  $(OPENROAD) scripts/check_clocks.tcl > $(PLACE_DIR)/$*_clocks.log 2>&1
 	test -s $@
 
 $(PLACE_DIR)/1_floorplan.odb: STAGE_SCRIPT = flow/floorplan.tcl
@@ -132,9 +137,12 @@ $(PLACE_DIR)/4_cts.odb:       STAGE_SCRIPT = flow/cts.tcl
 $(PLACE_DIR)/5_route.odb:     STAGE_SCRIPT = flow/route.tcl
 $(PLACE_DIR)/6_eco.odb:       STAGE_SCRIPT = flow/eco.tcl
 $(PLACE_DIR)/7_clock.odb:     STAGE_SCRIPT = flow/clock_eco.tcl
+$(PLACE_DIR)/8_clock.odb:     STAGE_SCRIPT = flow/clock_eco.tcl
+$(PLACE_DIR)/7_clock.odb:     CLOCK_ENV = CLOCK_FROM=6_eco CLOCK_TO=7_clock LEADS_FILE=$(PLACE_DIR)/6_eco_leads.txt
+$(PLACE_DIR)/8_clock.odb:     CLOCK_ENV = CLOCK_FROM=7_clock CLOCK_TO=8_clock LEADS_FILE=$(PLACE_DIR)/7_clock_leads.txt
 
 $(PLACE_DIR)/%.odb: $(PLACE_DIR)/%.hash
-	$(TIMED) env $(STAGE_ENV) $(PNR_RUN) $(STAGE_SCRIPT) > $(PLACE_DIR)/$*.log 2>&1 \
+	$(TIMED) env $(STAGE_ENV) $(CLOCK_ENV) $(PNR_RUN) $(STAGE_SCRIPT) > $(PLACE_DIR)/$*.log 2>&1 \
 	  || { tail -20 $(PLACE_DIR)/$*.log; exit 1; }
 	@cat $@.time
 

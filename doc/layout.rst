@@ -22,18 +22,20 @@ The stages and their make targets are listed below.
      - Outline, macros, pins, scan swap, grid, timing-driven placement
      - slow
    * - ``cts``
-     - Clock trunks, trees, SRAM branches, repair of setup and hold
-     - slow, fast
+     - Clock trunks, trees, SRAM branches, clk_axil and clk_fr balance,
+       repair of setup and hold
+     - slow, fast, in both modes
    * - ``route``
      - Diodes at the SRAM pins, global route, repair, antenna repair,
        detailed route, fill
-     - slow, fast
+     - slow, fast, in both modes
    * - ``eco``
      - Repair on extracted parasitics, incremental route
-     - slow, fast
+     - slow, fast, in both modes
    * - ``clock-eco``
-     - SRAM clock leads set from the extracted layout
-     - slow, fast
+     - SRAM clock leads set from the extracted layout, in two rounds
+       (stages 7_clock and 8_clock)
+     - slow, fast, in both modes
    * - ``handoff``
      - Netlist, LEF abstract, Liberty and SPEF per corner, SDC per mode, GDS
      - each alone
@@ -43,6 +45,12 @@ corner is fast_1p32V_m40C for the cells and fast_1p32V_m55C for the SRAMs,
 which the kit characterises at a lower temperature. Hold is repaired with a
 margin of 0.1 ns at both corners, because hold into the SRAM inputs needs it at
 the fast corner. The derates of 5% come from the constraints.
+
+From the clock tree on, each stage times the functional and the shift
+constraints together, in four scenes (slow, fast, shift_slow, shift_fast). In
+shift mode one scan clock drives all three clock pins, so paths across the
+FIFOs and from the framer registers to their ports have hold checks there that
+functional mode does not have, and repair pads them as well.
 
 2. Clock structure
 ==================
@@ -61,7 +69,7 @@ The tree builder starts below the roots and leaves the trunks as they are. It
 balances the branches behind the clock gates of ctrl_regs with the rest of the
 tree, at a skew of its own of at most 0.25 ns and with at most eight sinks on
 each net, as the kit's fanout limit asks. clk_fr gets its own tree from its pin
-on the east edge.
+on the east edge, delayed at its root as section 2.4 describes.
 
 2.2 SRAM branches
 -----------------
@@ -79,7 +87,11 @@ extraction that sign-off uses, so after the first route the leads measured by
 the clock check fell short by 0.12 to 0.32 ns. The stage ``clock-eco`` reads
 the leads that the clock check measures on the extracted layout, and removes
 or adds delay cells at each SRAM until its lead is aimed at 0.3 ns, the middle
-of its flops' spread.
+of its flops' spread. The delay cells step in 50 ps or more, so the last step
+swaps one cell of the pin's chain for another delay cell or buffer size, where
+that brings the pin nearer its target. The stage runs twice (7_clock and
+8_clock), and the second round moves only the pins that the reroute of the
+first left more than 0.025 ns off centre.
 
 2.3 clk_axil balance
 --------------------
@@ -87,6 +99,17 @@ of its flops' spread.
 Once the trees stand, delay cells go in at the clk_axil root until the mean
 latency of the ctrl_axil registers on paths to and from clk_core is within
 0.05 ns of that of the clk_core registers at the other end.
+
+2.4 clk_fr balance
+------------------
+
+clk_fr has no phase relation to clk_core in functional mode, but in shift mode
+the scan clock drives both pins. Delay cells therefore go in at the clk_fr root
+until the mean latency of the clk_fr registers of the two FIFOs is within
+0.05 ns of that of the clk_core registers at their other side. Without it, the
+framer registers were clocked about 1.9 ns before the core registers, which
+missed hold into the core's synchronizers by 1.04 ns in shift mode and broke
+the shift mode's port skew.
 
 3. Checks
 =========
@@ -119,7 +142,11 @@ that ``make test-checks`` gives it.
 The flow check reads the pending list by the keys of the sign-off command. Its
 negative slack is excused by a row such as
 ``mlppp:slack:setup/func/slow_1p08V_125C``, and the other faults by rows of the
-checks constrained, sdc, macros, grid and routing.
+checks constrained, sdc, macros, grid and routing. A scene of the shift mode
+is read as that mode (``hold/shift/slow``). The timer's list of unconstrained
+endpoints also names input ports that nothing reads and the first stages of
+the reset synchronizers, whose only bound is a maximum delay from an
+unclocked pin. The flow counts those apart and fails on the rest.
 
 4. Results
 ==========

@@ -675,7 +675,9 @@ A_DOUT flops by 0.2 to 0.4 ns. The A_DOUT budget needs that lead: the period of
 7.8125 ns, less 0.234 ns of uncertainty, 6.81 to 6.84 ns of access with 5%
 derate and 0.30 ns of flop setup, leaves 0.44 ns for wire and skew. clk_axil
 follows the same route and is balanced to clk_core at the registers where they
-exchange data, and clk_fr has a small tree in the eastern strip.
+exchange data. clk_fr has a small tree in the eastern strip, delayed at its
+root to the core registers across the FIFOs, because in shift mode the scan
+clock drives all three pins and these paths then have hold checks.
 
 8. Verification
 ===============

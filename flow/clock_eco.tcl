@@ -8,7 +8,7 @@ source [file join [file dirname [info script]] clocks.tcl]
 read_timing_views {slow fast}
 
 set ::clock_tree_built 1
-read_stage $stage_dir/6_eco.odb
+read_stage $stage_dir/$::env(CLOCK_FROM).odb
 read_shift_mode {slow fast}
 
 set_dont_use $::flow(dont_use)
@@ -47,19 +47,19 @@ puts "Clock ECO: $changed SRAM clock pins moved"
 detailed_placement
 check_placement
 global_route -end_incremental
-detailed_route -output_drc $stage_dir/reports/7_clock_drc.rpt
+detailed_route -output_drc $stage_dir/reports/$::env(CLOCK_TO)_drc.rpt
 filler_placement $::route(fill_cells)
 global_connect
 check_placement
 
-write_stage 7_clock
+write_stage $::env(CLOCK_TO)
 
 # ==============================================================================
 # Reports
 # ==============================================================================
 
 extract_parasitics -for_timing -ext_model_file $rules
-report_clock_slack $stage_dir/reports/7_clock_slack.rpt
-report_corner_slack $stage_dir/reports/7_clock_corners.rpt
-report_worst_paths $stage_dir/reports/7_clock_paths.rpt
-report_layout_faults $stage_dir/reports/7_clock_faults.rpt $stage_dir/reports/7_clock_drc.rpt
+report_clock_slack $stage_dir/reports/$::env(CLOCK_TO)_slack.rpt
+report_corner_slack $stage_dir/reports/$::env(CLOCK_TO)_corners.rpt
+report_worst_paths $stage_dir/reports/$::env(CLOCK_TO)_paths.rpt
+report_layout_faults $stage_dir/reports/$::env(CLOCK_TO)_faults.rpt $stage_dir/reports/$::env(CLOCK_TO)_drc.rpt

@@ -233,29 +233,51 @@ proc set_sram_lead {iterm corner} {
   set middle [expr {([tcl::mathfunc::min {*}$arrivals] + [tcl::mathfunc::max {*}$arrivals]) / 2.0}]
   set target [expr {$middle - $::cts(sram_lead)}]
   lassign [pad_clock [get_full_name $driver]/A $clock_pin $target $::cts(sram_lead_tolerance) $corner] reached added
-  set reached [trim_sram_driver $driver $clock_pin $target $corner]
   set_dont_touch $driver
+  set reached [trim_sram_chain $macro $target $corner]
   puts [format "SRAM lead: %-34s flops %.3f to %.3f ns, clock pin %.3f ns, lead %.3f to %.3f ns, %d delay cells" \
     $macro [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $reached \
     [expr {[tcl::mathfunc::min {*}$arrivals] - $reached}] [expr {[tcl::mathfunc::max {*}$arrivals] - $reached}] [llength $added]]
 }
 
-# The delay cells step in 50 ps or more, so the driver's size sets the last
-# few picoseconds: the size whose arrival lies nearest the target stays.
-proc trim_sram_driver {driver clock_pin target corner} {
-  set best [get_property $driver ref_name]
-  set best_error [expr {abs([clock_arrival $clock_pin $corner] - $target)}]
-  if {$best_error > $::cts(sram_trim_limit)} {
-    foreach size $::cts(sram_driver_sizes) {
-      replace_cell $driver $size
-      estimate_parasitics -placement
-      set error [expr {abs([clock_arrival $clock_pin $corner] - $target)}]
-      if {$error < $best_error} {
-        set best $size
-        set best_error $error
-      }
+# The delay cells step in 50 ps or more, so the last few picoseconds come
+# from swapping one cell of the chain for another delay cell or buffer size.
+# The single swap that brings the pin nearest the target stays, twice over.
+proc trim_sram_chain {macro target corner} {
+  set clock_pin [get_pins $macro/A_CLK]
+  set masters [concat $::cts(delay_cells) $::cts(sram_driver_sizes)]
+  for {set pass 0} {$pass < 2} {incr pass} {
+    set best_error [expr {abs([clock_arrival $clock_pin $corner] - $target)}]
+    if {$best_error <= $::cts(sram_trim_limit)} {
+      break
     }
-    replace_cell $driver $best
+    set best {}
+    foreach inst [sram_clock_chain $macro] {
+      set cell [get_cells [$inst getName]]
+      set original [get_property $cell ref_name]
+      unset_dont_touch $cell
+      foreach master $masters {
+        if {$master eq $original} {
+          continue
+        }
+        replace_cell $cell $master
+        estimate_parasitics -placement
+        set error [expr {abs([clock_arrival $clock_pin $corner] - $target)}]
+        if {$error < $best_error} {
+          set best [list $cell $master]
+          set best_error $error
+        }
+      }
+      replace_cell $cell $original
+      set_dont_touch $cell
+    }
+    if {[llength $best] == 0} {
+      break
+    }
+    lassign $best cell master
+    unset_dont_touch $cell
+    replace_cell $cell $master
+    set_dont_touch $cell
     estimate_parasitics -placement
   }
   return [clock_arrival $clock_pin $corner]
@@ -328,8 +350,8 @@ proc shift_sram_clock {macro shift corner} {
   if {[clock_arrival $clock_pin $corner] < $target - $tolerance} {
     pad_clock [get_full_name $driver]/A $clock_pin $target $tolerance $corner
   }
-  trim_sram_driver $driver $clock_pin $target $corner
   set_dont_touch $driver
+  trim_sram_chain $macro $target $corner
   set after [clock_arrival $clock_pin $corner]
   puts [format "Clock ECO: %-34s clock pin %.3f to %.3f ns, asked %+.3f ns" $macro $before $after $shift]
 }
