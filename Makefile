@@ -230,6 +230,34 @@ check-flow: $(PLACE_DIR)/$(LAST_STAGE).odb
 	python3 scripts/check_flow.py --faults $(PLACE_DIR)/reports/$(LAST_STAGE)_faults.rpt \
 	  --corners $(PLACE_DIR)/reports/$(LAST_STAGE)_corners.rpt --log $(PLACE_DIR)/$(LAST_STAGE).log
 
+# ==============================================================================
+# Supply feed of the IR check
+# ==============================================================================
+
+.PHONY: feed check-feed
+
+# The chip's TopMetal2 grid over the block, as the specification gives it in
+# section 7. Each strap feeds the block wherever it crosses a TopMetal1 pin of
+# its own net.
+FEED_FILE   := signoff/mlppp.feed.toml
+FEED_DEF    ?= $(PLACE_DIR)/$(LAST_STAGE).def
+FEED_GRID   := --width 10 --pitch 200 --offset 100
+FEED_POINTS  = python3 scripts/feed_points.py --def $(FEED_DEF) $(FEED_GRID)
+
+# The stage writes its DEF beside the database.
+$(PLACE_DIR)/$(LAST_STAGE).def: $(PLACE_DIR)/$(LAST_STAGE).odb ;
+
+feed: $(FEED_DEF)
+	$(FEED_POINTS) --out $(FEED_FILE)
+
+# Fails where the committed feed points no longer match the layout
+check-feed: $(FEED_DEF)
+	@mkdir -p $(CHECK_DIR)
+	$(FEED_POINTS) --out $(CHECK_DIR)/feed.toml
+	@cmp -s $(FEED_FILE) $(CHECK_DIR)/feed.toml || { diff $(FEED_FILE) $(CHECK_DIR)/feed.toml | head -8; \
+	  echo "FAIL $(FEED_FILE) is stale: run make feed and commit it"; exit 1; }
+	@echo "PASS $(FEED_FILE) matches $(FEED_DEF)"
+
 # Each check must fail on its bad input, and say why.
 test-checks: $(KIT_DIR)/memories.txt
 	@mkdir -p $(CHECK_DIR)
@@ -250,6 +278,15 @@ test-checks: $(KIT_DIR)/memories.txt
 	grep -q 'setup slow  *FAIL' $(CHECK_DIR)/flow_faults.log
 	grep -q 'unmatched_constraints  *FAIL' $(CHECK_DIR)/flow_faults.log
 	grep -q 'hold fast  *open' $(CHECK_DIR)/flow_faults.log
+	! python3 scripts/feed_points.py --def tests/cases/feed/no_vss_strap.def $(FEED_GRID) \
+	  --out $(CHECK_DIR)/no_vss_strap.toml > $(CHECK_DIR)/no_vss_strap.log 2>&1
+	grep -q 'FAIL .*no TopMetal1 strap of VSS' $(CHECK_DIR)/no_vss_strap.log
+	! python3 scripts/feed_points.py --def tests/cases/feed/short_straps.def $(FEED_GRID) \
+	  --out $(CHECK_DIR)/short_straps.toml > $(CHECK_DIR)/short_straps.log 2>&1
+	grep -q 'FAIL .*no TopMetal2 strap of VDD crosses' $(CHECK_DIR)/short_straps.log
+	! $(MAKE) --no-print-directory check-feed FEED_DEF=tests/cases/feed/moved_straps.def \
+	  > $(CHECK_DIR)/moved_straps.log 2>&1
+	grep -q 'FAIL $(FEED_FILE) is stale' $(CHECK_DIR)/moved_straps.log
 	@echo "Every check failed on its bad input."
 
 
