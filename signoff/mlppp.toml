@@ -1,6 +1,6 @@
 # Sign-off configuration of the mlppp block
 
-include = "signoff/mlppp.limits.toml"
+include = ["signoff/mlppp.limits.toml", "signoff/mlppp.feed.toml"]
 design = "design.json"
 related_clocks = [["clk_core", "clk_axil"]]
 patience = 3
