@@ -205,7 +205,7 @@ $(PLACE_DIR)/3_place.png: $(PLACE_DIR)/3_place.odb flow/picture.tcl
 # Checks
 # ==============================================================================
 
-check: check-withdrawn check-floorplan
+check: check-withdrawn check-floorplan check-feed
 
 # The placed DEF by default; CHECK_DEF=build/place/5_route.def checks the routed one.
 CHECK_DEF ?= $(PLACE_DIR)/3_place.def
