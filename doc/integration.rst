@@ -39,10 +39,18 @@ twelve SRAMs face east, and only Metal5 is free for signals over them.
 
 The block uses Metal1 to Metal5 for signals and Metal5 and TopMetal1 for its
 grid. TopMetal2 belongs to the chip. The block's supply pins (VDD, VSS) are
-TopMetal1 straps, and the chip's TopMetal2 grid must connect to every one of
-them. The static drop limit of 3% per rail is shared between the block and the
-chip's grid, because their drops add. The block's own drop, with its pins held
-at the supply, is in the run record of each sign-off run.
+TopMetal1 straps running north-south, 67.8 um apart on each net. The chip must
+run TopMetal2 straps of VDD and VSS east-west over the block, each at least
+10 um wide and at a pitch of at most 200 um on each net, with a TopVia2
+array at every crossing with a pin of the same net.
+
+The block's static drop is given for that grid in the specification, section
+7, with every crossing held at the supply: 2.10 mV (0.19%) on the worse rail at
+the slow corner. The limit of 3% per rail is shared between the block and the
+chip's grid, because their drops add, so the chip may lose at most 2.8%
+(30 mV) between its supply and the crossings. A strap of the model fed at both
+the east and west edges of the block, and loaded by the block alone, loses
+about 8 mV at the block's centre.
 
 3. Clocks and resets
 ====================

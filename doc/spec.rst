@@ -639,6 +639,40 @@ down to Metal4 over the VDD!, VDDARRAY! and VSS! stripes, at least two of each
 net on each macro. The static drop is held to 3% of the supply on each rail at
 the slow corner.
 
+The drop is judged with the chip's grid in front of the block's pins. Over the
+block the chip's grid is modelled as east-west TopMetal2 straps of VDD and VSS,
+each joined by a TopVia2 array to every TopMetal1 strap of the same net that it
+crosses, and the block is fed at these crossings alone. The model is on the
+sparse side of a chip grid for this kit, with about a third as many straps as
+the reference flow's grid for the kit (2.2 um at 75.6 um), so a denser chip
+grid can only lower the figure. One 10 um strap could carry the whole block's
+144 mA per rail (155 mW at 1.08 V) within the kit's TopMetal2 limit of
+16 mA/um, and over a 2.2 um TopMetal1 strap the kit's TopVia2 array rule leaves
+room for one column of five cuts (0.44 ohm). The two nets take 10% of
+TopMetal2 over the block. The feed points are taken from the TopMetal1 straps
+of each layout, so their count follows the die. The model and the drop it gave
+are listed below.
+
+.. list-table:: Chip grid in the static drop check
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Strap layer
+     - TopMetal2, east-west
+   * - Width
+     - 10 um
+   * - Pitch
+     - 200 um for each net, VDD and VSS straps 100 um apart
+   * - Offset
+     - First VDD strap 100 um and first VSS strap 200 um above the die's south edge
+   * - Nets
+     - VDD, VSS
+   * - Feed points
+     - 550 on each net, 11 TopMetal2 straps across 50 TopMetal1 straps
+   * - Drop at the slow corner
+     - VDD 1.86 mV (0.17%), VSS 2.10 mV (0.19%) at 155 mW, run 05
+
 The core clock enters at the southwest corner. A buffered trunk on Metal4 and
 Metal5 with a double-width rule carries it to a root near the centroid of its
 sinks, and the tree is built from there with bounded skew: insertion delay at
