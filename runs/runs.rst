@@ -53,3 +53,12 @@ the slow corner and hold at the fast corner, in ns. Area is the core area.
      - 0
      - 0 router violations
      - 7.77
+   * - 05 frozen outline, partial sign-off
+     - fe3d4e9
+     - Second clock stage, GDS; sign-off slack, clocks, electrical, crossings and structure only
+     - +0.110 (flow); −0.431 in sign-off
+     - −0.431 in sign-off
+     - +0.136 (flow); +0.097 in sign-off, both modes
+     - 0
+     - 0 router violations
+     - 7.79
