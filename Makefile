@@ -43,7 +43,7 @@ HASH = mkdir -p $(@D) && \
 # Time each stage into its own record.
 TIMED = /usr/bin/time -f '%e s elapsed, %M kB peak' -o $@.time
 
-.PHONY: all kit synth floorplan pdn place cts route eco clock-eco picture handoff gds equiv \
+.PHONY: all kit synth floorplan pdn place cts route eco clock-eco final picture handoff gds equiv \
         check check-floorplan check-withdrawn check-clocks check-flow test-checks clean FORCE \
         sim model signoff-function signoff-early signoff ci
 
@@ -90,9 +90,10 @@ cts:       $(PLACE_DIR)/4_cts.odb
 route:     $(PLACE_DIR)/5_route.odb
 eco:       $(PLACE_DIR)/6_eco.odb
 clock-eco: $(PLACE_DIR)/8_clock.odb
+final:     $(PLACE_DIR)/9_eco.odb
 
 # The stage that the checks and the hand-off views read
-LAST_STAGE := 8_clock
+LAST_STAGE := 9_eco
 
 $(PLACE_DIR)/1_floorplan.hash: HASH_EXTRA = $(CORE_WIDTH) $(CORE_HEIGHT) $(TOP) $(THREADS)
 $(PLACE_DIR)/1_floorplan.hash: FORCE $(SYNTH_DIR)/synth.v $(FLOW_COMMON) flow/floorplan.tcl flow/scan.tcl
@@ -110,18 +111,23 @@ $(PLACE_DIR)/4_cts.hash: FORCE $(PLACE_DIR)/3_place.odb $(FLOW_COMMON) flow/cts.
 $(PLACE_DIR)/5_route.hash: FORCE $(PLACE_DIR)/4_cts.odb $(FLOW_COMMON) flow/route.tcl
 	@$(HASH)
 
-$(PLACE_DIR)/6_eco.hash: FORCE $(PLACE_DIR)/5_route.odb $(FLOW_COMMON) flow/eco.tcl
+$(PLACE_DIR)/6_eco.hash: FORCE $(PLACE_DIR)/5_route.odb $(FLOW_COMMON) flow/eco.tcl flow/parasitics.tcl
 	@$(HASH)
 
 # The SRAM clock leads are set in two rounds, each from the leads that the
 # clock check reads on the extracted stage before it. The second round moves
 # only the pins that the first left off centre after its reroute.
 $(PLACE_DIR)/7_clock.hash: FORCE $(PLACE_DIR)/6_eco.odb $(PLACE_DIR)/6_eco_leads.txt $(FLOW_COMMON) \
-                           flow/clock_eco.tcl flow/clocks.tcl
+                           flow/clock_eco.tcl flow/clocks.tcl flow/parasitics.tcl
 	@$(HASH)
 
 $(PLACE_DIR)/8_clock.hash: FORCE $(PLACE_DIR)/7_clock.odb $(PLACE_DIR)/7_clock_leads.txt $(FLOW_COMMON) \
-                           flow/clock_eco.tcl flow/clocks.tcl
+                           flow/clock_eco.tcl flow/clocks.tcl flow/parasitics.tcl
+	@$(HASH)
+
+# A last timing repair once the leads are set, on the corners' parasitics as
+# sign-off scales them
+$(PLACE_DIR)/9_eco.hash: FORCE $(PLACE_DIR)/8_clock.odb $(FLOW_COMMON) flow/eco.tcl flow/parasitics.tcl
 	@$(HASH)
 
 $(PLACE_DIR)/%_leads.txt: $(PLACE_DIR)/%.odb scripts/check_clocks.tcl
@@ -136,10 +142,13 @@ $(PLACE_DIR)/3_place.odb:     STAGE_SCRIPT = flow/place.tcl
 $(PLACE_DIR)/4_cts.odb:       STAGE_SCRIPT = flow/cts.tcl
 $(PLACE_DIR)/5_route.odb:     STAGE_SCRIPT = flow/route.tcl
 $(PLACE_DIR)/6_eco.odb:       STAGE_SCRIPT = flow/eco.tcl
+$(PLACE_DIR)/9_eco.odb:       STAGE_SCRIPT = flow/eco.tcl
 $(PLACE_DIR)/7_clock.odb:     STAGE_SCRIPT = flow/clock_eco.tcl
 $(PLACE_DIR)/8_clock.odb:     STAGE_SCRIPT = flow/clock_eco.tcl
 $(PLACE_DIR)/7_clock.odb:     CLOCK_ENV = CLOCK_FROM=6_eco CLOCK_TO=7_clock LEADS_FILE=$(PLACE_DIR)/6_eco_leads.txt
 $(PLACE_DIR)/8_clock.odb:     CLOCK_ENV = CLOCK_FROM=7_clock CLOCK_TO=8_clock LEADS_FILE=$(PLACE_DIR)/7_clock_leads.txt
+$(PLACE_DIR)/6_eco.odb:       CLOCK_ENV = ECO_FROM=5_route ECO_TO=6_eco
+$(PLACE_DIR)/9_eco.odb:       CLOCK_ENV = ECO_FROM=8_clock ECO_TO=9_eco
 
 $(PLACE_DIR)/%.odb: $(PLACE_DIR)/%.hash
 	$(TIMED) env $(STAGE_ENV) $(CLOCK_ENV) $(PNR_RUN) $(STAGE_SCRIPT) > $(PLACE_DIR)/$*.log 2>&1 \
@@ -156,7 +165,7 @@ handoff: $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP)_slow.lib $(HANDOFF_DIR)/$
          $(HANDOFF_DIR)/func.sdc $(HANDOFF_DIR)/shift.sdc $(HANDOFF_DIR)/$(TOP).gds
 
 # Netlist, LEF abstract and SPEF of each corner
-$(HANDOFF_DIR)/$(TOP).v: $(PLACE_DIR)/$(LAST_STAGE).odb flow/handoff.tcl
+$(HANDOFF_DIR)/$(TOP).v: $(PLACE_DIR)/$(LAST_STAGE).odb flow/handoff.tcl flow/parasitics.tcl
 	@mkdir -p $(@D)
 	$(TIMED) env $(HANDOFF_ENV) $(PNR_RUN) flow/handoff.tcl > $(HANDOFF_DIR)/handoff.log 2>&1 \
 	  || { tail -20 $(HANDOFF_DIR)/handoff.log; exit 1; }
@@ -166,7 +175,7 @@ $(HANDOFF_DIR)/model.sdc: $(SDC_FILE)
 	@mkdir -p $(@D)
 	grep -v '^ *set_driving_cell' $< > $@
 
-$(HANDOFF_DIR)/$(TOP)_%.lib: $(PLACE_DIR)/$(LAST_STAGE).odb $(HANDOFF_DIR)/model.sdc flow/timing_view.tcl
+$(HANDOFF_DIR)/$(TOP)_%.lib: $(PLACE_DIR)/$(LAST_STAGE).odb $(HANDOFF_DIR)/model.sdc flow/timing_view.tcl flow/parasitics.tcl
 	env $(HANDOFF_ENV) SDC_FILE=$(HANDOFF_DIR)/model.sdc CORNER=$* $(PNR_RUN) flow/timing_view.tcl \
 	  > $(HANDOFF_DIR)/view_$*.log 2>&1 || { tail -20 $(HANDOFF_DIR)/view_$*.log; exit 1; }
 
@@ -338,7 +347,7 @@ signoff:
 # Continuous integration
 # ==============================================================================
 
-ci: signoff-function clock-eco check check-flow test-checks scan-check xcheck test-scan signoff-early
+ci: signoff-function final check check-flow test-checks scan-check xcheck test-scan signoff-early
 	@echo "ci: every step passed"
 
 clean:

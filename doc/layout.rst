@@ -36,6 +36,10 @@ The stages and their make targets are listed below.
      - SRAM clock leads set from the extracted layout, in two rounds
        (stages 7_clock and 8_clock)
      - slow, fast, in both modes
+   * - ``final``
+     - Repair on extracted parasitics once the leads are set, incremental
+       route (stage 9_eco, the last)
+     - slow, fast, in both modes
    * - ``handoff``
      - Netlist, LEF abstract, Liberty and SPEF per corner, SDC per mode, GDS
      - each alone
@@ -45,6 +49,14 @@ corner is fast_1p32V_m40C for the cells and fast_1p32V_m55C for the SRAMs,
 which the kit characterises at a lower temperature. Hold is repaired with a
 margin of 0.1 ns at both corners, because hold into the SRAM inputs needs it at
 the fast corner. The derates of 5% come from the constraints.
+
+The routed stages extract the layout once and time each corner with the wire
+capacitance scaled as sign-off scales it, by 1.12 at the slow corner and by
+0.88 at the fast corner (max and min RC). The kit's extraction rules hold a
+single nominal model. Timed at nominal, one slow-corner path of run 05 passed
+in the flow by 0.110 ns and failed at sign-off by 0.431 ns, so the repairs
+now see the capacitance that sign-off sees. The hand-off SPEF of each corner
+is scaled the same way.
 
 From the clock tree on, each stage times the functional and the shift
 constraints together, in four scenes (slow, fast, shift_slow, shift_fast). In

@@ -4,6 +4,7 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] clocks.tcl]
+source [file join [file dirname [info script]] parasitics.tcl]
 
 read_timing_views {slow fast}
 
@@ -58,7 +59,7 @@ write_stage $::env(CLOCK_TO)
 # Reports
 # ==============================================================================
 
-extract_parasitics -for_timing -ext_model_file $rules
+extract_by_corner $rules $::env(CLOCK_TO)
 report_clock_slack $stage_dir/reports/$::env(CLOCK_TO)_slack.rpt
 report_corner_slack $stage_dir/reports/$::env(CLOCK_TO)_corners.rpt
 report_worst_paths $stage_dir/reports/$::env(CLOCK_TO)_paths.rpt

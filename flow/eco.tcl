@@ -3,11 +3,17 @@
 # ==============================================================================
 
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] parasitics.tcl]
+
+# The stage repairs ECO_FROM into ECO_TO: the routed layout (5_route into
+# 6_eco), and again once the SRAM clock leads are set (8_clock into 9_eco).
+set eco_from $::env(ECO_FROM)
+set eco_to   $::env(ECO_TO)
 
 read_timing_views {slow fast}
 
 set ::clock_tree_built 1
-read_stage $stage_dir/5_route.odb
+read_stage $stage_dir/$eco_from.odb
 read_shift_mode {slow fast}
 
 set_dont_use $::flow(dont_use)
@@ -20,25 +26,25 @@ set rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 
 # Fillers make way for the new cells and come back after the reroute.
 remove_fillers
-extract_parasitics -for_timing -ext_model_file $rules
+extract_by_corner $rules $eco_from
 global_route -start_incremental
 repair_timing -setup
 repair_timing -hold -hold_margin $::cts(hold_margin)
 detailed_placement
 global_route -end_incremental
-detailed_route -output_drc $stage_dir/reports/6_eco_drc.rpt
+detailed_route -output_drc $stage_dir/reports/${eco_to}_drc.rpt
 filler_placement $::route(fill_cells)
 global_connect
 check_placement
 
-write_stage 6_eco
+write_stage $eco_to
 
 # ==============================================================================
 # Reports
 # ==============================================================================
 
-extract_parasitics -for_timing -ext_model_file $rules
-report_clock_slack $stage_dir/reports/6_eco_slack.rpt
-report_corner_slack $stage_dir/reports/6_eco_corners.rpt
-report_worst_paths $stage_dir/reports/6_eco_paths.rpt
-report_layout_faults $stage_dir/reports/6_eco_faults.rpt $stage_dir/reports/6_eco_drc.rpt
+extract_by_corner $rules $eco_to
+report_clock_slack $stage_dir/reports/${eco_to}_slack.rpt
+report_corner_slack $stage_dir/reports/${eco_to}_corners.rpt
+report_worst_paths $stage_dir/reports/${eco_to}_paths.rpt
+report_layout_faults $stage_dir/reports/${eco_to}_faults.rpt $stage_dir/reports/${eco_to}_drc.rpt

@@ -3,6 +3,7 @@
 # ==============================================================================
 
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] parasitics.tcl]
 
 read_timing_views {slow fast}
 
@@ -23,10 +24,11 @@ write_abstract_lef -bloat_occupied_layers $out_dir/$::env(TOP).lef
 # Parasitics
 # ==============================================================================
 
-# The kit's extraction rules hold one model, so both corners carry the same
-# parasitics. Each file is named for its corner all the same, so that a top
-# reads them as it will once the rules have corners.
+# The kit's extraction rules hold one model, which each corner's file scales
+# as sign-off does.
 extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
-foreach corner [dict keys $::flow(corner_libs)] {
-  write_spef $out_dir/$::env(TOP)_$corner.spef
+write_spef $out_dir/$::env(TOP)_nominal.spef
+foreach {corner scale} $::flow(rc_scale) {
+  scale_spef_capacitance $out_dir/$::env(TOP)_nominal.spef $out_dir/$::env(TOP)_$corner.spef $scale
 }
+file delete $out_dir/$::env(TOP)_nominal.spef

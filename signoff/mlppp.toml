@@ -7,7 +7,7 @@ patience = 3
 
 [files]
 synth = "build/synth/synth.v"
-def = "build/place/8_clock.def"
+def = "build/place/9_eco.def"
 gds = "build/place/handoff/mlppp.gds"
 
 # ============================================================================
