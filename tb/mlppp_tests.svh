@@ -407,17 +407,18 @@
         fail($sformatf("read pending with a write of 0x%08h returned 0x%08h", written, value));
     end
 
-    // counters, latency and status from a little traffic
+    // counters, latency and status from a little traffic on every bundle
     for (int l = 0; l < LINK_NUMBERS; l++)
       write_reg(link_address(l), 32'h0);
     for (int b = 0; b < BUNDLES; b++)
       write_reg(bundle_address(b), {7'h0, 9'(CHUNK_LIMIT_RESET), 2'h0, 14'(MRRU_RESET)});
     forget_state();
-    map_links(0, 7, 2, 0);
+    map_links(0, 15, 1, 0);
+    map_links(16, 23, 1, 8);
     far_links_from_shadow();
-    for (int i = 0; i < 12; i++) begin
-      tm_send(i % 4, random_range(1, 700));
-      far_send(i % 4, random_range(1, 700), 128);
+    for (int b = 0; b < BUNDLES; b++) begin
+      tm_send(b, random_range(1, 700));
+      far_send(b, random_range(1, 700), 128);
     end
     drain_all("registers");
     check_counters("registers", 1'b0, 1'b0);
@@ -1238,8 +1239,10 @@
   // Each case ends with the model's counts against those the case gives,
   // then the design's against the model's.
   task automatic test_counterexamples();
+    localparam int STORES = 6;
     string  name;
     int     head;
+    int     bundle_head[BUNDLES];
     int     low_run;
     int     longest_low;
     int     expected[4];
@@ -1531,9 +1534,44 @@
     for (int b = 0; b < BUNDLES; b++)
       expect_model("every bundle", b, 3, 1, 0, 1);
     wait_rx_drained(20000, "every bundle");
+
+    // Then a loss on half the bundles, while the other half store whole
+    // packets behind a head packet whose E fragment waits on a second,
+    // silent link. After the loss, bundles 0 and 1 of each four hunt over
+    // four fragments without B, and bundles 2 and 3 find whole packets, so
+    // the search unit moves between bundles with different B bits at H from
+    // one hunting step to the next. The halves swap in the second round.
+    for (int b = 0; b < BUNDLES; b++)
+      bundle_head[b] = 64 * b + 1052;
+    for (int round = 0; round < 2; round++) begin
+      for (int b = round; b < BUNDLES; b += 2)
+        set_link(16 + b / 2, 1'b1, b, 0);
+      far_links_from_shadow();
+      for (int i = 0; i < STORES; i++)
+        for (int b = 0; b < BUNDLES; b++)
+          if (b % 2 == round)
+            far_one(b, bundle_head[b] + (i == 0 ? 0 : i + 1), 1'b1, i > 0, i == 0 ? 64 : 8);
+          else if (i < 5)
+            far_one(b, bundle_head[b] + (i == 0 ? 0 : i + 1), i == 0 || b % 4 > 1,
+                    b % 4 > 1 ? i > 0 : i == 4, 8 * i + 24);
+      for (int b = 1 - round; b < BUNDLES; b += 2)
+        far_one(b, bundle_head[b] + 6, 1'b1, 1'b1, 32);
+      wait_far_empty();
+      for (int b = round; b < BUNDLES; b += 2)
+        far_one(16 + b / 2, bundle_head[b] + 1, 1'b0, 1'b1, 40);
+      wait_far_empty();
+      for (int b = 0; b < BUNDLES; b++)
+        bundle_head[b] += b % 2 == round ? STORES + 1 : 7;
+      wait_rx_drained(20000, "hunting beside stores");
+    end
+    for (int b = 0; b < BUNDLES; b++)
+      if (b % 4 > 1)
+        expect_model("every bundle, hunting beside stores", b, 8 + STORES, 2, 0, 2);
+      else
+        expect_model("every bundle, hunting beside stores", b, 4 + STORES, 2, 0, 6);
     core_cycles(100);
     for (int b = 0; b < BUNDLES; b++)
-      check_rx_counters("every bundle", b);
+      check_rx_counters("every bundle, hunting beside stores", b);
 
     // The overflow rule on every bundle with a B fragment in slot H (23),
     // then packets of one to four fragments beyond the window
