@@ -1,24 +1,42 @@
 #!/usr/bin/env bash
 # ==============================================================================
-# equiv.sh  Equivalence of the last netlist with the RTL
+# equiv.sh  Equivalence of a netlist with the RTL or synthesis
 # ==============================================================================
 #
-# tools/equiv.sh NETLIST FILE_LIST STAGES_DIR KIT_DIR TOP OUTPUT_FOLDER
+# tools/equiv.sh --rtl FILE_LIST --hints STAGES_DIR KIT_DIR TOP NETLIST OUTPUT_FOLDER
+# tools/equiv.sh --synth SYNTH_NETLIST KIT_DIR TOP NETLIST OUTPUT_FOLDER
 set -euo pipefail
 
-netlist=$(readlink -f "$1")
-file_list=$(readlink -f "$2")
-stages=$(readlink -f "$3")
-kit_dir=$4
-top=$5
-out_dir=$6
+reference=
+case ${1:-} in
+  --rtl)
+    reference=rtl
+    file_list=$(readlink -f "$2")
+    [ "$3" = --hints ] || { echo "equiv.sh: --rtl needs --hints STAGES_DIR"; exit 2; }
+    stages=$(readlink -f "$4")
+    shift 4
+    ;;
+  --synth)
+    reference=synth
+    synth_netlist=$(readlink -f "$2")
+    shift 2
+    ;;
+  *)
+    echo "equiv.sh: give --rtl FILE_LIST --hints STAGES_DIR or --synth SYNTH_NETLIST"
+    exit 2
+    ;;
+esac
+kit_dir=$1
+top=$2
+netlist=$(readlink -f "$3")
+out_dir=$4
 here=$(pwd)
 
 # eqcheck refuses paths through a symbolic link and inputs in its own
 # folder, so it runs in the real folder with copies one folder below.
 mkdir -p "$out_dir"
 out_dir=$(readlink -f "$out_dir")
-rm -rf "$out_dir/in" "$out_dir/report.json" "$out_dir/eqcheck.log"
+rm -rf "$out_dir/in" "$out_dir/job.yaml" "$out_dir/report.json" "$out_dir/eqcheck.log" "$out_dir/run.log"
 mkdir -p "$out_dir/in"
 
 # ------------------------------------------------------------------------------
@@ -42,26 +60,22 @@ done
 
 # The scan outputs exist only once the chains are stitched, so they leave the
 # reference and become plain wires in the netlist copy.
-sources=()
-while read -r line; do
-  [ -n "$line" ] && sources+=("$here/$line")
-done < "$file_list"
-gatesyn ref --top "$top" "${lib_args[@]}" --remove-port scan_out \
-  -o "$out_dir/in/ref.v" --findings "$out_dir/findings.txt" "${sources[@]}" > "$out_dir/ref.log" 2>&1 \
-  || { tail -20 "$out_dir/ref.log"; exit 1; }
+if [ $reference = rtl ]; then
+  sources=()
+  while read -r line; do
+    [ -n "$line" ] && sources+=("$here/$line")
+  done < "$file_list"
+  gatesyn ref --top "$top" "${lib_args[@]}" --remove-port scan_out \
+    -o "$out_dir/in/ref.v" --findings "$out_dir/findings.txt" "${sources[@]}" > "$out_dir/ref.log" 2>&1 \
+    || { tail -20 "$out_dir/ref.log"; exit 2; }
+  cp -r "$stages" "$out_dir/in/stages"
+  template=$here/tools/equiv.yaml.in
+else
+  python3 "$here/scripts/wire_output.py" --port scan_out "$synth_netlist" "$out_dir/in/synth.v" || exit 2
+  template=$here/tools/equiv_synth.yaml.in
+fi
 
-python3 - "$netlist" "$out_dir/in/netlist.v" <<'PYTHON'
-import re, sys
-text = open(sys.argv[1]).read()
-head, body = text.split(");", 1)
-head = re.sub(r",\s*scan_out\b", "", head)
-body, count = re.subn(r"^(\s*)output\s+(\[[^\]]*\]\s*)?scan_out\s*;", r"\1wire \2scan_out;", body, count=1, flags=re.M)
-if count != 1:
-    sys.exit("no scan_out output in " + sys.argv[1])
-open(sys.argv[2], "w").write(head + ");" + body)
-PYTHON
-
-cp -r "$stages" "$out_dir/in/stages"
+python3 "$here/scripts/wire_output.py" --port scan_out "$netlist" "$out_dir/in/netlist.v" || exit 2
 
 # ------------------------------------------------------------------------------
 # Job
@@ -70,17 +84,26 @@ cp -r "$stages" "$out_dir/in/stages"
 quoted=$(printf "'%s', " "${libs[@]}")
 sed -e "s|@TOP@|$top|g" -e "s|@LIBS@|${quoted%, }|" \
     -e "s|@IGNORED@|'sg13g2_antennanp', 'sg13g2_fill_1', 'sg13g2_fill_2', 'sg13g2_fill_4', 'sg13g2_fill_8'|" \
-    "$here/tools/equiv.yaml.in" > "$out_dir/job.yaml"
+    "$template" > "$out_dir/job.yaml"
 
-# Only a proof passes: exit 1 is a difference and 2 no answer.
+# Only a proof passes. A difference (exit 1 of eqcheck) is kept apart from
+# no answer, a refused job or a crash, which all become exit 2.
 cd "$out_dir"
 set +e
 eqcheck --config job.yaml > run.log 2>&1
 status=$?
 set -e
-tail -5 run.log
-if [ $status -ne 0 ]; then
-  echo "equivalence: no proof (exit $status), see $out_dir/run.log"
-  exit 1
-fi
-echo "equivalence: proved"
+tail -5 run.log | cut -c1-400
+case $status in
+  0)
+    echo "equivalence: proved"
+    ;;
+  1)
+    echo "equivalence: netlists differ, see $out_dir/run.log"
+    exit 1
+    ;;
+  *)
+    echo "equivalence: no proof (exit $status), see $out_dir/run.log"
+    exit 2
+    ;;
+esac

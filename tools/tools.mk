@@ -60,11 +60,28 @@ NETLIST_SIM_RUN = $(CHECK_SIM_RUN) -nospecify
 # passes; the proof is kept as a file so that make redoes it on a change.
 EQUIV_DIR   = $(CHECK_DIR)/equiv
 EQUIV_PROOF = $(EQUIV_DIR)/proved
+EQUIV_RUN   = bash tools/equiv.sh
 
-$(EQUIV_PROOF): $(HANDOFF_DIR)/$(TOP).v $(SYNTH_DIR)/synth.v $(RTL_FILES) tools/equiv.sh tools/equiv.yaml.in
+$(EQUIV_PROOF): $(HANDOFF_DIR)/$(TOP).v $(SYNTH_DIR)/synth.v $(RTL_FILES) tools/equiv.sh tools/equiv.yaml.in \
+                scripts/wire_output.py
 	rm -f $@
-	bash tools/equiv.sh $(HANDOFF_DIR)/$(TOP).v $(SYNTH_DIR)/files.f $(SYNTH_DIR)/stages \
-	  $(KIT_DIR) $(TOP) $(EQUIV_DIR)
+	$(EQUIV_RUN) --rtl $(SYNTH_DIR)/files.f --hints $(SYNTH_DIR)/stages $(KIT_DIR) $(TOP) \
+	  $(HANDOFF_DIR)/$(TOP).v $(EQUIV_DIR)
+	touch $@
+
+# The hand-off netlist against the synthesis netlist, register by register.
+# Both keep the synthesis names of the registers, so eqcheck pairs them by
+# name in mode strict and needs neither reset nor hints.
+EQUIV_LAYOUT_DIR   = $(CHECK_DIR)/equiv_layout
+EQUIV_LAYOUT_PROOF = $(EQUIV_LAYOUT_DIR)/proved
+EQUIV_LAYOUT_RUN   = $(EQUIV_RUN) --synth $(SYNTH_DIR)/synth.v $(KIT_DIR) $(TOP)
+
+$(EQUIV_LAYOUT_PROOF): $(HANDOFF_DIR)/$(TOP).v $(SYNTH_DIR)/synth.v tools/equiv.sh tools/equiv_synth.yaml.in \
+                       scripts/wire_output.py
+	@mkdir -p $(@D)
+	rm -f $@
+	$(TIMED) $(EQUIV_LAYOUT_RUN) $(HANDOFF_DIR)/$(TOP).v $(EQUIV_LAYOUT_DIR)
+	@cat $@.time
 	touch $@
 
 EQUIV_VERSION = $(EQUIV_TOOL) --version
