@@ -43,8 +43,8 @@ HASH = mkdir -p $(@D) && \
 # Time each stage into its own record.
 TIMED = /usr/bin/time -f '%e s elapsed, %M kB peak' -o $@.time
 
-.PHONY: all kit synth floorplan pdn place cts route eco clock-eco picture handoff gds equiv \
-        check check-floorplan check-withdrawn check-clocks check-flow test-checks clean FORCE \
+.PHONY: all kit synth floorplan pdn place cts route eco clock-eco picture handoff gds equiv equiv-layout \
+        check check-floorplan check-withdrawn check-clocks check-flow test-checks test-equiv clean FORCE \
         sim model signoff-function signoff-early signoff ci
 
 all: place picture check
@@ -199,6 +199,21 @@ $(HANDOFF_DIR)/$(TOP).gds: $(PLACE_DIR)/$(LAST_STAGE).odb flow/gds.py
 # The last netlist of the flow against the RTL
 equiv: $(EQUIV_PROOF)
 
+# The same netlist against the synthesis netlist
+equiv-layout: $(EQUIV_LAYOUT_PROOF)
+
+# The layout check must find one AND gate on a data path made an OR. Only
+# exit 1, a difference, counts, so that a check that cannot run fails here too.
+EQUIV_CASES := $(CHECK_DIR)/equiv_cases
+
+test-equiv: $(HANDOFF_DIR)/$(TOP).v $(SYNTH_DIR)/synth.v
+	@mkdir -p $(EQUIV_CASES)
+	python3 tests/cases/equiv/swap_gate.py $< $(EQUIV_CASES)/swapped.v
+	$(EQUIV_LAYOUT_RUN) $(EQUIV_CASES)/swapped.v $(EQUIV_CASES)/swapped > $(EQUIV_CASES)/swapped.log 2>&1; \
+	  status=$$?; tail -1 $(EQUIV_CASES)/swapped.log; test $$status -eq 1
+	grep -q '^equivalence: netlists differ' $(EQUIV_CASES)/swapped.log
+	@echo "The layout equivalence check failed on its bad input."
+
 # ==============================================================================
 # Picture
 # ==============================================================================
@@ -338,7 +353,8 @@ signoff:
 # Continuous integration
 # ==============================================================================
 
-ci: signoff-function clock-eco check check-flow test-checks scan-check xcheck test-scan signoff-early
+ci: signoff-function clock-eco check check-flow test-checks scan-check xcheck test-scan equiv-layout test-equiv \
+    signoff-early
 	@echo "ci: every step passed"
 
 clean:
