@@ -346,9 +346,9 @@ sim:
 model:
 	bash model/run.sh
 
-# The function checks of the sign-off command: lock, design, bench, mutants
+# The function checks of the sign-off command: lock, design, bench, coverage, mutants
 signoff-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff-function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff-function
 
 # Constraints and taps on the placed design
 signoff-early: $(PLACE_DIR)/3_place.odb
