@@ -62,3 +62,12 @@ the slow corner and hold at the fast corner, in ns. Area is the core area.
      - 0
      - 0 router violations
      - 7.79
+   * - 06 frozen outline, whole sign-off run
+     - a26113d
+     - Last ECO stage (9_eco), GDS, sign-off in both modes
+     - +0.020 (flow); +0.0205 in sign-off
+     - 0
+     - +0.136 (flow); +0.097 in sign-off, both modes
+     - 0
+     - 0 router violations, DRC and LVS clean
+     - 7.79
