@@ -62,7 +62,21 @@ command.
      - +27.253
      - +0.097
 
-The sign-off report, in the order that the checks finished:
+The whole run was made twice on the same layout. The first ran at a26113d,
+with the testbench of that commit. The second ran at 447ed29, after the
+testbench change, with ``--record``, and wrote the figures of
+``runs/signoff.csv``, which the sign-off command generates. Its verdict:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 3148 s
+   FAIL  rtl          5 of 6 items passed
+           fail registers: 120 of 30787 registers' next states differ from the
+           RTL ... [open: listed in signoff/pending]
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN mlppp (not signed off): 28 passed; open: rtl
+
+The report of the first run, in the order that the checks finished:
 
 .. code-block:: text
 
@@ -135,7 +149,7 @@ Before and after:
      - 0.20%, 0.16%
    * - Mutants, all modules
      - 25 of 30 (in CI)
-     - 25 of 30 in this run, 27 of 30 after the testbench change
+     - 25 of 30 in the first run, 27 of 30 (passed) in the second
 
 3. Open and unchecked
 =====================
@@ -151,8 +165,8 @@ the RTL and synthesis. Its cause is not yet found, and the row stands in
 
 The equivalence tool still gives no answer on the synthesis netlist against
 the RTL (``tools/README.rst``), so that step rests on the sign-off's RTL check
-alone. The record check had no row to compare with, because no run had yet
-recorded its figures. The kit's extra DRC rules were left out, as
+alone. The record check of the first run had no row to compare with, because no
+run had yet recorded its figures. The second run recorded them. The kit's extra DRC rules were left out, as
 ``signoff/mlppp.toml`` states.
 
 Mutants that survive the testbench of 72c7561 are listed below with what is
