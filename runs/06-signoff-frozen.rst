@@ -160,8 +160,19 @@ differs from the RTL, all in the output queue of the receive reassembler and
 its tm_rx_ port registers, and left 66 more undecided, which rest on its
 random runs. The final netlist is proved equal to the synthesis netlist, and
 the bench passes on it in gate simulation, so the difference lies between
-the RTL and synthesis. Its cause is not yet found, and the row stands in
-``signoff/pending``.
+the RTL and synthesis as the check reads them.
+
+A cone comparison of all 2,090 reassembler registers, the RTL as Yosys reads
+it against the synthesis netlist with every register cut, proved each next
+state equal with the entries of every array paired by index. With only
+output_begin and output_last paired entry k against entry 15−k, it reproduced
+exactly the 120 registers of the check. The RTL read keeps entry 0 of a
+one-bit unpacked array in the top bit of a packed wire and loses the entry
+names, while synthesis names entry k as [k], so the check pairs these two
+arrays in reverse. Its row in ``signoff/pending`` starts with 'tool:'. The
+comparison was run once outside the project and is not a project check.
+Declaring the two arrays packed in the RTL would give both tools the same
+names, and is planned.
 
 The equivalence tool still gives no answer on the synthesis netlist against
 the RTL (``tools/README.rst``), so that step rests on the sign-off's RTL check
