@@ -78,3 +78,9 @@ min = 6400
 [[goal]]
 figure = "bench_tx_buffer_read_cycles"
 max = 4
+
+# Outline, set at RTL freeze from 62% utilization, 1.5:1, long east-west:
+# die 3,436.80 x 2,302.02 um
+[[goal]]
+figure = "die_area_um2"
+max = 7912000
