@@ -694,8 +694,8 @@ module rx_reassembler (
 
   logic [63:0] output_data [OUTPUT_DEPTH];
   logic [7:0]  output_keep [OUTPUT_DEPTH];
-  logic        output_last [OUTPUT_DEPTH];
-  logic        output_begin [OUTPUT_DEPTH];
+  logic [OUTPUT_DEPTH-1:0] output_last;
+  logic [OUTPUT_DEPTH-1:0] output_begin;
   logic [3:0]  output_bundle [OUTPUT_DEPTH];
   logic [4:0]  output_threshold [OUTPUT_DEPTH];
   logic [3:0]  output_read;
