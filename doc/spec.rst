@@ -292,7 +292,7 @@ The payload beats follow with no shift. The last beat's keep covers the bytes
 left. fr_tx_sof marks the header beat and fr_tx_eof the last beat, and every beat
 carries the link in fr_tx_link (upper two bits zero).
 
-The egress FIFO holds 32 beats of 82 bits (data, keep, sof, eof, link).
+The egress FIFO holds 32 beats of 80 bits (data, keep, sof, eof, link).
 tx_fragmenter issues a read only while the FIFO's free entries, less the reads
 already in flight, are above zero, so read data always finds room.
 

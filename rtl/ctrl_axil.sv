@@ -50,6 +50,13 @@ module ctrl_axil (
   logic        issue_write;
   logic        issue_read;
 
+  // No register has a field in write data bits 31:25 and 15:14, so only the
+  // other bits are stored.
+  logic [24:16] wdata_high;
+  logic [13:0]  wdata_low;
+
+  assign reg_wdata = {7'd0, wdata_high, 2'd0, wdata_low};
+
   // ==========================================================================
   // Address and data channels
   // ==========================================================================
@@ -85,10 +92,11 @@ module ctrl_axil (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      aw_word   <= '0;
-      ar_word   <= '0;
-      reg_wdata <= '0;
-      reg_wstrb <= '0;
+      aw_word    <= '0;
+      ar_word    <= '0;
+      wdata_high <= '0;
+      wdata_low  <= '0;
+      reg_wstrb  <= '0;
     end else begin
       if (aw_take) begin
         aw_word <= axil_awaddr[11:2];
@@ -97,8 +105,9 @@ module ctrl_axil (
         ar_word <= axil_araddr[11:2];
       end
       if (w_take) begin
-        reg_wdata <= axil_wdata;
-        reg_wstrb <= axil_wstrb;
+        wdata_high <= axil_wdata[24:16];
+        wdata_low  <= axil_wdata[13:0];
+        reg_wstrb  <= axil_wstrb;
       end
     end
   end

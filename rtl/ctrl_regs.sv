@@ -109,6 +109,8 @@ module ctrl_regs #(
   logic                      request_write;
   logic [9:0]                request_addr;
   logic [31:0]               request_wdata;
+  logic [24:16]              request_wdata_high;
+  logic [13:0]               request_wdata_low;
   logic [3:0]                request_wstrb;
   logic                      read_counter;
   logic [3:0]                read_bundle;
@@ -128,23 +130,28 @@ module ctrl_regs #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      request_write    <= 1'b0;
-      request_addr     <= '0;
-      request_wdata    <= '0;
-      request_wstrb    <= '0;
-      read_counter     <= 1'b0;
-      read_bundle      <= '0;
-      read_kind        <= '0;
+      request_write      <= 1'b0;
+      request_addr       <= '0;
+      request_wdata_high <= '0;
+      request_wdata_low  <= '0;
+      request_wstrb      <= '0;
+      read_counter       <= 1'b0;
+      read_bundle        <= '0;
+      read_kind          <= '0;
     end else if (take) begin
-      request_write <= reg_write;
-      request_addr  <= reg_addr;
-      request_wdata <= reg_wdata;
-      request_wstrb <= reg_wstrb;
-      read_counter  <= ~reg_write & (reg_addr[9:8] == PAGE_COUNTERS) & (32'(reg_addr[3:0]) < COUNTERS);
-      read_bundle   <= reg_addr[7:4];
-      read_kind     <= reg_addr[3:0];
+      request_write      <= reg_write;
+      request_addr       <= reg_addr;
+      request_wdata_high <= reg_wdata[24:16];
+      request_wdata_low  <= reg_wdata[13:0];
+      request_wstrb      <= reg_wstrb;
+      read_counter       <= ~reg_write & (reg_addr[9:8] == PAGE_COUNTERS) & (32'(reg_addr[3:0]) < COUNTERS);
+      read_bundle        <= reg_addr[7:4];
+      read_kind          <= reg_addr[3:0];
     end
   end
+
+  // write data bits 31:25 and 15:14 belong to no field
+  assign request_wdata = {7'd0, request_wdata_high, 2'd0, request_wdata_low};
 
   // ==========================================================================
   // Counter events

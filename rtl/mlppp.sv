@@ -74,7 +74,8 @@ module mlppp #(
 );
 
   localparam int BUNDLES = 16;
-  localparam int FIFO_WIDTH = 82;
+  localparam int TX_FIFO_WIDTH = 80;
+  localparam int RX_FIFO_WIDTH = 82;
 
   // --------------------------------------------------------------------------
   // Resets
@@ -324,7 +325,7 @@ module mlppp #(
   logic [3:0]  share_bundle;
   logic [10:0] share_start;
   logic [13:0] share_length;
-  logic [9:0]  share_bytes;
+  logic [9:3]  share_bytes;
 
   // record bookkeeping
   logic        divider_cut_done_valid;
@@ -362,7 +363,7 @@ module mlppp #(
   logic        descriptor_valid;
   logic        descriptor_ready;
   logic [5:0]  descriptor_link;
-  logic [31:0] descriptor_data;
+  logic [28:0] descriptor_data;
 
   // scheduler and link queues
   logic [LINKS-1:0] queue_ready;
@@ -370,7 +371,7 @@ module mlppp #(
   logic [5:0]       dequeue_link;
   logic             dequeued_valid;
   logic [5:0]       dequeued_link;
-  logic [31:0]      dequeued_descriptor;
+  logic [28:0]      dequeued_descriptor;
 
   // transmit buffer reads
   logic        read_valid;
@@ -380,14 +381,14 @@ module mlppp #(
   logic        read_capture;
 
   // egress FIFO, core side
-  logic                  tx_fifo_wr_valid;
-  logic                  tx_fifo_wr_ready;
-  logic [FIFO_WIDTH-1:0] tx_fifo_wr_data;
-  logic [5:0]            tx_fifo_wr_free;
+  logic                     tx_fifo_wr_valid;
+  logic                     tx_fifo_wr_ready;
+  logic [TX_FIFO_WIDTH-1:0] tx_fifo_wr_data;
+  logic [5:0]               tx_fifo_wr_free;
   // egress FIFO, framer side
-  logic                  tx_fifo_rd_valid;
-  logic                  tx_fifo_rd_ready;
-  logic [FIFO_WIDTH-1:0] tx_fifo_rd_data;
+  logic                     tx_fifo_rd_valid;
+  logic                     tx_fifo_rd_ready;
+  logic [TX_FIFO_WIDTH-1:0] tx_fifo_rd_data;
 
   tx_ingress u_tx_ingress (
     .clk                       (clk_core),
@@ -568,7 +569,7 @@ module mlppp #(
   );
 
   async_fifo #(
-    .WIDTH (FIFO_WIDTH),
+    .WIDTH (TX_FIFO_WIDTH),
     .DEPTH (32)
   ) u_tx_fifo (
     .wr_clk   (clk_core),
@@ -604,14 +605,14 @@ module mlppp #(
   // --------------------------------------------------------------------------
 
   // receive FIFO, framer side
-  logic                  rx_fifo_wr_valid;
-  logic                  rx_fifo_wr_ready;
-  logic [FIFO_WIDTH-1:0] rx_fifo_wr_data;
-  logic [5:0]            rx_fifo_wr_free;
+  logic                     rx_fifo_wr_valid;
+  logic                     rx_fifo_wr_ready;
+  logic [RX_FIFO_WIDTH-1:0] rx_fifo_wr_data;
+  logic [5:0]               rx_fifo_wr_free;
   // receive FIFO, core side
-  logic                  rx_fifo_rd_valid;
-  logic                  rx_fifo_rd_ready;
-  logic [FIFO_WIDTH-1:0] rx_fifo_rd_data;
+  logic                     rx_fifo_rd_valid;
+  logic                     rx_fifo_rd_ready;
+  logic [RX_FIFO_WIDTH-1:0] rx_fifo_rd_data;
 
   // parser to resequencer: one fragment decision at a time
   logic        fragment_valid;
@@ -670,7 +671,7 @@ module mlppp #(
   logic [3:0]  slot_read_bundle;
   logic [5:0]  slot_read_index;
   logic        slot_data_valid;
-  logic [31:0] slot_data;
+  logic [26:0] slot_data;
   logic        discard_valid;
   logic        discard_ready;
   logic [3:0]  discard_bundle;
@@ -694,7 +695,7 @@ module mlppp #(
   );
 
   async_fifo #(
-    .WIDTH (FIFO_WIDTH),
+    .WIDTH (RX_FIFO_WIDTH),
     .DEPTH (32)
   ) u_rx_fifo (
     .wr_clk   (clk_fr),

@@ -102,7 +102,7 @@ module rx_parser #(
   logic        body_begin;
   logic        body_end;
   logic [11:0] body_bytes;
-  logic [8:0]  body_words;
+  logic [2:0]  body_words;
   logic [7:0]  body_first;
   logic [7:0]  body_last;
   logic [5:0]  body_chunks;
@@ -277,7 +277,7 @@ module rx_parser #(
       body_words    <= '0;
       body_chunks   <= '0;
     end else if (receive_state == RECEIVE_BODY & beat_pop & ~abort_fragment) begin
-      body_words <= body_words + 9'd1;
+      body_words <= body_words + 3'd1;
       if (body_too_long | beat_overruns) begin
         body_too_long <= 1'b1;
       end else begin

@@ -24,7 +24,7 @@ module rx_reassembler (
   output logic [3:0]    slot_read_bundle,
   output logic [5:0]    slot_read_index,
   input  logic          slot_data_valid,
-  input  logic [31:0]   slot_data,
+  input  logic [26:0]   slot_data,
 
   // stored fragments to discard
   input  logic          discard_valid,
@@ -66,11 +66,11 @@ module rx_reassembler (
   localparam int OUTPUT_DEPTH = 16;
 
   // slot record fields
-  function automatic logic [10:0] record_length(input logic [31:0] record);
+  function automatic logic [10:0] record_length(input logic [26:0] record);
     return record[26:16];
   endfunction
 
-  function automatic logic [5:0] record_chunks(input logic [31:0] record);
+  function automatic logic [5:0] record_chunks(input logic [26:0] record);
     return 6'((12'(record[26:16]) + 12'd63) >> 6);
   endfunction
 

@@ -53,7 +53,7 @@ module rx_resequencer #(
   input  logic [3:0]         slot_read_bundle,
   input  logic [5:0]         slot_read_index,
   output logic               slot_data_valid,
-  output logic [31:0]        slot_data,
+  output logic [26:0]        slot_data,
 
   // stored fragments to discard
   output logic               discard_valid,
@@ -1237,7 +1237,7 @@ module rx_resequencer #(
   logic [1:0]  ram_request;
   logic [1:0]  ram_write;
   logic [8:0]  ram_addr [2];
-  logic [31:0] ram_rdata [2];
+  logic [26:0] ram_rdata [2];
   logic        read_issue;
   logic        read_valid_1;
   logic        read_valid_2;
@@ -1278,7 +1278,10 @@ module rx_resequencer #(
     end
   end
 
-  sram_512x32 u_ram0 (
+  // record bits 31:27 are zero and are not read back
+  sram_512x32 #(
+    .READ_BITS (27)
+  ) u_ram0 (
     .clk     (clk),
     .rst_n   (rst_n),
     .request (ram_request[0]),
@@ -1288,7 +1291,9 @@ module rx_resequencer #(
     .rdata   (ram_rdata[0])
   );
 
-  sram_512x32 u_ram1 (
+  sram_512x32 #(
+    .READ_BITS (27)
+  ) u_ram1 (
     .clk     (clk),
     .rst_n   (rst_n),
     .request (ram_request[1]),

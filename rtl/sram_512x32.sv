@@ -2,14 +2,16 @@
 // sram_512x32.sv : 512x32 single-port SRAM with registered read data
 // ============================================================================
 
-module sram_512x32 (
-  input  logic        clk,
-  input  logic        rst_n,
-  input  logic        request,
-  input  logic        write,
-  input  logic [8:0]  addr,
-  input  logic [31:0] wdata,
-  output logic [31:0] rdata
+module sram_512x32 #(
+  parameter int READ_BITS = 32
+) (
+  input  logic                 clk,
+  input  logic                 rst_n,
+  input  logic                 request,
+  input  logic                 write,
+  input  logic [8:0]           addr,
+  input  logic [31:0]          wdata,
+  output logic [READ_BITS-1:0] rdata
 );
 
   logic [31:0] macro_dout;
@@ -42,7 +44,7 @@ module sram_512x32 (
     if (!rst_n) begin
       rdata <= '0;
     end else begin
-      rdata <= macro_dout;
+      rdata <= macro_dout[READ_BITS-1:0];
     end
   end
 

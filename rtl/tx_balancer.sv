@@ -18,7 +18,7 @@ module tx_balancer #(
   input  logic [3:0]         share_bundle,
   input  logic [10:0]        share_start,
   input  logic [13:0]        share_length,
-  input  logic [9:0]         share_bytes,
+  input  logic [9:3]         share_bytes,
 
   input  logic [LINKS-1:0]   queue_full,
   output logic               enqueue_valid,

@@ -21,7 +21,7 @@ module tx_divider (
   output logic [3:0]    share_bundle,
   output logic [10:0]   share_start,
   output logic [13:0]   share_length,
-  output logic [9:0]    share_bytes,
+  output logic [9:3]    share_bytes,
 
   output logic          cut_done_valid,
   output logic [5:0]    cut_done_record,
@@ -225,7 +225,7 @@ module tx_divider (
       share_bundle <= work_bundle;
       share_start <= work_start;
       share_length <= work_length;
-      share_bytes <= {share_words, 3'b000};
+      share_bytes <= share_words;
     end else if (share_ready) begin
       share_valid <= 1'b0;
     end

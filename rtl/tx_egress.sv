@@ -8,7 +8,7 @@ module tx_egress (
 
   input  logic        fifo_rd_valid,
   output logic        fifo_rd_ready,
-  input  logic [81:0] fifo_rd_data,
+  input  logic [79:0] fifo_rd_data,
 
   output logic [63:0] fr_tx_data,
   output logic [7:0]  fr_tx_keep,

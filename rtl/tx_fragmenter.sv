@@ -10,7 +10,7 @@ module tx_fragmenter (
   input  logic        descriptor_valid,
   output logic        descriptor_ready,
   input  logic [5:0]  descriptor_link,
-  input  logic [31:0] descriptor_data,
+  input  logic [28:0] descriptor_data,
 
   output logic        read_valid,
   output logic [10:0] read_addr,
@@ -20,7 +20,7 @@ module tx_fragmenter (
 
   output logic        fifo_wr_valid,
   input  logic        fifo_wr_ready,
-  output logic [81:0] fifo_wr_data,
+  output logic [79:0] fifo_wr_data,
   input  logic [5:0]  fifo_wr_free,
 
   output logic        fragment_done_valid,
@@ -42,7 +42,6 @@ module tx_fragmenter (
   //   72     sof, the line header beat
   //   73     eof, the last beat
   //   79:74  link
-  //   81:80  zero
 
   localparam int FRAGMENTS = 4;
 
@@ -211,7 +210,7 @@ module tx_fragmenter (
   // before its read side can close it, so with the credit a beat is never
   // refused.
   assign fifo_wr_valid = input_valid & ~stopped;
-  assign fifo_wr_data  = {2'b00, head_link, input_last, input_header, beat_keep, beat_data};
+  assign fifo_wr_data  = {head_link, input_last, input_header, beat_keep, beat_data};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

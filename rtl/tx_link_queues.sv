@@ -18,7 +18,7 @@ module tx_link_queues #(
   input  logic [5:0]       dequeue_link,
   output logic             dequeued_valid,
   output logic [5:0]       dequeued_link,
-  output logic [31:0]      dequeued_descriptor
+  output logic [28:0]      dequeued_descriptor
 );
 
   localparam int POSTED = 4;
@@ -85,7 +85,7 @@ module tx_link_queues #(
   logic [1:0]  macro_read;
   logic [8:0]  macro_addr  [2];
   logic [31:0] macro_wdata [2];
-  logic [31:0] macro_rdata [2];
+  logic [28:0] macro_rdata [2];
 
   assign enqueue_addr = {enqueue_link[4:0], tail[enqueue_link][3:0]};
 
@@ -131,7 +131,10 @@ module tx_link_queues #(
   // Macros
   // ==========================================================================
 
-  sram_512x32 u_ram0 (
+  // descriptor bits 31:29 are zero and are not read back
+  sram_512x32 #(
+    .READ_BITS (29)
+  ) u_ram0 (
     .clk     (clk),
     .rst_n   (rst_n),
     .request (macro_read[0] | commit[0]),
@@ -141,7 +144,9 @@ module tx_link_queues #(
     .rdata   (macro_rdata[0])
   );
 
-  sram_512x32 u_ram1 (
+  sram_512x32 #(
+    .READ_BITS (29)
+  ) u_ram1 (
     .clk     (clk),
     .rst_n   (rst_n),
     .request (macro_read[1] | commit[1]),

@@ -14,12 +14,12 @@ module tx_scheduler #(
   output logic [5:0]         dequeue_link,
   input  logic               dequeued_valid,
   input  logic [5:0]         dequeued_link,
-  input  logic [31:0]        dequeued_descriptor,
+  input  logic [28:0]        dequeued_descriptor,
 
   output logic               descriptor_valid,
   input  logic               descriptor_ready,
   output logic [5:0]         descriptor_link,
-  output logic [31:0]        descriptor_data
+  output logic [28:0]        descriptor_data
 );
 
   // lowest set bit of a byte
