@@ -28,6 +28,9 @@ PNR_RUN = $(PNR_TOOL) -exit -no_splash -threads $(THREADS)
 
 PNR_VERSION = $(PNR_TOOL) -version
 
+# Reports run beside other work, on fewer threads than the stages.
+REPORT_RUN = $(PNR_TOOL) -exit -no_splash -threads $(REPORT_THREADS)
+
 # ------------------------------------------------------------------------------
 # Simulation
 # ------------------------------------------------------------------------------
