@@ -264,6 +264,35 @@ check-flow: $(PLACE_DIR)/$(LAST_STAGE).odb
 	  --corners $(PLACE_DIR)/reports/$(LAST_STAGE)_corners.rpt --log $(PLACE_DIR)/$(LAST_STAGE).log
 
 # ==============================================================================
+# Path and clock reports
+# ==============================================================================
+
+.PHONY: paths
+
+REPORT_DIR     := $(BUILD)/reports
+REPORT_THREADS ?= 4
+REPORT_CORNERS := slow typical fast
+SPEF_DIR       ?=
+
+# One session per corner, because the port budgets take their reference
+# register from the clock arrival of every corner loaded. SPEF_DIR times the
+# layout with another extraction, one SPEF per cell corner. The flow is not
+# started from here, so the reports read the last stage as it stands.
+paths:
+	test -s $(PLACE_DIR)/$(LAST_STAGE).odb
+	@mkdir -p $(REPORT_DIR)
+	@for corner in $(REPORT_CORNERS); do \
+	  start=$$(date +%s); \
+	  env $(STAGE_ENV) STAGE_DIR=$(REPORT_DIR) THREADS=$(REPORT_THREADS) CORNER=$$corner \
+	    DB_FILE=$(PLACE_DIR)/$(LAST_STAGE).odb SPEF_DIR=$(SPEF_DIR) \
+	    $(REPORT_RUN) scripts/path_report.tcl > $(REPORT_DIR)/paths_$$corner.log 2>&1 \
+	    || { tail -20 $(REPORT_DIR)/paths_$$corner.log; exit 1; }; \
+	  sed -n '/^Path report/,$$p' $(REPORT_DIR)/paths_$$corner.log | grep -v '^\[INFO' > $(REPORT_DIR)/paths_$$corner.rpt; \
+	  cat $(REPORT_DIR)/paths_$$corner.rpt; \
+	  echo "$$corner corner: $$(( $$(date +%s) - start )) s"; \
+	done
+
+# ==============================================================================
 # Supply feed of the IR check
 # ==============================================================================
 
