@@ -71,3 +71,13 @@ the slow corner and hold at the fast corner, in ns. Area is the core area.
      - 0
      - 0 router violations, DRC and LVS clean
      - 7.79
+   * - 07 path and clock reports of the run 06 layout
+     - 63c3108, layout a26113d
+     - Reports only, no stage run
+     - +0.020 (flow's extraction); +0.019 on the sign-off's extraction
+     - 0
+     - +0.136 both modes (flow's extraction); +0.127 func and +0.073 shift
+       (an output) on the sign-off's extraction
+     - 
+     - 
+     - 7.79
