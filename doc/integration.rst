@@ -27,48 +27,274 @@ end and writes them under ``build/handoff/``.
    * - ``func.sdc``, ``shift.sdc``
      - Constraints by mode
 
-2. Placement in the chip
-========================
+2. Placement and supply
+=======================
 
-The outline is a rectangle of 1.5 to 1, long east-west. The core clock pin
-(clk_core), clk_axil and rst_core_n are at the southwest corner, next to the
-chip clock generator. The framer interface (fr_tx_, fr_rx_) and clk_fr with
-rst_fr_n are on the east edge, the traffic manager (tm_tx_, tm_rx_) on the west
-edge, AXI4-Lite on the north edge and the scan ports on the south edge. The
-twelve SRAMs face east, and only Metal5 is free for signals over them.
+The outline is a rectangle of 1.5 to 1, long east-west. clk_core, clk_axil
+and rst_core_n are at the southwest corner, next to the chip clock generator.
+The framer interface (``fr_tx_``, ``fr_rx_``) and clk_fr with rst_fr_n are on
+the east edge, the traffic manager (``tm_tx_``, ``tm_rx_``) on the west edge,
+AXI4-Lite on the north edge and the scan ports on the south edge. The twelve
+SRAMs face east, and only Metal5 is free for signals over them.
 
 The block uses Metal1 to Metal5 for signals and Metal5 and TopMetal1 for its
 grid. TopMetal2 belongs to the chip. The block's supply pins (VDD, VSS) are
 TopMetal1 straps running north-south, 67.8 um apart on each net. The chip must
 run TopMetal2 straps of VDD and VSS east-west over the block, each at least
-10 um wide and at a pitch of at most 200 um on each net, with a TopVia2
-array at every crossing with a pin of the same net.
+10 um wide and at a pitch of at most 200 um on each net, with a TopVia2 array
+at every crossing with a pin of the same net.
 
-The block's static drop is given for that grid in the specification, section
-7, with every crossing held at the supply: 2.10 mV (0.19%) on the worse rail at
-the slow corner. The limit of 3% per rail is shared between the block and the
-chip's grid, because their drops add, so the chip may lose at most 2.8%
-(30 mV) between its supply and the crossings. A strap of the model fed at both
-the east and west edges of the block, and loaded by the block alone, loses
-about 8 mV at the block's centre.
+The power below was computed by sign-off on the testbench's sustained
+workload (test workload, 832 us of simulated time) in functional mode at the
+slow corner. The activity comes from a simulation without cell delays, so
+glitch power is not included. The figures are those of run 06 (second whole
+run, commit 447ed29) on the layout of commit a26113d.
 
-3. Clocks and resets
-====================
+.. list-table:: Power at the slow corner on the workload
+   :header-rows: 1
 
-clk_axil must be clk_core divided by two with rising edges aligned at the
-block's pins, because ctrl_axil and ctrl_regs exchange data over timed paths.
-clk_fr is asynchronous. In scan shift mode the tester drives the 25 MHz scan
-clock on all three clock pins, with scan_en and scan_mode high.
+   * - Part
+     - Power (mW)
+   * - Sequential cells
+     - 93.6
+   * - Clock tree
+     - 41.1
+   * - SRAMs
+     - 10.5
+   * - Combinational cells
+     - 9.2
+   * - Total (internal 123.1, switching 31.0, leakage 0.2)
+     - 154.3
 
-Each reset pin must stay low for at least four cycles of the slowest clock that
-it reaches, with the clocks running, as the specification states in section 6.
-A core reset alone can cut the fragment that is leaving on fr_tx_, so the framer
-must drop a fragment whose fr_tx_eof does not come before the next fr_tx_sof.
+The limit on static drop is 3% of the supply on each rail at the slow corner
+(32.4 mV at 1.08 V), and it is shared between the block and the chip's grid,
+because their drops add. The block's own drop was computed with the chip's
+grid modelled as in the specification, section 7, and every crossing held at
+the supply. The chip's share is the rest of the limit, as the table shows.
 
-4. Port timing
+.. list-table:: Static drop at the slow corner (run 06, 447ed29, layout of a26113d)
+   :header-rows: 1
+
+   * - Rail
+     - Block
+     - Left to the chip
+   * - VDD
+     - 2.21 mV (0.20%)
+     - 30.2 mV (2.80%)
+   * - VSS
+     - 1.74 mV (0.16%)
+     - 30.7 mV (2.84%)
+
+The chip must therefore lose at most 30 mV on either rail between its supply
+and the crossings over the block. A strap of the model fed at both the east
+and west edges of the block, and loaded by the block alone, loses about 8 mV
+at the block's centre.
+
+3. Clocks
+=========
+
+3.1 Insertion delay
+-------------------
+
+The block has a clock tree of its own behind each clock pin. The insertion
+delay below runs from the pin to the clock pins of the block's registers,
+midway between the early and the late arrival of the 5% derates. Clock gates
+are part of the tree, and the SRAM clock pins, which lead on purpose, are not
+counted. The figures were read by ``make paths`` (run 07, commit 63c3108) on
+the layout of commit a26113d, with the sign-off extraction of run 06. Their
+means equal the clock arrivals that sign-off reports to within 1 ps.
+
+.. list-table:: Insertion delay from the clock pin to the registers (ns)
+   :header-rows: 1
+
+   * - Clock
+     - Registers
+     - Slow, min / mean / max
+     - Typical, min / mean / max
+     - Fast, min / mean / max
+   * - clk_core
+     - 27,107
+     - 2.513 / 2.643 / 2.735
+     - 1.640 / 1.721 / 1.782
+     - 1.151 / 1.199 / 1.235
+   * - clk_axil
+     - 95
+     - 2.702 / 2.715 / 2.722
+     - 1.735 / 1.741 / 1.744
+     - 1.206 / 1.208 / 1.210
+   * - clk_fr
+     - 3,061
+     - 2.584 / 2.611 / 2.673
+     - 1.639 / 1.655 / 1.695
+     - 1.110 / 1.123 / 1.148
+
+The corners are slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C, with the
+SRAMs at fast_1p32V_m55C, and the wire capacitance scaled by 1.12, 1.0 and
+0.88. The layout flow's own extraction reads the clk_core registers 0.12 ns
+(slow) to 0.17 ns (fast) earlier, because it gives the clock trunk less
+resistance, so the sign-off extraction is the one to balance against.
+
+The chip's registers that face the block are balanced to the block's
+registers, not to its clock pins. The chip's tree must therefore reach each
+clock pin of the block earlier than those registers by the mean insertion
+delay of that clock at each corner, for example by 2.643 ns for clk_core at
+the slow corner. A tree built with the block's clock pin as a sink of zero
+delay leaves the block's registers late by that much, which takes it from
+the hold margin of every path into the block and from the setup margin of
+every path out of it. The insertion delay grows by a factor of 2.2 from the
+fast to the slow corner, so the balance must be checked at every corner.
+
+3.2 clk_core and clk_axil
+-------------------------
+
+clk_axil is clk_core divided by two in the chip clock generator, with rising
+edges aligned, and ctrl_axil and ctrl_regs exchange data over timed paths.
+The skew that the chip may allow between the two pins follows from the
+slack of these paths. A lag of clk_axil at its pin adds to the setup slack
+of the paths from clk_core registers to clk_axil registers and takes from
+their hold slack, and it acts the other way on the paths back. The table
+gives the worst slack of each kind, read as in section 3.1.
+
+.. list-table:: Paths between clk_core and clk_axil registers, worst slack (ns)
+   :header-rows: 1
+
+   * - Corner
+     - clk_core to clk_axil, setup / hold
+     - clk_axil to clk_core, setup / hold
+     - clk_axil may lag
+     - clk_axil may lead
+   * - Slow
+     - 3.723 / 0.834
+     - 2.861 / 0.747
+     - 0.834
+     - 0.747
+   * - Typical
+     - 5.112 / 0.502
+     - 4.808 / 0.422
+     - 0.502
+     - 0.422
+   * - Fast
+     - 5.910 / 0.300
+     - 5.843 / 0.251
+     - 0.300
+     - 0.251
+
+Hold bounds the skew at every corner. With the layout flow's extraction the
+fast corner allows a lag of 0.248 ns and a lead of 0.335 ns. The rising
+edges of clk_axil and clk_core must therefore arrive at the block's pins
+within 0.2 ns of each other at every corner, which keeps about 0.05 ns of
+the smallest hold slack in reserve.
+
+3.3 clk_fr and the scan clock
+-----------------------------
+
+clk_fr is asynchronous to the other two clocks and crosses only through the
+block's FIFOs and synchronizers, so in functional mode the chip holds no
+skew between clk_fr and clk_core. In scan shift mode the tester drives the
+25 MHz scan clock on all three clock pins, and the block balances clk_fr to
+clk_core at its registers for that mode. A clk_core pin later than the
+clk_fr pin takes from the hold slack of the crossings from clk_fr registers
+to clk_core registers in shift mode, of which the smallest is 0.097 ns at
+the fast corner (sign-off, run 06, layout of a26113d). The skew allowed the
+other way has not been derived.
+
+4. Resets and scan
+==================
+
+Each reset pin (rst_core_n, rst_axil_n, rst_fr_n) may be asserted and
+released with no relation to any clock, because it is synchronized into
+every domain that it clears. The clock of a domain must run while its reset
+is asserted. Each reset pin must stay low for at least four cycles of the
+slowest clock that it reaches, 62.5 ns for rst_core_n and rst_axil_n and
+40 ns for rst_fr_n. The reset of a domain takes effect three cycles of its
+clock after the pin falls and ends three cycles after the pin rises. A core
+reset alone can cut the fragment that is leaving on ``fr_tx_``, so the framer
+must drop a fragment whose fr_tx_eof does not come before the next
+fr_tx_sof.
+
+In functional use scan_en and scan_mode are held low. For scan shift the
+tester holds both high, drives the scan clock at 25 MHz on clk_core,
+clk_axil and clk_fr, and holds the three resets inactive, because scan_mode
+takes the reset synchronizers out of the path. The block has 16 chains from
+scan_in to scan_out, each within one clock domain. In shift mode every
+port, functional ports included, has a budget of a quarter of the scan
+period (10 ns) for its external delay.
+
+5. Port timing
 ==============
 
-The external delays of the specification are met at the block's pins, counted
-from the mean clock arrival at the port registers: 3.1 ns on tm_ ports, 4.5 ns
-on fr_ ports and 7.8 ns on axil_ ports. Every port is registered inside the
-block and driven or loaded through one buffer.
+Every port is registered inside the block and driven or loaded through one
+buffer. The external delays of the table are met at the block's pins. Each
+is counted from the mean clock arrival at the block's registers of its
+clock (section 3.1), with inputs driven by a sg13g2_buf_4 and outputs
+loaded with 0.020 pF.
+
+.. list-table:: External delay budgets in functional mode
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Maximum (ns)
+     - Minimum (ns)
+   * - ``tm_tx_``, ``tm_rx_``
+     - clk_core
+     - 3.1
+     - 0
+   * - ``fr_tx_``, ``fr_rx_``
+     - clk_fr
+     - 4.5
+     - 0
+   * - ``axil_``
+     - clk_axil
+     - 7.8
+     - 0
+   * - scan_en, scan_mode, scan_in, scan_out
+     - clk_core
+     - 1.953
+     - 0
+
+The port registers lie close to the mean of their clock. At the slow corner
+the farthest is 0.091 ns from it on clk_core, 0.013 ns on clk_axil and
+0.058 ns on clk_fr (sign-off, run 06, layout of a26113d). The resets are
+bounded inside the block to one period of their own clock from the pin and
+have no hold requirement.
+
+6. Performance
+==============
+
+The testbench measures throughput and the transmit buffer read in its
+sustained workload. The figures below are those of sign-off run 06 (second
+whole run, commit 447ed29, testbench of commit 72c7561) on the RTL of the
+freeze. The workload maps 24 links to six bundles of four, sends 256-byte
+packets each way (64-byte shares), and keeps fr_tx_ready high. Throughput is
+counted in member-link bytes over a window of 78,125 framer cycles after a
+warm-up of 1,500 core cycles, with the clocks at 7.8125, 15.625 and 10 ns.
+
+.. list-table:: Measured performance
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Measured as
+   * - Transmit throughput (bench_tx_mbps)
+     - 6,400 Mbps
+     - Bytes accepted on ``fr_tx_`` in the window
+   * - Receive throughput (bench_rx_mbps)
+     - 6,400 Mbps
+     - Bytes accepted on ``fr_rx_`` in the window, every packet delivered on
+       ``tm_rx_`` with no drop and the receive pool whole after the drain
+   * - Transmit buffer read (bench_tx_buffer_read_cycles)
+     - 4 core cycles
+     - Largest TX_READ_LATENCY over the run, from the request register in
+       tx_fragmenter to the data in its input register
+   * - Transmit and receive latency from port to port
+     - Not measured
+     - The testbench prints no port-to-port figure yet
+
+7. Release
+==========
+
+``make release`` writes one folder for chip integration. It contains the
+views of section 1, the scan description, these notes and a manifest that
+lists every file of the folder with its SHA-256 checksum, so that the chip
+team can check each file against the release.
