@@ -3,7 +3,7 @@
 # equiv.sh  Equivalence of a netlist with the RTL or synthesis
 # ==============================================================================
 #
-# tools/equiv.sh --rtl FILE_LIST --hints STAGES_DIR KIT_DIR TOP NETLIST OUTPUT_FOLDER
+# tools/equiv.sh --rtl FILE_LIST KIT_DIR TOP NETLIST OUTPUT_FOLDER
 # tools/equiv.sh --synth SYNTH_NETLIST KIT_DIR TOP NETLIST OUTPUT_FOLDER
 set -euo pipefail
 
@@ -12,9 +12,7 @@ case ${1:-} in
   --rtl)
     reference=rtl
     file_list=$(readlink -f "$2")
-    [ "$3" = --hints ] || { echo "equiv.sh: --rtl needs --hints STAGES_DIR"; exit 2; }
-    stages=$(readlink -f "$4")
-    shift 4
+    shift 2
     ;;
   --synth)
     reference=synth
@@ -22,7 +20,7 @@ case ${1:-} in
     shift 2
     ;;
   *)
-    echo "equiv.sh: give --rtl FILE_LIST --hints STAGES_DIR or --synth SYNTH_NETLIST"
+    echo "equiv.sh: give --rtl FILE_LIST or --synth SYNTH_NETLIST"
     exit 2
     ;;
 esac
@@ -63,12 +61,15 @@ done
 if [ $reference = rtl ]; then
   sources=()
   while read -r line; do
-    [ -n "$line" ] && sources+=("$here/$line")
+    case $line in
+      '') ;;
+      /*) sources+=("$line") ;;
+      *) sources+=("$here/$line") ;;
+    esac
   done < "$file_list"
   gatesyn ref --top "$top" "${lib_args[@]}" --remove-port scan_out \
     -o "$out_dir/in/ref.v" --findings "$out_dir/findings.txt" "${sources[@]}" > "$out_dir/ref.log" 2>&1 \
     || { tail -20 "$out_dir/ref.log"; exit 2; }
-  cp -r "$stages" "$out_dir/in/stages"
   template=$here/tools/equiv.yaml.in
 else
   python3 "$here/scripts/wire_output.py" --port scan_out "$synth_netlist" "$out_dir/in/synth.v" || exit 2

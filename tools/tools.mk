@@ -55,18 +55,20 @@ NETLIST_SIM_RUN = $(CHECK_SIM_RUN) -nospecify
 # Equivalence
 # ------------------------------------------------------------------------------
 
-# eqcheck proves the hand-off netlist against a reference that gatesyn writes
-# from the RTL, with the synthesis stages as hints. Only exit 0 of eqcheck
-# passes; the proof is kept as a file so that make redoes it on a change.
+# eqcheck proves the synthesis netlist against a reference that gatesyn writes
+# from the RTL. Only exit 0 of eqcheck passes; the proof is kept as a file so
+# that make redoes it on a change. The registers are matched in mode settled,
+# not paired by name, because the kit has no flop with a set pin and synthesis
+# stores the complement of every register that resets to 1.
 EQUIV_DIR   = $(CHECK_DIR)/equiv
 EQUIV_PROOF = $(EQUIV_DIR)/proved
 EQUIV_RUN   = bash tools/equiv.sh
 
-$(EQUIV_PROOF): $(HANDOFF_DIR)/$(TOP).v $(SYNTH_DIR)/synth.v $(RTL_FILES) tools/equiv.sh tools/equiv.yaml.in \
-                scripts/wire_output.py
+$(EQUIV_PROOF): $(SYNTH_DIR)/synth.v $(RTL_FILES) tools/equiv.sh tools/equiv.yaml.in scripts/wire_output.py
+	@mkdir -p $(@D)
 	rm -f $@
-	$(EQUIV_RUN) --rtl $(SYNTH_DIR)/files.f --hints $(SYNTH_DIR)/stages $(KIT_DIR) $(TOP) \
-	  $(HANDOFF_DIR)/$(TOP).v $(EQUIV_DIR)
+	$(TIMED) $(EQUIV_RUN) --rtl $(SYNTH_DIR)/files.f $(KIT_DIR) $(TOP) $(SYNTH_DIR)/synth.v $(EQUIV_DIR)
+	@cat $@.time
 	touch $@
 
 # The hand-off netlist against the synthesis netlist, register by register.
