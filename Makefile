@@ -205,18 +205,24 @@ $(HANDOFF_DIR)/$(TOP).gds: $(PLACE_DIR)/$(LAST_STAGE).odb flow/gds.py
 # Equivalence
 # ==============================================================================
 
-# The last netlist of the flow against the RTL
+# The synthesis netlist against the RTL
 equiv: $(EQUIV_PROOF)
 
-# The same netlist against the synthesis netlist
+# The hand-off netlist against the synthesis netlist
 equiv-layout: $(EQUIV_LAYOUT_PROOF)
 
-# The layout check must find one AND gate on a data path made an OR. Only
-# exit 1, a difference, counts, so that a check that cannot run fails here too.
+# The RTL check must find one OR of the RTL made an AND, and the layout check
+# one AND gate on a data path made an OR. Only exit 1, a difference, counts,
+# so that a check that cannot run fails here too.
 EQUIV_CASES := $(CHECK_DIR)/equiv_cases
 
-test-equiv: $(HANDOFF_DIR)/$(TOP).v $(SYNTH_DIR)/synth.v
+test-equiv: $(HANDOFF_DIR)/$(TOP).v $(SYNTH_DIR)/synth.v $(RTL_FILES)
 	@mkdir -p $(EQUIV_CASES)
+	python3 tests/cases/equiv/swap_operator.py $(SYNTH_DIR)/files.f $(EQUIV_CASES)/rtl
+	$(EQUIV_RUN) --rtl $(EQUIV_CASES)/rtl/files.f $(KIT_DIR) $(TOP) $(SYNTH_DIR)/synth.v $(EQUIV_CASES)/operator \
+	  > $(EQUIV_CASES)/operator.log 2>&1; status=$$?; tail -1 $(EQUIV_CASES)/operator.log; test $$status -eq 1
+	grep -q '^equivalence: netlists differ' $(EQUIV_CASES)/operator.log
+	@echo "The RTL equivalence check failed on its bad input."
 	python3 tests/cases/equiv/swap_gate.py $< $(EQUIV_CASES)/swapped.v
 	$(EQUIV_LAYOUT_RUN) $(EQUIV_CASES)/swapped.v $(EQUIV_CASES)/swapped > $(EQUIV_CASES)/swapped.log 2>&1; \
 	  status=$$?; tail -1 $(EQUIV_CASES)/swapped.log; test $$status -eq 1
@@ -362,7 +368,7 @@ signoff:
 # Continuous integration
 # ==============================================================================
 
-ci: signoff-function final check check-flow test-checks scan-check xcheck test-scan equiv-layout test-equiv \
+ci: signoff-function final check check-flow test-checks scan-check xcheck test-scan equiv equiv-layout test-equiv \
     signoff-early
 	@echo "ci: every step passed"
 
