@@ -26,6 +26,9 @@ SYNTH_VERSION = $(SYNTH_TOOL) --version
 # Each stage is one Tcl script of OpenROAD commands from flow/.
 PNR_RUN = $(PNR_TOOL) -exit -no_splash -threads $(THREADS)
 
+# The hand-off views run on VIEW_THREADS, which no stage hash holds.
+PNR_VIEW_RUN = $(PNR_TOOL) -exit -no_splash -threads $(VIEW_THREADS)
+
 PNR_VERSION = $(PNR_TOOL) -version
 
 # ------------------------------------------------------------------------------
