@@ -43,7 +43,8 @@ HASH = mkdir -p $(@D) && \
 # Time each stage into its own record.
 TIMED = /usr/bin/time -f '%e s elapsed, %M kB peak' -o $@.time
 
-.PHONY: all kit synth floorplan pdn place cts route eco clock-eco final picture handoff gds equiv equiv-layout \
+.PHONY: all kit synth floorplan pdn place cts route eco clock-eco final picture handoff views update-views gds \
+        equiv equiv-layout check-views test-views \
         check check-floorplan check-withdrawn check-clocks check-flow test-checks test-equiv clean FORCE \
         sim model signoff-function signoff-early signoff ci
 
@@ -159,30 +160,91 @@ $(PLACE_DIR)/%.odb: $(PLACE_DIR)/%.hash
 # Hand-off views
 # ==============================================================================
 
-HANDOFF_ENV = $(STAGE_ENV) HANDOFF_DIR=$(HANDOFF_DIR) LAST_STAGE=$(LAST_STAGE)
+# The views run on a thread count of their own, because every stage hash holds
+# THREADS and a change of it would run the flow again.
+VIEW_THREADS ?= 4
+VIEW_CORNERS := slow typical fast
+VIEW_DIR     := views
 
-handoff: $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP)_slow.lib $(HANDOFF_DIR)/$(TOP)_fast.lib \
-         $(HANDOFF_DIR)/func.sdc $(HANDOFF_DIR)/shift.sdc $(HANDOFF_DIR)/$(TOP).gds
+HANDOFF_ENV = $(filter-out THREADS=%,$(STAGE_ENV)) THREADS=$(VIEW_THREADS) HANDOFF_DIR=$(HANDOFF_DIR) \
+              LAST_STAGE=$(LAST_STAGE)
 
-# Netlist, LEF abstract and SPEF of each corner
-$(HANDOFF_DIR)/$(TOP).v: $(PLACE_DIR)/$(LAST_STAGE).odb flow/handoff.tcl flow/parasitics.tcl
+# Text views are committed in views/, and sign-off holds each to the one built
+# here. The netlist, GDS and SPEF are only built.
+TEXT_VIEWS    := $(TOP).lef $(foreach corner,$(VIEW_CORNERS),$(TOP)_$(corner).lib) func.sdc shift.sdc $(TOP)_scan.txt
+BUILT_VIEWS   := $(addprefix $(HANDOFF_DIR)/,$(TEXT_VIEWS))
+HANDOFF_SPEFS := $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).spef)
+HANDOFF_VIEWS := $(HANDOFF_DIR)/$(TOP).gds $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_SPEFS) $(BUILT_VIEWS)
+
+handoff: $(HANDOFF_VIEWS)
+
+views: $(BUILT_VIEWS)
+
+# Copies the built text views into views/, to be committed
+update-views: $(BUILT_VIEWS)
+	@mkdir -p $(VIEW_DIR)
+	cp $^ $(VIEW_DIR)/
+
+# Netlist, LEF abstract and SPEF of each corner, in one session
+$(HANDOFF_DIR)/$(TOP).v: $(PLACE_DIR)/$(LAST_STAGE).odb flow/handoff.tcl flow/views.tcl flow/parasitics.tcl
 	@mkdir -p $(@D)
-	$(TIMED) env $(HANDOFF_ENV) $(PNR_RUN) flow/handoff.tcl > $(HANDOFF_DIR)/handoff.log 2>&1 \
+	$(TIMED) env $(HANDOFF_ENV) $(PNR_VIEW_RUN) flow/handoff.tcl > $(HANDOFF_DIR)/handoff.log 2>&1 \
 	  || { tail -20 $(HANDOFF_DIR)/handoff.log; exit 1; }
 
-# The timing views take their port drivers from the top that uses them.
+$(HANDOFF_DIR)/$(TOP).lef: $(HANDOFF_DIR)/$(TOP).v ;
+$(HANDOFF_DIR)/$(TOP)_%.spef: $(HANDOFF_DIR)/$(TOP).v ;
+
+# The timing views take their port drivers from the top that uses them, and
+# leave scan_en and scan_mode free, so that they hold the shift arcs as well.
 $(HANDOFF_DIR)/model.sdc: $(SDC_FILE)
 	@mkdir -p $(@D)
-	grep -v '^ *set_driving_cell' $< > $@
+	grep -v -e '^ *set_driving_cell' -e '^ *set_case_analysis' $< > $@
 
-$(HANDOFF_DIR)/$(TOP)_%.lib: $(PLACE_DIR)/$(LAST_STAGE).odb $(HANDOFF_DIR)/model.sdc flow/timing_view.tcl flow/parasitics.tcl
-	env $(HANDOFF_ENV) SDC_FILE=$(HANDOFF_DIR)/model.sdc CORNER=$* $(PNR_RUN) flow/timing_view.tcl \
+# Each corner in a session of its own, on that corner's SPEF
+$(HANDOFF_DIR)/$(TOP)_%.lib: $(HANDOFF_DIR)/$(TOP)_%.spef $(HANDOFF_DIR)/model.sdc flow/timing_view.tcl flow/views.tcl
+	env $(HANDOFF_ENV) SDC_FILE=$(HANDOFF_DIR)/model.sdc CORNER=$* $(PNR_VIEW_RUN) flow/timing_view.tcl \
 	  > $(HANDOFF_DIR)/view_$*.log 2>&1 || { tail -20 $(HANDOFF_DIR)/view_$*.log; exit 1; }
 
-$(HANDOFF_DIR)/%.sdc: $(PLACE_DIR)/$(LAST_STAGE).odb constraints/%.sdc flow/mode_sdc.tcl
+$(HANDOFF_DIR)/%.sdc: $(PLACE_DIR)/$(LAST_STAGE).odb constraints/%.sdc flow/mode_sdc.tcl flow/views.tcl
 	@mkdir -p $(@D)
-	env $(HANDOFF_ENV) SDC_FILE=constraints/$*.sdc MODE=$* $(PNR_RUN) flow/mode_sdc.tcl \
+	env $(HANDOFF_ENV) SDC_FILE=constraints/$*.sdc MODE=$* $(PNR_VIEW_RUN) flow/mode_sdc.tcl \
 	  > $(HANDOFF_DIR)/sdc_$*.log 2>&1 || { tail -20 $(HANDOFF_DIR)/sdc_$*.log; exit 1; }
+
+$(HANDOFF_DIR)/$(TOP)_scan.txt: $(PLACE_DIR)/$(LAST_STAGE).odb flow/scan_view.tcl flow/scan.tcl flow/views.tcl
+	@mkdir -p $(@D)
+	env $(HANDOFF_ENV) $(PNR_VIEW_RUN) flow/scan_view.tcl > $(HANDOFF_DIR)/scan.log 2>&1 \
+	  || { tail -20 $(HANDOFF_DIR)/scan.log; exit 1; }
+	@tail -1 $(HANDOFF_DIR)/scan.log
+
+# Shift arcs, corner order and drivers of the timing views, pins and
+# obstructions of the abstract against the GDS, and the scan chains
+check-views: $(BUILT_VIEWS) $(HANDOFF_DIR)/$(TOP).gds
+	python3 scripts/check_views.py --top $(TOP) \
+	  $(foreach corner,$(VIEW_CORNERS),--lib $(corner) $(HANDOFF_DIR)/$(TOP)_$(corner).lib) \
+	  --lef $(HANDOFF_DIR)/$(TOP).lef --gds $(HANDOFF_DIR)/$(TOP).gds --scan $(HANDOFF_DIR)/$(TOP)_scan.txt \
+	  --port 'tm_rx_tdata[0]'
+
+# Each view check must fail on its bad input: a missing shift arc, a table
+# held at one transition, a fast corner slower than the slow one, pins off
+# the edge or off TopMetal1, open or misplaced obstructions and a chain on a
+# clock that the model lacks.
+VIEW_CASES := $(CHECK_DIR)/view_cases
+
+test-views:
+	@mkdir -p $(VIEW_CASES)
+	python3 tests/cases/views/make_gds.py $(VIEW_CASES)/block.gds
+	! python3 scripts/check_views.py --top $(TOP) --lib slow tests/cases/views/slow.lib \
+	  --lib fast tests/cases/views/fast.lib --lef tests/cases/views/block.lef --gds $(VIEW_CASES)/block.gds \
+	  --scan tests/cases/views/scan.txt > $(VIEW_CASES)/views.log 2>&1
+	grep -q 'shift arcs slow  *FAIL .*scan_en hold to clk_core' $(VIEW_CASES)/views.log
+	grep -q 'no driver fast  *FAIL .*scan_in\[0\]' $(VIEW_CASES)/views.log
+	grep -q 'corner order  *FAIL .*tm_rx_tdata\[0\] from clk_core' $(VIEW_CASES)/views.log
+	grep -q 'lef signal pins  *FAIL .*tm_rx_tdata\[0\]' $(VIEW_CASES)/views.log
+	grep -q 'lef supply pins  *FAIL .*VSS' $(VIEW_CASES)/views.log
+	grep -q 'lef obstructions  *FAIL .*on TopMetal1.*Metal5 open' $(VIEW_CASES)/views.log
+	grep -q 'lef covers the gds  *FAIL .*Metal5 at' $(VIEW_CASES)/views.log
+	grep -q 'scan chains  *FAIL .*clk_fr, which is no clock' $(VIEW_CASES)/views.log
+	@echo "The view checks failed on their bad inputs."
 
 # ==============================================================================
 # GDS
@@ -362,8 +424,8 @@ signoff:
 # Continuous integration
 # ==============================================================================
 
-ci: signoff-function final check check-flow test-checks scan-check xcheck test-scan equiv-layout test-equiv \
-    signoff-early
+ci: signoff-function final check check-flow test-checks test-views scan-check xcheck test-scan equiv-layout \
+    test-equiv signoff-early
 	@echo "ci: every step passed"
 
 clean:
