@@ -116,3 +116,29 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by placement"
+
+# ============================================================================
+# Hand-off views
+# ============================================================================
+
+# Each text view committed in views/ equals the one that make views builds
+# from the last layout stage.
+[[rebuilt]]
+committed = "views/mlppp.lef"
+built = "build/place/handoff/mlppp.lef"
+
+[[rebuilt]]
+committed = "views/mlppp_*.lib"
+built = "build/place/handoff/mlppp_*.lib"
+
+[[rebuilt]]
+committed = "views/func.sdc"
+built = "build/place/handoff/func.sdc"
+
+[[rebuilt]]
+committed = "views/shift.sdc"
+built = "build/place/handoff/shift.sdc"
+
+[[rebuilt]]
+committed = "views/mlppp_scan.txt"
+built = "build/place/handoff/mlppp_scan.txt"
