@@ -44,7 +44,7 @@ HASH = mkdir -p $(@D) && \
 TIMED = /usr/bin/time -f '%e s elapsed, %M kB peak' -o $@.time
 
 .PHONY: all kit synth floorplan pdn place cts route eco clock-eco final picture handoff views update-views gds \
-        equiv equiv-layout check-views test-views \
+        equiv equiv-layout check-views test-views release test-release \
         check check-floorplan check-withdrawn check-clocks check-flow test-checks test-equiv clean FORCE \
         sim model signoff-function signoff-early signoff ci
 
@@ -424,12 +424,61 @@ signoff:
 # Continuous integration
 # ==============================================================================
 
-ci: signoff-function final check check-flow test-checks test-views scan-check xcheck test-scan equiv-layout \
-    test-equiv signoff-early
+ci: signoff-function final check check-flow test-checks test-views test-release scan-check xcheck test-scan \
+    equiv-layout test-equiv signoff-early
 	@echo "ci: every step passed"
 
 clean:
 	rm -rf $(KIT_DIR) $(SYNTH_DIR) $(PLACE_DIR) $(CHECK_DIR)
+
+# ==============================================================================
+# Release
+# ==============================================================================
+
+RELEASE_DIR    := $(BUILD)/release
+RELEASE_LOG    := $(BUILD)/signoff-release.log
+RELEASE_CHECKS := check check-flow check-clocks check-views scan-check xcheck test-checks test-views test-release \
+                  equiv-layout equiv
+
+# From a clean checkout: the flow to its last stage, every view, the project's
+# checks, the sign-off run with the release bars, and the release folder. The
+# checks run ahead of sign-off, which takes about an hour and a half. The
+# sign-off figures are recorded in a run of their own, because the release
+# bars refuse --record.
+release:
+	$(MAKE) --no-print-directory final
+	$(MAKE) --no-print-directory handoff
+	$(MAKE) --no-print-directory $(RELEASE_CHECKS)
+	signoff run $(SIGNOFF_CONFIG) --release -j $(THREADS) 2>&1 | tee $(RELEASE_LOG); exit $${PIPESTATUS[0]}
+	python3 scripts/write_release.py --out $(RELEASE_DIR) --verdict $(RELEASE_LOG) --doc doc/integration.rst \
+	  $(HANDOFF_VIEWS)
+
+# The release writer must refuse an empty view, a view that names the
+# withdrawn memory, a verdict other than a pass and a missing view, and write
+# nothing then.
+RELEASE_CASES := $(CHECK_DIR)/release_cases
+RELEASE_WRITE  = python3 scripts/write_release.py --doc doc/integration.rst
+
+test-release:
+	@rm -rf $(RELEASE_CASES) && mkdir -p $(RELEASE_CASES)
+	$(RELEASE_WRITE) --out $(RELEASE_CASES)/good --verdict tests/cases/release/pass.log \
+	  tests/cases/release/block.v tests/cases/release/block.sdc
+	grep -q '^verdict  *SIGNOFF PASS' $(RELEASE_CASES)/good/manifest.txt
+	: > $(RELEASE_CASES)/empty.lib
+	! $(RELEASE_WRITE) --out $(RELEASE_CASES)/empty --verdict tests/cases/release/pass.log \
+	  tests/cases/release/block.v $(RELEASE_CASES)/empty.lib > $(RELEASE_CASES)/empty.log 2>&1
+	grep -q 'FAIL .*empty.lib is empty' $(RELEASE_CASES)/empty.log
+	! $(RELEASE_WRITE) --out $(RELEASE_CASES)/withdrawn --verdict tests/cases/release/pass.log \
+	  tests/cases/release/withdrawn.v tests/cases/release/block.sdc > $(RELEASE_CASES)/withdrawn.log 2>&1
+	grep -q 'FAIL .*withdrawn.v names the withdrawn memory' $(RELEASE_CASES)/withdrawn.log
+	! $(RELEASE_WRITE) --out $(RELEASE_CASES)/open --verdict tests/cases/release/open.log \
+	  tests/cases/release/block.v tests/cases/release/block.sdc > $(RELEASE_CASES)/open.log 2>&1
+	grep -q "FAIL verdict is 'SIGNOFF OPEN" $(RELEASE_CASES)/open.log
+	! $(RELEASE_WRITE) --out $(RELEASE_CASES)/missing --verdict tests/cases/release/pass.log \
+	  tests/cases/release/block.v $(RELEASE_CASES)/absent.lib > $(RELEASE_CASES)/missing.log 2>&1
+	grep -q 'FAIL .*absent.lib is missing' $(RELEASE_CASES)/missing.log
+	for name in empty withdrawn open missing; do test ! -e $(RELEASE_CASES)/$$name || exit 1; done
+	@echo "The release writer failed on each bad input."
 
 # ==============================================================================
 # Scan shift and reset checks

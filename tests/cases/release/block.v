@@ -1,0 +1,10 @@
+// ============================================================================
+// block.v : stand-in netlist view of the release test
+// ============================================================================
+
+module mlppp (clk_core, rd_data);
+  input         clk_core;
+  output [63:0] rd_data;
+
+  RM_IHPSG13_1P_512x64_c2_bm_bist u_bank0 (.A_CLK(clk_core), .A_DOUT(rd_data));
+endmodule
