@@ -41,8 +41,9 @@ The stages and their make targets are listed below.
        route (stage 9_eco, the last)
      - slow, fast, in both modes
    * - ``handoff``
-     - Netlist, LEF abstract, Liberty and SPEF per corner, SDC per mode, GDS
-     - each alone
+     - Netlist, LEF abstract, Liberty and SPEF per corner, SDC per mode, scan
+       description, GDS
+     - slow, typical, fast, each alone
 
 The slow corner is slow_1p08V_125C for the cells and the SRAMs. The fast
 corner is fast_1p32V_m40C for the cells and fast_1p32V_m55C for the SRAMs,
@@ -55,8 +56,9 @@ capacitance scaled as sign-off scales it, by 1.12 at the slow corner and by
 0.88 at the fast corner (max and min RC). The kit's extraction rules hold a
 single nominal model. Timed at nominal, one slow-corner path of run 05 passed
 in the flow by 0.110 ns and failed at sign-off by 0.431 ns, so the repairs
-now see the capacitance that sign-off sees. The hand-off SPEF of each corner
-is scaled the same way.
+now see the capacitance that sign-off sees. The hand-off SPEF of the slow and
+fast corners is scaled the same way, and the typical corner's is the nominal
+extraction.
 
 From the clock tree on, each stage times the functional and the shift
 constraints together, in four scenes (slow, fast, shift_slow, shift_fast). In
@@ -127,7 +129,7 @@ the shift mode's port skew.
 =========
 
 The flow's own checks are run by make and each one fails on the bad input
-that ``make test-checks`` gives it.
+that ``make test-checks`` gives it, or ``make test-views`` for the view check.
 
 .. list-table:: Checks of the layout
    :header-rows: 1
@@ -150,6 +152,13 @@ that ``make test-checks`` gives it.
        lists it
    * - ``equiv``
      - Anything but a proof that the hand-off netlist equals the RTL
+   * - ``check-views``
+     - A timing model without setup and hold from scan_in and scan_en or
+       without clock-to-output to scan_out, a table held at one driver
+       transition or load, a clock-to-output that does not shrink from slow to
+       typical to fast, a signal pin off the edge, a supply pin off TopMetal1,
+       an obstruction that leaves metal of the GDS open or covers a pin, a scan
+       chain on a clock that the models lack
 
 The flow check reads the pending list by the keys of the sign-off command. Its
 negative slack is excused by a row such as
