@@ -64,6 +64,7 @@
     "files": [
       "tb/mlppp_model.sv",
       "tb/reset_window.sv",
+      "tb/latency_monitor.sv",
       "tb/mlppp_tb.sv"
     ],
     "inc": [

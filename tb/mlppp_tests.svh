@@ -245,6 +245,8 @@
     $display("FIGURE tx_mbps %0d", tx_mbps);
     $display("FIGURE rx_mbps %0d", rx_mbps);
     $display("FIGURE tx_buffer_read_cycles %0d", latency[7:0]);
+    if (u_latency.report("both paths at full load") != 0)
+      fail("workload: a latency sample lost its packet");
     if (latency[7:0] == 0)
       fail("workload: TX_READ_LATENCY reads zero after traffic");
 
