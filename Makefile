@@ -45,7 +45,7 @@ TIMED = /usr/bin/time -f '%e s elapsed, %M kB peak' -o $@.time
 
 .PHONY: all kit synth floorplan pdn place cts route eco clock-eco final picture handoff gds equiv equiv-layout \
         check check-floorplan check-withdrawn check-clocks check-flow test-checks test-equiv clean FORCE \
-        sim model signoff-function signoff-early signoff ci
+        sim test-latency model signoff-function signoff-early signoff ci
 
 all: place picture check
 
@@ -373,9 +373,27 @@ SEED           ?= 1
 sim:
 	@mkdir -p $(BUILD)/sim/$(TEST)
 	cd $(BUILD)/sim/$(TEST) && $(SIM_RUN) +incdir+$(CURDIR)/tb \
-	  $(addprefix $(CURDIR)/,$(RTL_FILES) $(BENCH_FILES)) --top mlppp_tb --seed $(SEED) \
+	  $(abspath $(RTL_FILES) $(BENCH_FILES)) --top mlppp_tb --seed $(SEED) \
 	  +test=$(TEST) +period_ns=7.8125 > sim.log 2>&1; status=$$?; tail -3 sim.log; \
 	  test $$status -eq 0 && test "$$(tail -1 sim.log)" = "BENCH PASS"
+
+# The latency monitor must fail, and print no latency figure, when packets
+# that it took in never leave. A copy of the bench hides bundle 3 on tm_rx_
+# and link 5 on fr_tx_ from it.
+LATENCY_CASE := $(BUILD)/latency_case
+
+test-latency:
+	@rm -rf $(LATENCY_CASE) && mkdir -p $(LATENCY_CASE)
+	python3 tests/cases/latency/hide_packets.py tb/mlppp_tb.sv $(LATENCY_CASE)
+	! $(MAKE) --no-print-directory sim TEST=workload BUILD=$(LATENCY_CASE) \
+	  BENCH_FILES="$(patsubst tb/mlppp_tb.sv,$(LATENCY_CASE)/mlppp_tb.sv,$(BENCH_FILES))" \
+	  > $(LATENCY_CASE)/make.log 2>&1
+	grep -q 'latency: [0-9]* transmit packets of the window never started on fr_tx_' $(LATENCY_CASE)/sim/workload/sim.log
+	grep -q 'latency: [0-9]* receive packets or fragments of the window never left on tm_rx_' \
+	  $(LATENCY_CASE)/sim/workload/sim.log
+	grep -q 'BENCH FAIL workload: a latency sample lost its packet' $(LATENCY_CASE)/sim/workload/sim.log
+	! grep -q 'FIGURE .*latency' $(LATENCY_CASE)/sim/workload/sim.log
+	@echo "The latency monitor failed on packets hidden from it."
 
 # Receive protocol models; not part of CI
 model:
@@ -397,8 +415,8 @@ signoff:
 # Continuous integration
 # ==============================================================================
 
-ci: signoff-function final check check-flow test-checks scan-check xcheck test-scan equiv equiv-layout test-equiv \
-    signoff-early
+ci: signoff-function test-latency final check check-flow test-checks scan-check xcheck test-scan equiv \
+    equiv-layout test-equiv signoff-early
 	@echo "ci: every step passed"
 
 clean:
