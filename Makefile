@@ -43,7 +43,7 @@ HASH = mkdir -p $(@D) && \
 # Time each stage into its own record.
 TIMED = /usr/bin/time -f '%e s elapsed, %M kB peak' -o $@.time
 
-.PHONY: all kit synth floorplan pdn place cts route eco clock-eco final picture handoff views update-views gds \
+.PHONY: all kit synth floorplan pdn place cts route eco clock-eco final picture handoff signoff-rebuilt views update-views gds \
         equiv equiv-layout check-views test-views release test-release \
         check check-floorplan check-withdrawn check-clocks check-flow test-checks test-equiv clean FORCE \
         sim test-latency model signoff-function signoff-early signoff ci
@@ -469,6 +469,10 @@ signoff-function:
 signoff-early: $(PLACE_DIR)/3_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DIR)/3_place.def -j $(THREADS) --out $(BUILD)/signoff-early
 
+# The committed text views against the ones built from the last layout
+signoff-rebuilt: views
+	signoff run $(SIGNOFF_CONFIG) --only rebuilt -j $(THREADS) --out $(BUILD)/signoff-rebuilt
+
 # The whole sign-off run
 signoff:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
@@ -478,7 +482,7 @@ signoff:
 # ==============================================================================
 
 ci: signoff-function test-latency final check check-flow test-checks test-views test-release scan-check xcheck \
-    test-scan equiv equiv-layout test-equiv signoff-early
+    test-scan equiv equiv-layout test-equiv signoff-early signoff-rebuilt
 	@echo "ci: every step passed"
 
 clean:
