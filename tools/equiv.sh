@@ -43,16 +43,8 @@ mkdir -p "$out_dir/in"
 # Libraries
 # ------------------------------------------------------------------------------
 
-libs=("$(readlink -f "$kit_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib")")
-for memory in $(cat "$kit_dir/memories.txt"); do
-  if grep -qw "$memory" "$netlist"; then
-    libs+=("$(readlink -f "$kit_dir/lib/${memory}_slow_1p08V_125C.lib")")
-  fi
-done
-lib_args=()
-for lib in "${libs[@]}"; do
-  lib_args+=(--lib "$lib")
-done
+source "$here/tools/kit_libs.sh"
+kit_libs "$kit_dir" "$netlist"
 
 # ------------------------------------------------------------------------------
 # Reference and netlist

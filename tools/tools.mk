@@ -85,3 +85,9 @@ $(EQUIV_LAYOUT_PROOF): $(HANDOFF_DIR)/$(TOP).v $(SYNTH_DIR)/synth.v tools/equiv.
 	touch $@
 
 EQUIV_VERSION = $(EQUIV_TOOL) --version
+
+# A mutant of one RTL unit against the original unit, both from reset.
+# gatesyn writes the reference of the original and synthesizes the patched
+# copy, and eqcheck compares them in mode reset. Exit 0 is a proof, 1 a
+# difference, 2 no answer.
+MUTANT_EQUIV_RUN = bash tools/mutant_equiv.sh $(KIT_DIR)
