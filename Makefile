@@ -363,7 +363,7 @@ signoff:
 # ==============================================================================
 
 ci: signoff-function final check check-flow test-checks scan-check xcheck test-scan equiv-layout test-equiv \
-    signoff-early
+    mutant-equiv test-mutant-equiv signoff-early
 	@echo "ci: every step passed"
 
 clean:
@@ -419,3 +419,32 @@ test-scan: $(SCAN_DIR)/stitched.v
 	  > $(SCAN_CASES)/xcheck.log 2>&1
 	grep -q 'FAIL axil_bvalid is x' $(SCAN_CASES)/xcheck/sim.log
 	@echo "The scan and reset checks failed on their bad inputs."
+
+# ==============================================================================
+# Mutants without effect
+# ==============================================================================
+
+.PHONY: mutant-equiv test-mutant-equiv
+
+MUTANT_CASES := tests/cases/mutants
+MUTANT_DIR   := $(CHECK_DIR)/mutants
+
+# Mutants that leave a register without reset, where the register is loaded
+# before anything reads it. Each patched unit is proved equal to the original
+# from reset. The buffer's link register is read only by the reassembler, so
+# that unit is the pair of the two.
+mutant-equiv: $(KIT_DIR)/memories.txt
+	$(MUTANT_EQUIV_RUN) rx_read_pair $(MUTANT_CASES)/chunk_next_id.patch $(MUTANT_DIR)/chunk_next_id \
+	  rtl/sram_512x64.sv rtl/rx_buffer.sv rtl/rx_reassembler.sv $(MUTANT_CASES)/rx_read_pair.sv
+	$(MUTANT_EQUIV_RUN) rx_resequencer $(MUTANT_CASES)/search_slot_valid.patch $(MUTANT_DIR)/search_slot_valid \
+	  rtl/clock_gate.sv rtl/sram_512x32.sv rtl/rx_resequencer.sv
+
+# The check must find a lost reset that an output shows. Only exit 1, a
+# difference, counts, so that a check that cannot run fails here too.
+test-mutant-equiv: $(KIT_DIR)/memories.txt
+	@mkdir -p $(MUTANT_DIR)
+	$(MUTANT_EQUIV_RUN) rx_buffer $(MUTANT_CASES)/free_head.patch $(MUTANT_DIR)/free_head \
+	  rtl/sram_512x64.sv rtl/rx_buffer.sv > $(MUTANT_DIR)/free_head.log 2>&1; \
+	  status=$$?; tail -1 $(MUTANT_DIR)/free_head.log; test $$status -eq 1
+	grep -q '^equivalence: designs differ' $(MUTANT_DIR)/free_head.log
+	@echo "The mutant check failed on its bad input."
