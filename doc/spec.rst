@@ -257,15 +257,29 @@ from its sixteenth enqueue, posted or written, and a descriptor can be
 dequeued only once it is written in the macro. On each macro a scheduler read
 goes first, and a posted write takes every cycle with no read.
 
-tx_scheduler serves the links that have queued descriptors by deficit round
-robin. Link l has quantum ``512 * 2**class[l]`` bytes (class 0 to 3). When the
-round reaches a link with a descriptor, its deficit grows by its quantum, and it
-sends fragments while its deficit is positive, each taking its length from the
-deficit. The deficit of a link with an empty queue returns to zero. A link that
-is not ready is skipped in the same cycle, so the scheduler is work-conserving.
-The scheduler prefetches the next descriptor while tx_fragmenter reads the
-current fragment, so two fragments are in flight and the buffer reads go back to
-back.
+tx_scheduler serves the links by deficit round robin. Link l has quantum
+``512 * 2**class[l]`` bytes (class 0 to 3) and a signed deficit. A link is
+ready while its queue holds a descriptor written in the macro. The scheduler
+keeps a current link, which is link 63 after a core reset, and takes one
+decision for each descriptor by the first of these rules that applies:
+
+1. If the current link is ready and its deficit is positive, it sends its next
+   descriptor.
+2. If another link is ready, the turn passes to the first ready link after the
+   current one in the round l + 1, l + 2, ..., 63, 0, ..., l - 1. That link
+   becomes current, its deficit grows by its quantum, and it sends. This rule
+   sees the links as they were two cycles before the decision.
+3. If the current link is the only one ready, its deficit grows by its quantum
+   and it sends again.
+
+Each descriptor sent takes its length from the deficit of its link. A link
+that loses its turn while ready keeps its deficit for its next turn, and that
+deficit is zero or an overdraw of at most 511 bytes. The deficit of a link that
+is not ready returns to zero at once. A link that is not ready is skipped in
+the same cycle, so the scheduler is work-conserving. The scheduler prefetches
+the next descriptor while tx_fragmenter reads the current fragment, so two
+fragments are in flight and the buffer reads go back to back. The decision for
+a descriptor is taken as soon as tx_fragmenter has taken the one before it.
 
 3.6 Fragmenter and buffer read
 ------------------------------
@@ -447,13 +461,19 @@ change or core reset.
 4.3 Release
 -----------
 
-rx_reassembler releases one complete head packet at a time, taking the bundles in
-turn. It adds up the fragments' lengths first. If the total exceeds the bundle's
-MRRU, the packet is discarded and RX_DROP_MRRU counts it. Otherwise the packet
-is sent on tm_rx_ with tm_rx_tuser set to the bundle, its fragments' bytes
-concatenated with no gap by the byte realigner, and RX_PACKETS counts it. Each
-chunk returns to the pool once read. H moves past the packet's last fragment
-when that fragment has been read.
+rx_reassembler takes one complete head packet at a time for release, from the
+bundles in a round. The next packet is taken from the first bundle after the
+bundle of the last packet taken, in the order b + 1, b + 2, ..., 15, 0, ..., b,
+that has a complete packet waiting. While a bundle's packet is still being
+read, the bundle's next packet may be passed over even if it is complete. After
+a core reset the round starts at bundle 0. Packets leave tm_rx_ in the order in
+which they are taken. rx_reassembler adds up the fragments' lengths of each
+packet first. If the total exceeds the bundle's MRRU, the packet is discarded
+and RX_DROP_MRRU counts it. Otherwise the packet is sent on tm_rx_ with
+tm_rx_tuser set to the bundle, its fragments' bytes concatenated with no gap by
+the byte realigner, and RX_PACKETS counts it. Each chunk returns to the pool
+once read. H moves past the packet's last fragment when that fragment has been
+read.
 
 A packet never starts on tm_rx_ before it is complete, so tm_rx_ never waits
 inside a packet for a fragment. tm_rx_tvalid can fall inside a packet only while
