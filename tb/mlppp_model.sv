@@ -169,6 +169,7 @@ package mlppp_model;
     longint   no_link;
     packet    released    [BUNDLES][$];
     int       released_serial[BUNDLES];
+    int       release_last;
     string    errors[$];
 
     function new();
@@ -198,6 +199,7 @@ package mlppp_model;
       pool_free = POOL_CHUNKS;
       bad_header = 0;
       no_link = 0;
+      release_last = BUNDLES - 1;
     endfunction
 
     // link table writes
@@ -444,6 +446,15 @@ package mlppp_model;
       end
     endfunction
 
+    // Packets leave in a round over the bundles. The next one comes from the
+    // first bundle after the last one released that has a packet waiting.
+    function int next_release();
+      for (int step = 1; step <= BUNDLES; step++)
+        if (released[(release_last + step) % BUNDLES].size() > 0)
+          return (release_last + step) % BUNDLES;
+      return -1;
+    endfunction
+
     // hunting, release and minimum loss steps until nothing changes
     function void settle();
       bit changed;
@@ -471,6 +482,73 @@ package mlppp_model;
           end
         end
       end while (changed);
+    endfunction
+
+  endclass
+
+  // ==========================================================================
+  // Transmit scheduler model
+  // ==========================================================================
+
+  // Deficit round robin, one decision for each descriptor. A link is ready
+  // while its queue holds a descriptor, and a link that is not ready holds no
+  // deficit.
+  class scheduler_model;
+
+    int quantum [LINK_NUMBERS];
+    int deficit [LINK_NUMBERS];
+    int queue   [LINK_NUMBERS][$];
+    int current;
+
+    function new();
+      reset();
+    endfunction
+
+    function void reset();
+      current = LINK_NUMBERS - 1;
+      for (int l = 0; l < LINK_NUMBERS; l++) begin
+        quantum[l] = 512;
+        deficit[l] = 0;
+        queue[l].delete();
+      end
+    endfunction
+
+    function void set_class(int link, int rate_class);
+      quantum[link] = 512 << rate_class;
+    endfunction
+
+    function void enqueue(int link, int length);
+      queue[link].push_back(length);
+    endfunction
+
+    // the link that sends the next descriptor, or -1 with none ready
+    function int dequeue();
+      int link;
+      link = -1;
+      if (queue[current].size() > 0 && deficit[current] > 0)
+        link = current;
+
+      // the turn passes to the next ready link in the round
+      for (int step = 1; link < 0 && step < LINK_NUMBERS; step++) begin
+        if (queue[(current + step) % LINK_NUMBERS].size() > 0) begin
+          link = (current + step) % LINK_NUMBERS;
+          deficit[link] += quantum[link];
+        end
+      end
+
+      // a new round on the current link alone
+      if (link < 0 && queue[current].size() > 0) begin
+        link = current;
+        deficit[link] += quantum[link];
+      end
+      if (link < 0)
+        return -1;
+
+      current = link;
+      deficit[link] -= queue[link].pop_front();
+      if (queue[link].size() == 0)
+        deficit[link] = 0;
+      return link;
     endfunction
 
   endclass

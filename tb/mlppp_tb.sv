@@ -684,6 +684,12 @@ module mlppp_tb;
   logic [81:0] fr_tx_last_beat;
   longint  fr_tx_beats;
 
+  // links of the fragments as they start on fr_tx_, and the count of them
+  // after which the framer holds off
+  bit      schedule_record;
+  int      schedule_seen[$];
+  int      schedule_hold_after;
+
   function automatic void fr_tx_beat();
     int link;
     fragment item;
@@ -707,6 +713,11 @@ module mlppp_tb;
       item.first = item.header[4][7];
       item.last = item.header[4][6];
       item.sequence_number = {item.header[5], item.header[6], item.header[7]};
+      if (schedule_record) begin
+        schedule_seen.push_back(link);
+        if (schedule_seen.size() == schedule_hold_after)
+          fr_tx_hold = 1'b1;
+      end
       if (fr_tx_eof)
         fail($sformatf("link %0d fragment with no payload", link));
       else
@@ -966,6 +977,7 @@ module mlppp_tb;
   byte unsigned tm_rx_bytes[$];
   longint tm_rx_packets[BUNDLES];
   longint tm_rx_skipped;
+  bit     rx_order_check;
 
   function automatic void tm_rx_complete();
     packet candidate;
@@ -1003,6 +1015,10 @@ module mlppp_tb;
           // fragments has passed fr_rx_, which the model has then released.
           assert (rx.released[tm_rx_bundle].size() > 0)
           else fail($sformatf("tm_rx_ bundle %0d starts a packet that is not complete", tm_rx_bundle));
+          if (rx_order_check && tm_rx_bundle != rx.next_release())
+            fail($sformatf("tm_rx_ packet of bundle %0d after one of bundle %0d, the round gives bundle %0d",
+                           tm_rx_bundle, rx.release_last, rx.next_release()));
+          rx.release_last = tm_rx_bundle;
         end else if (tm_rx_tuser != tm_rx_bundle) begin
           fail("tm_rx_tuser changed inside a packet");
         end
@@ -1314,6 +1330,8 @@ module mlppp_tb;
     fr_tx_stalled = 1'b0;
     fr_tx_last_beat = '0;
     fr_tx_beats = 0;
+    schedule_record = 1'b0;
+    schedule_hold_after = 0;
     far_item = null;
     far_busy = 1'b0;
     far_beat = 0;
@@ -1330,6 +1348,7 @@ module mlppp_tb;
     tm_rx_skipped = 0;
     tm_rx_toggle = 0;
     tm_rx_beats = 0;
+    rx_order_check = 1'b0;
     window_open = 1'b0;
     window_cycles = 0;
     window_tx_bytes = 0;

@@ -899,6 +899,26 @@
       fail($sformatf("model: %0d of 6 packets of 1,500 bytes kept with CHUNK_LIMIT %0d", rx.counter[5][RX_PACKETS], limit));
     check_counters("sizing rule", 1'b0, 1'b0);
     check_idle_state("sizing rule");
+
+    // Release order: every bundle stores two whole packets while tm_rx_
+    // holds off, and they leave in the round, which starts at bundle 0 after
+    // a core reset. With sixteen bundles a bundle's first packet has been
+    // read by the time its turn comes again, so none is passed over.
+    fresh_start();
+    for (int b = 0; b < BUNDLES; b++)
+      set_link(b, 1'b1, b, 0);
+    far_links_from_shadow();
+    tm_rx_hold = 1'b1;
+    for (int round = 0; round < 2; round++)
+      for (int b = 0; b < BUNDLES; b++)
+        far_send(b, random_range(64, 256), 256);
+    wait_far_empty();
+    rx_order_check = 1'b1;
+    tm_rx_hold = 1'b0;
+    wait_rx_drained(50000, "release order");
+    rx_order_check = 1'b0;
+    check_counters("release order", 1'b0, 1'b0);
+    check_idle_state("release order");
   endtask
 
   // ==========================================================================
@@ -1070,6 +1090,81 @@
     drain_all("queue collisions");
     check_counters("balancer", 1'b0, 1'b0);
     check_idle_state("balancer");
+    test_service_order();
+  endtask
+
+  // Service order of the scheduler across links, each link alone in its
+  // bundle. Link 1 queues its fragments while the framer holds off, and the
+  // framer holds off again from the header of link 1's fourth fragment. The
+  // fifth is fetched by then and the sixth is not, because the fourth is
+  // longer than the egress path holds. Links 5 and 18 queue theirs behind
+  // that stop, and the links on fr_tx_ must follow the model's round.
+  task automatic test_service_order();
+    localparam int STOP = 4;
+    int lengths_1[$]  = '{512, 512, 400, 456, 336, 488, 360};
+    int lengths_5[$]  = '{400, 400, 400, 320};
+    int lengths_18[$] = '{200, 200, 200, 264, 344};
+    scheduler_model order;
+    int expected;
+
+    unmap_all();
+    generators_off();
+    set_link(1, 1'b1, 9, 0);
+    set_link(5, 1'b1, 10, 1);
+    set_link(18, 1'b1, 11, 0);
+    order = new();
+    order.set_class(5, 1);
+
+    // link 1 alone, then a stop inside its fourth fragment
+    fr_tx_hold = 1'b1;
+    foreach (lengths_1[i]) begin
+      tm_send(9, lengths_1[i]);
+      order.enqueue(1, lengths_1[i]);
+    end
+    wait_tm_tx_idle();
+    schedule_seen.delete();
+    schedule_hold_after = STOP;
+    schedule_record = 1'b1;
+    fr_tx_hold = 1'b0;
+    wait (fr_tx_hold);
+    core_cycles(200);
+
+    // the other links join while the scheduler waits
+    foreach (lengths_5[i])
+      tm_send(10, lengths_5[i]);
+    foreach (lengths_18[i])
+      tm_send(11, lengths_18[i]);
+    wait_tm_tx_idle();
+    fr_tx_hold = 1'b0;
+    drain_all("service order");
+    schedule_record = 1'b0;
+    schedule_hold_after = 0;
+
+    foreach (schedule_seen[i]) begin
+      if (i == STOP + 1) begin
+        foreach (lengths_5[j])
+          order.enqueue(5, lengths_5[j]);
+        foreach (lengths_18[j])
+          order.enqueue(18, lengths_18[j]);
+      end
+      expected = order.dequeue();
+      if (schedule_seen[i] != expected) begin
+        fail($sformatf("service order: fragment %0d left on link %0d, the round gives link %0d",
+                       i + 1, schedule_seen[i], expected));
+        break;
+      end
+    end
+    if (schedule_seen.size() != lengths_1.size() + lengths_5.size() + lengths_18.size())
+      fail($sformatf("service order: %0d fragments left on fr_tx_", schedule_seen.size()));
+    check_counters("service order", 1'b0, 1'b0);
+    check_idle_state("service order");
+  endtask
+
+  // every packet offered on tm_tx_ taken, and time for the balancer to cut it
+  task automatic wait_tm_tx_idle();
+    while (tm_tx_queue.size() > 0 || tm_tx_busy)
+      @(posedge clk_core);
+    core_cycles(200);
   endtask
 
   // ==========================================================================
