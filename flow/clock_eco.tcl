@@ -20,30 +20,78 @@ set rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 # Leads
 # ==============================================================================
 
-# The leads come from the clock check on the extracted last stage. The router's
+# The plan comes from the clock check on the extracted last stage. The router's
 # own estimate reads the wire-heavy register tree slower than that
-# extraction, so the tree stage alone leaves the leads up to 0.3 ns short.
-# Delay cells, whose delay both read alike, are taken out or added to close
-# the difference.
+# extraction, so each move is taken as a difference, not as a target. Early
+# leaf buffers of SRAM read flops get delay cells first, then the SRAM clock
+# pins move by delay cells taken out or added.
 remove_fillers
 global_route -start_incremental
 estimate_parasitics -placement
 
 set channel [open $::env(LEADS_FILE) r]
-set changed 0
-foreach line [split [read $channel] "\n"] {
-  if {[llength $line] != 3} {
+set plan [split [read $channel] "\n"]
+close $channel
+
+# Each leaf tries one delay cell and then another ahead of it, and keeps the
+# one whose added delay lands nearest the middle of its window. Resizing the
+# leaf buffer was tried too: the router's estimate gave it up to 0.16 ns and
+# the extraction next to nothing, while an inserted cell reads alike in both.
+set ::cts(leaf_pad_cells) {sg13g2_buf_1 sg13g2_dlygate4sd1_1}
+
+proc pad_leaf {driver loads low high corner} {
+  set before [mean_arrival $loads $corner]
+  set middle [expr {($low + $high) / 2.0}]
+  set best [list "" $middle]
+  foreach pad $::cts(leaf_pad_cells) {
+    set inst [insert_buffer -buffer_cell $pad -load_pins [get_pins $driver/A] -buffer_name clock_pad]
+    estimate_parasitics -placement
+    set error [expr {abs([mean_arrival $loads $corner] - $before - $middle)}]
+    if {$error < [lindex $best 1]} {
+      set best [list $pad $error]
+    }
+    remove_buffers [list [get_full_name $inst]]
+  }
+  set pad [lindex $best 0]
+  if {$pad ne ""} {
+    set_dont_touch [insert_buffer -buffer_cell $pad -load_pins [get_pins $driver/A] -buffer_name clock_pad]
+  }
+  estimate_parasitics -placement
+  return [list [expr {[mean_arrival $loads $corner] - $before}] $pad]
+}
+
+set padded 0
+foreach line $plan {
+  if {[lindex $line 0] ne "pad"} {
     continue
   }
-  lassign $line macro least most
-  set shift [expr {$::cts(sram_lead) - ($least + $most) / 2.0}]
-  if {abs($shift) > $::cts(sram_lead_tolerance)} {
-    shift_sram_clock $macro [expr {-$shift}] slow
+  lassign $line - driver low high
+  if {$high < $low} {
+    puts [format "Clock ECO: leaf %-40s window %.3f to %.3f ns is empty, left" $driver $low $high]
+    continue
+  }
+  set loads [get_pins -of_objects [get_nets -of_objects [get_pins $driver/X]] -filter "direction == input"]
+  lassign [pad_leaf $driver $loads $low $high slow] got pad
+  puts [format "Clock ECO: leaf %-40s window %.3f to %.3f ns, got %+.3f ns, %s" $driver $low $high $got $pad]
+  incr padded
+}
+
+# The plan keeps its margins inside the tolerance, so a pin is moved for any
+# shift that the trim can resolve.
+set ::cts(sram_move_least) [expr {2 * $::cts(sram_trim_limit)}]
+
+set changed 0
+foreach line $plan {
+  if {[lindex $line 0] ne "sram"} {
+    continue
+  }
+  lassign $line - macro shift
+  if {abs($shift) > $::cts(sram_move_least)} {
+    shift_sram_clock $macro $shift slow
     incr changed
   }
 }
-close $channel
-puts "Clock ECO: $changed SRAM clock pins moved"
+puts "Clock ECO: $padded leaf buffers padded, $changed SRAM clock pins moved"
 
 detailed_placement
 check_placement

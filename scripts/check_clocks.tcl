@@ -113,10 +113,9 @@ if {[dict size $latencies] > 0} {
 # SRAM leads
 # ==============================================================================
 
-# Each SRAM clock pin leads every read data flop of its own wrapper. The leads
-# can also be written to a table, from which the flow's clock ECO sets them.
+# Each SRAM clock pin leads every read data flop of its own wrapper.
 lassign $::cts(sram_lead_range) least most
-set table {}
+set groups [dict create]
 foreach macro [lsort $macros] {
   set wrapper [string range $macro 0 end-[string length .u_macro]]
   if {![dict exists $latencies $macro/A_CLK]} {
@@ -124,26 +123,92 @@ foreach macro [lsort $macros] {
     continue
   }
   set clock_pin [dict get $latencies $macro/A_CLK]
-  set leads {}
+  set flops [dict create]
   foreach pin [get_pins -quiet $wrapper.rdata*/CLK] {
     if {[dict exists $latencies [get_full_name $pin]]} {
-      lappend leads [expr {[dict get $latencies [get_full_name $pin]] - $clock_pin}]
+      dict set flops [get_full_name $pin] [dict get $latencies [get_full_name $pin]]
     }
   }
-  if {[llength $leads] == 0} {
+  if {[dict size $flops] == 0} {
     result "lead $wrapper" 0 "no read data flops found"
     continue
   }
+  set leads [lmap time [dict values $flops] {expr {$time - $clock_pin}}]
   set smallest [tcl::mathfunc::min {*}$leads]
   set largest  [tcl::mathfunc::max {*}$leads]
-  lappend table [format "%-34s %8.4f %8.4f" $macro $smallest $largest]
+  dict set groups $macro $flops
   result "lead $wrapper" [expr {$smallest >= $least && $largest <= $most}] \
-    [format "%.3f to %.3f ns over %d flops, limits %.1f to %.1f ns" $smallest $largest [llength $leads] $least $most]
+    [format "%.3f to %.3f ns over %d flops, limits %.1f to %.1f ns" $smallest $largest [dict size $flops] $least $most]
 }
 
-if {[info exists ::env(LEADS_FILE)] && $::env(LEADS_FILE) ne ""} {
+# ==============================================================================
+# Lead plan for the clock ECO
+# ==============================================================================
+
+# Each SRAM clock pin must stay within the skew limit of the latest register,
+# and no earlier than the lead range below the latest of its flops. The flops
+# that it would then lead by too little get delay at their leaf buffers. Each
+# pad is given as a window (least and most delay, in ns) rather than a value,
+# because the router's estimate of a small pad is far from the extracted one.
+# The table holds "pad DRIVER LEAST MOST" and "sram MACRO SHIFT" lines.
+proc leaf_driver {pin} {
+  set net [[sta::sta_to_db_pin [get_pins $pin]] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [[$iterm getInst] getName]
+    }
+  }
+  return ""
+}
+
+if {[info exists ::env(LEADS_FILE)] && $::env(LEADS_FILE) ne "" && [info exists late]} {
+  set tolerance $::cts(sram_lead_tolerance)
+  set earliest_pin [expr {$late - $::cts(max_skew) + $tolerance}]
+  set windows [dict create]
+  set plan {}
+  dict for {macro flops} $groups {
+    set highest [tcl::mathfunc::max {*}[dict values $flops]]
+    set target [expr {max($earliest_pin, $highest - $most + 2 * $tolerance)}]
+    set floor [expr {$target + $least + $tolerance}]
+    set ceiling [expr {$target + $most - $tolerance}]
+    dict for {pin time} $flops {
+      set driver [leaf_driver $pin]
+      if {$driver eq ""} {
+        continue
+      }
+      if {![dict exists $windows $driver]} {
+        dict set windows $driver [list 0.0 1.0]
+      }
+      lassign [dict get $windows $driver] low high
+      if {$time < $floor} {
+        set low [expr {max($low, $floor - $time)}]
+      }
+      set high [expr {min($high, $ceiling - $time)}]
+      dict set windows $driver [list $low $high]
+    }
+    lappend plan [format "sram %-40s %8.4f" $macro [expr {$target - [dict get $latencies $macro/A_CLK]}]]
+  }
+
+  # A leaf's other registers move with it, and none may pass the latest.
+  set pads {}
+  dict for {driver window} $windows {
+    lassign $window low high
+    if {$low <= 0.0} {
+      continue
+    }
+    set leaf_latest 0.0
+    foreach iterm [[[[[ord::get_db_block] findInst $driver] findITerm X] getNet] getITerms] {
+      set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+      if {[dict exists $latencies $name]} {
+        set leaf_latest [expr {max($leaf_latest, [dict get $latencies $name])}]
+      }
+    }
+    set high [expr {min($high, $late - $tolerance - $leaf_latest)}]
+    lappend pads [format "pad  %-40s %8.4f %8.4f" $driver $low $high]
+  }
+
   set channel [open $::env(LEADS_FILE) w]
-  puts $channel [join $table "\n"]
+  puts $channel [join [concat $pads $plan] "\n"]
   close $channel
 }
 
