@@ -33,22 +33,36 @@ set channel [open $::env(LEADS_FILE) r]
 set plan [split [read $channel] "\n"]
 close $channel
 
-# Each leaf tries one delay cell and then another ahead of it, and keeps the
-# one whose added delay lands nearest the middle of its window. Resizing the
+# Each leaf tries one cell after another ahead of it, buffers for small pads
+# and a delay cell for large ones, and keeps the one whose added delay lands
+# inside its window, nearest the middle. Resizing the
 # leaf buffer was tried too: the router's estimate gave it up to 0.16 ns and
 # the extraction next to nothing, while an inserted cell reads alike in both.
-set ::cts(leaf_pad_cells) {sg13g2_buf_1 sg13g2_dlygate4sd1_1}
+set ::cts(leaf_pad_cells) {sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1 sg13g2_dlygate4sd1_1}
+
+# Distance of an added delay from the window, and inside it from its middle,
+# so that any delay inside the window beats every one outside it. Falling
+# short keeps the margin below the window, while passing it would break the
+# upper lead, so a pad that passes it is never taken.
+proc window_miss {delay low high} {
+  if {$delay < $low} {
+    return [expr {1.0 + $low - $delay}]
+  }
+  if {$delay > $high} {
+    return [expr {2.0 + $delay - $high}]
+  }
+  return [expr {abs($delay - ($low + $high) / 2.0)}]
+}
 
 proc pad_leaf {driver loads low high corner} {
   set before [mean_arrival $loads $corner]
-  set middle [expr {($low + $high) / 2.0}]
-  set best [list "" $middle]
+  set best [list "" [window_miss 0.0 $low $high]]
   foreach pad $::cts(leaf_pad_cells) {
     set inst [insert_buffer -buffer_cell $pad -load_pins [get_pins $driver/A] -buffer_name clock_pad]
     estimate_parasitics -placement
-    set error [expr {abs([mean_arrival $loads $corner] - $before - $middle)}]
-    if {$error < [lindex $best 1]} {
-      set best [list $pad $error]
+    set miss [window_miss [expr {[mean_arrival $loads $corner] - $before}] $low $high]
+    if {$miss < [lindex $best 1]} {
+      set best [list $pad $miss]
     }
     remove_buffers [list [get_full_name $inst]]
   }

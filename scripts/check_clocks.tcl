@@ -163,14 +163,18 @@ proc leaf_driver {pin} {
 
 if {[info exists ::env(LEADS_FILE)] && $::env(LEADS_FILE) ne "" && [info exists late]} {
   set tolerance $::cts(sram_lead_tolerance)
+
+  # The pins settle within about 20 ps of their targets, and a pad's
+  # extracted delay within about 30 ps of the router's estimate.
+  set ::cts(leaf_pad_margin) 0.04
   set earliest_pin [expr {$late - $::cts(max_skew) + $tolerance}]
   set windows [dict create]
   set plan {}
   dict for {macro flops} $groups {
     set highest [tcl::mathfunc::max {*}[dict values $flops]]
     set target [expr {max($earliest_pin, $highest - $most + 2 * $tolerance)}]
-    set floor [expr {$target + $least + $tolerance}]
-    set ceiling [expr {$target + $most - $tolerance}]
+    set floor [expr {$target + $least + $::cts(leaf_pad_margin)}]
+    set ceiling [expr {$target + $most - $::cts(leaf_pad_margin)}]
     dict for {pin time} $flops {
       set driver [leaf_driver $pin]
       if {$driver eq ""} {
