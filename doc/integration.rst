@@ -5,27 +5,87 @@ MLPPP bundle engine: integration notes
 1. Hand-off views
 =================
 
-The block is delivered as one hard macro, ``mlppp``. The views below are built
-from a clean checkout by ``make handoff``, which runs the layout flow to the
-end and writes them under ``build/handoff/``.
+The block is delivered as one hard macro, ``mlppp``. Its views are written
+from the last layout stage (9_eco) by ``make handoff``, which runs the layout
+flow to that stage first, and are placed in ``build/place/handoff/``. The text
+views are also committed in ``views/``, and the sign-off run fails if a
+committed view differs from the one built. ``make release`` collects every
+view, this document and a manifest in ``build/release/``.
+
+The views are listed below.
 
 .. list-table:: Views for chip integration
    :header-rows: 1
 
    * - View
      - Content
+     - In ``views/``
    * - ``mlppp.gds``
      - Layout, standard cells and the twelve SRAMs merged
+     - No
    * - ``mlppp.lef``
-     - Abstract with pins on Metal2 to Metal5 and supply pins on TopMetal1
-   * - ``mlppp_<corner>.lib``
-     - Timing model, one file per corner, each written in a session of its own
+     - Abstract of 3,436.80 x 2,302.02 um with pins and obstructions
+     - Yes
+   * - ``mlppp_slow.lib``, ``mlppp_typical.lib``, ``mlppp_fast.lib``
+     - Timing model of each corner, with the arcs of both modes
+     - Yes
    * - ``mlppp.v``
-     - Scan-inserted netlist of the routed layout
-   * - ``mlppp_<corner>.spef``
-     - Parasitics of the routed layout
+     - Scan-inserted netlist of the routed layout, fill cells left out
+     - No
+   * - ``mlppp_slow.spef``, ``mlppp_typical.spef``, ``mlppp_fast.spef``
+     - Parasitics of the routed layout at each corner
+     - No
    * - ``func.sdc``, ``shift.sdc``
-     - Constraints by mode
+     - Constraints of each mode as the block was timed on its clock tree
+     - Yes
+   * - ``mlppp_scan.txt``
+     - Scan chains and shift protocol
+     - Yes
+
+The abstract has the 472 signal pins on the die edges, on Metal2 to Metal5,
+and the supply pins VDD and VSS as TopMetal1 straps. Metal1 to Metal5 are
+obstructed over the whole die less the pin shapes, so the chip reaches each
+signal pin across the edge. TopMetal1 holds only the supply pins and has no
+obstruction, so that the chip can drop TopVia2 onto them.
+
+The timing models and parasitics are given at the corners below.
+
+.. list-table:: Corners of the views
+   :header-rows: 1
+
+   * - Corner
+     - Cells
+     - SRAMs
+     - Wire capacitance
+   * - slow
+     - slow_1p08V_125C
+     - slow_1p08V_125C
+     - 1.12 x nominal
+   * - typical
+     - typ_1p20V_25C
+     - typ_1p20V_25C
+     - nominal
+   * - fast
+     - fast_1p32V_m40C
+     - fast_1p32V_m55C
+     - 0.88 x nominal
+
+Each timing model was written with its own corner alone loaded, from the
+functional constraints without port drivers and without the case analysis of
+scan_en and scan_mode. The models therefore hold setup and hold from each
+scan_in and from scan_en to the clock of its chain, and clock-to-output to
+each scan_out, beside the functional arcs. Every arc follows the transition
+and load that the chip gives the port. The setup and hold arcs include the
+block's 5% derates, and the clock-to-output arcs do not, so the chip must
+apply its own derate to them. The abstract gives the clock pins USE SIGNAL,
+as the layout tool writes them.
+
+The scan description gives each chain with its clock domain, its length and
+its ports, and the inputs held during shift. Chain k runs from scan_in[k] to
+scan_out[k] without inversion. Chain 0 is on clk_axil, chains 1 to 13 on
+clk_core and chains 14 and 15 on clk_fr. The scan clock must be low when
+scan_mode rises and stay low for at least half a period, so that every clock
+gate is open at the first rising edge.
 
 2. Placement and supply
 =======================
@@ -47,8 +107,8 @@ at every crossing with a pin of the same net.
 The power below was computed by sign-off on the testbench's sustained
 workload (test workload, 832 us of simulated time) in functional mode at the
 slow corner. The activity comes from a simulation without cell delays, so
-glitch power is not included. The figures are those of run 06 (second whole
-run, commit 447ed29) on the layout of commit a26113d.
+glitch power is not included. The figures are those of run 08 (sign-off run
+with --record at commit 0caa84f) on the layout of commit 7624f75.
 
 .. list-table:: Power at the slow corner on the workload
    :header-rows: 1
@@ -58,13 +118,13 @@ run, commit 447ed29) on the layout of commit a26113d.
    * - Sequential cells
      - 93.6
    * - Clock tree
-     - 41.1
+     - 40.6
    * - SRAMs
      - 10.5
    * - Combinational cells
-     - 9.2
-   * - Total (internal 123.1, switching 31.0, leakage 0.2)
-     - 154.3
+     - 9.4
+   * - Total (internal 122.4, switching 31.6, leakage 0.2)
+     - 154.2
 
 The limit on static drop is 3% of the supply on each rail at the slow corner
 (32.4 mV at 1.08 V), and it is shared between the block and the chip's grid,
@@ -72,18 +132,18 @@ because their drops add. The block's own drop was computed with the chip's
 grid modelled as in the specification, section 7, and every crossing held at
 the supply. The chip's share is the rest of the limit, as the table shows.
 
-.. list-table:: Static drop at the slow corner (run 06, 447ed29, layout of a26113d)
+.. list-table:: Static drop at the slow corner (run 08, 0caa84f, layout of 7624f75)
    :header-rows: 1
 
    * - Rail
      - Block
      - Left to the chip
    * - VDD
-     - 2.21 mV (0.20%)
-     - 30.2 mV (2.80%)
+     - 1.67 mV (0.15%)
+     - 30.7 mV (2.85%)
    * - VSS
-     - 1.74 mV (0.16%)
-     - 30.7 mV (2.84%)
+     - 1.95 mV (0.18%)
+     - 30.4 mV (2.82%)
 
 The chip must therefore lose at most 30 mV on either rail between its supply
 and the crossings over the block. A strap of the model fed at both the east
@@ -100,9 +160,9 @@ The block has a clock tree of its own behind each clock pin. The insertion
 delay below runs from the pin to the clock pins of the block's registers,
 midway between the early and the late arrival of the 5% derates. Clock gates
 are part of the tree, and the SRAM clock pins, which lead on purpose, are not
-counted. The figures were read by ``make paths`` (run 07, commit 63c3108) on
-the layout of commit a26113d, with the sign-off extraction of run 06. Their
-means equal the clock arrivals that sign-off reports to within 1 ps.
+counted. The figures were read by ``make paths`` on the layout of commit
+7624f75, with the sign-off extraction of run 08. Their means equal the clock
+arrivals that sign-off reports to within 1 ps.
 
 .. list-table:: Insertion delay from the clock pin to the registers (ns)
    :header-rows: 1
@@ -114,19 +174,19 @@ means equal the clock arrivals that sign-off reports to within 1 ps.
      - Fast, min / mean / max
    * - clk_core
      - 27,107
-     - 2.513 / 2.643 / 2.735
-     - 1.640 / 1.721 / 1.782
-     - 1.151 / 1.199 / 1.235
+     - 2.534 / 2.705 / 2.815
+     - 1.659 / 1.755 / 1.810
+     - 1.165 / 1.220 / 1.262
    * - clk_axil
      - 95
-     - 2.702 / 2.715 / 2.722
-     - 1.735 / 1.741 / 1.744
-     - 1.206 / 1.208 / 1.210
+     - 2.660 / 2.675 / 2.687
+     - 1.702 / 1.709 / 1.716
+     - 1.169 / 1.175 / 1.182
    * - clk_fr
      - 3,061
-     - 2.584 / 2.611 / 2.673
-     - 1.639 / 1.655 / 1.695
-     - 1.110 / 1.123 / 1.148
+     - 2.628 / 2.671 / 2.775
+     - 1.670 / 1.696 / 1.779
+     - 1.131 / 1.152 / 1.218
 
 The corners are slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C, with the
 SRAMs at fast_1p32V_m55C, and the wire capacitance scaled by 1.12, 1.0 and
@@ -137,7 +197,7 @@ resistance, so the sign-off extraction is the one to balance against.
 The chip's registers that face the block are balanced to the block's
 registers, not to its clock pins. The chip's tree must therefore reach each
 clock pin of the block earlier than those registers by the mean insertion
-delay of that clock at each corner, for example by 2.643 ns for clk_core at
+delay of that clock at each corner, for example by 2.705 ns for clk_core at
 the slow corner. A tree built with the block's clock pin as a sink of zero
 delay leaves the block's registers late by that much, which takes it from
 the hold margin of every path into the block and from the setup margin of
@@ -164,26 +224,25 @@ gives the worst slack of each kind, read as in section 3.1.
      - clk_axil may lag
      - clk_axil may lead
    * - Slow
-     - 3.723 / 0.834
-     - 2.861 / 0.747
-     - 0.834
-     - 0.747
+     - 2.742 / 0.863
+     - 2.684 / 0.435
+     - 0.863
+     - 0.435
    * - Typical
-     - 5.112 / 0.502
-     - 4.808 / 0.422
-     - 0.502
-     - 0.422
+     - 4.579 / 0.507
+     - 4.629 / 0.233
+     - 0.507
+     - 0.233
    * - Fast
-     - 5.910 / 0.300
-     - 5.843 / 0.251
-     - 0.300
-     - 0.251
+     - 5.584 / 0.313
+     - 5.728 / 0.125
+     - 0.313
+     - 0.125
 
-Hold bounds the skew at every corner. With the layout flow's extraction the
-fast corner allows a lag of 0.248 ns and a lead of 0.335 ns. The rising
-edges of clk_axil and clk_core must therefore arrive at the block's pins
-within 0.2 ns of each other at every corner, which keeps about 0.05 ns of
-the smallest hold slack in reserve.
+Hold bounds the skew at every corner, and the fast corner most. The rising
+edge of clk_axil must therefore arrive at the block's pin no more than
+0.25 ns after that of clk_core and no more than 0.1 ns before it, at every
+corner, which keeps about 0.03 ns of the smallest hold slack in reserve.
 
 3.3 clk_fr and the scan clock
 -----------------------------
@@ -194,8 +253,8 @@ skew between clk_fr and clk_core. In scan shift mode the tester drives the
 25 MHz scan clock on all three clock pins, and the block balances clk_fr to
 clk_core at its registers for that mode. A clk_core pin later than the
 clk_fr pin takes from the hold slack of the crossings from clk_fr registers
-to clk_core registers in shift mode, of which the smallest is 0.097 ns at
-the fast corner (sign-off, run 06, layout of a26113d). The skew allowed the
+to clk_core registers in shift mode, of which the smallest is 0.099 ns at
+the fast corner (sign-off, run 08, layout of 7624f75). The skew allowed the
 other way has not been derived.
 
 4. Resets and scan
@@ -254,18 +313,18 @@ loaded with 0.020 pF.
      - 0
 
 The port registers lie close to the mean of their clock. At the slow corner
-the farthest is 0.091 ns from it on clk_core, 0.013 ns on clk_axil and
-0.058 ns on clk_fr (sign-off, run 06, layout of a26113d). The resets are
+the farthest is 0.092 ns from it on clk_core, 0.014 ns on clk_axil and
+0.088 ns on clk_fr (sign-off, run 08, layout of 7624f75). The resets are
 bounded inside the block to one period of their own clock from the pin and
 have no hold requirement.
 
 6. Performance
 ==============
 
-The testbench measures throughput and the transmit buffer read in its
-sustained workload. The figures below are those of sign-off run 06 (second
-whole run, commit 447ed29, testbench of commit 72c7561) on the RTL of the
-freeze. The workload maps 24 links to six bundles of four, sends 256-byte
+The testbench measures throughput, the transmit buffer read and the latency
+from port to port in its sustained workload. The figures below are those of
+run 08 (sign-off run with --record at commit 0caa84f), on the RTL of that
+commit. The workload maps 24 links to six bundles of four, sends 256-byte
 packets each way (64-byte shares), and keeps fr_tx_ready high. Throughput is
 counted in member-link bytes over a window of 78,125 framer cycles after a
 warm-up of 1,500 core cycles, with the clocks at 7.8125, 15.625 and 10 ns.
@@ -287,14 +346,31 @@ warm-up of 1,500 core cycles, with the clocks at 7.8125, 15.625 and 10 ns.
      - 4 core cycles
      - Largest TX_READ_LATENCY over the run, from the request register in
        tx_fragmenter to the data in its input register
-   * - Transmit and receive latency from port to port
-     - Not measured
-     - The testbench prints no port-to-port figure yet
+   * - Transmit latency, most and mean (bench_tx_latency_max_cycles, bench_tx_latency_mean_cycles)
+     - 2,665 and 1,368 core cycles
+     - From the ``tm_tx_`` beat with tlast to the header beat of the packet's
+       first fragment on ``fr_tx_``
+   * - Receive latency, most and mean (bench_rx_latency_max_cycles, bench_rx_latency_mean_cycles)
+     - 145.7 and 91.5 core cycles
+     - From the ``fr_rx_`` beat with eof of the packet's last fragment to
+       arrive to the packet's first beat on ``tm_rx_``
+
+The latency figures are counted over the same window as the throughput, on
+2,196 transmit and 2,166 receive packets. Both paths carry traffic at once, received packets arrive as four
+64-byte fragments sent back to back, and fr_tx_ready and tm_rx_tready are
+held high. The traffic manager offers transmit packets back to back, faster
+than the member links carry them, so the transmit figures include the wait
+in the payload ring behind earlier packets and are not the latency of an
+idle block. The transmit figures differ by about 2% between the two
+simulators, because the bench's traffic generator is scheduled differently
+in each.
 
 7. Release
 ==========
 
 ``make release`` writes one folder for chip integration. It contains the
 views of section 1, the scan description, these notes and a manifest that
-lists every file of the folder with its SHA-256 checksum, so that the chip
-team can check each file against the release.
+gives the commit, whether the tree was clean, the sign-off verdict and the
+SHA-256 checksum of every file of the folder, so that the chip team can check
+each file against the release. The checksums of release 1.0 are those of its
+manifest, listed in the release notes.

@@ -98,14 +98,20 @@ estimate at the tree stage.
 
 The router's estimate reads the wire-heavy register tree slower than the
 extraction that sign-off uses, so after the first route the leads measured by
-the clock check fell short by 0.12 to 0.32 ns. The stage ``clock-eco`` reads
-the leads that the clock check measures on the extracted layout, and removes
-or adds delay cells at each SRAM until its lead is aimed at 0.3 ns, the middle
-of its flops' spread. The delay cells step in 50 ps or more, so the last step
-swaps one cell of the pin's chain for another delay cell or buffer size, where
-that brings the pin nearer its target. The stage runs twice (7_clock and
-8_clock), and the second round moves only the pins that the reroute of the
-first left more than 0.025 ns off centre.
+the clock check fell short by 0.12 to 0.32 ns. The stage ``clock-eco`` takes a
+plan that the clock check writes from the extracted layout. Each SRAM clock
+pin is aimed at a lead of 0.3 ns from the middle of its flops' spread, or
+later where the 0.6 ns skew limit against the latest register asks for it.
+Where the pin would then lead some of its flops by less than 0.24 ns, or its
+flops spread over more than the lead range, their leaf buffers get delay: one
+buffer or delay cell in front of the leaf, whichever lands inside a window
+that keeps every flop 0.04 ns inside the range. Resizing the leaf buffer
+itself was tried and dropped, because the router's estimate gave it up to
+0.16 ns and the extraction next to nothing. The pins then move by delay
+cells removed or added, and the last step swaps one cell of the pin's chain
+for another delay cell or buffer size, where that brings the pin nearer its
+target. The stage runs twice (7_clock and 8_clock), and the second round
+mends what the reroute of the first left off target by more than 0.01 ns.
 
 2.3 clk_axil balance
 --------------------
@@ -172,25 +178,34 @@ unclocked pin. The flow counts those apart and fails on the rest.
 4. Results
 ==========
 
-The figures below are from the run at 24 links, 147,385 synthesized cells,
-through the clock ECO. Slack is read on the router's extraction, with the 5%
-derates of the constraints.
+The figures below are those of run 08 (layout of commit 7624f75), at 24 links
+and 148,133 synthesized cells. The flow's slack is read on the router's
+extraction with sign-off's capacitance scaling and the 5% derates of the
+constraints, after the last stage (9_eco).
 
-.. list-table:: Slack after the clock ECO, functional mode
+.. list-table:: Slack after the last stage (ns)
    :header-rows: 1
 
-   * - Corner
-     - Setup WNS (ns)
-     - Hold WNS (ns)
-     - Failing endpoints
-   * - slow
-     - 0.581
-     - 0.394
-     - 0
-   * - fast
-     - 2.981
-     - 0.121
-     - 0
+   * - Mode, corner
+     - Setup WNS, flow
+     - Hold WNS, flow
+     - Setup and hold WNS, sign-off
+   * - func, slow
+     - +0.096
+     - +0.397
+     - +0.0886, +0.393
+   * - func, fast
+     - +3.122
+     - +0.130
+     - +3.081, +0.114
+   * - shift, slow
+     - +24.837
+     - +0.397
+     - +24.821, +0.393
+   * - shift, fast
+     - +27.361
+     - +0.130
+     - +27.247, +0.099
 
 The clock check read the figures below on the same layout, extracted by
 OpenROAD at the slow corner.
@@ -202,28 +217,19 @@ OpenROAD at the slow corner.
      - Value
      - Limit
    * - Insertion delay, latest sink
-     - 1.944 ns
+     - 1.936 ns
      - 3.0 ns
    * - Skew over every sink, SRAM clock pins included
-     - 0.563 ns
+     - 0.526 ns
      - 0.6 ns
-   * - SRAM leads, eleven macros
-     - 0.220 to 0.391 ns
-     - 0.2 to 0.4 ns
-   * - SRAM lead, u_tx_buffer.u_bank1
-     - 0.258 to 0.405 ns
+   * - SRAM leads, twelve macros
+     - 0.203 to 0.372 ns
      - 0.2 to 0.4 ns
 
 The routed layout has no router violation, no antenna violation, no unrouted
-net and no unconnected supply pin. The flow check still fails on 20
-unconstrained endpoints: thirteen unread AXI4-Lite address and data bits and
-the first stages of the seven reset synchronizers, whose data pins are tied.
-
-The equivalence check of the hand-off netlist ran out of its budget of
-1,800 s without an answer, so the netlist is not proved equal to the RTL.
-
-Shift mode is not timed by the flow. A sign-off run of slack on an earlier
-layout of the same flow met every functional check at all three corners and
-missed hold in shift mode, on six to twelve crossing paths between clk_fr and
-clk_core registers (-0.27 ns at the slow corner) and on 62 to 68 fr_tx_
-outputs (-0.17 ns).
+net, no unconnected supply pin and no unconstrained endpoint that the flow
+check counts. The router reads the clk_core trunk with less resistance than
+sign-off's extraction, and the hold of an output against the late clock
+arrival at its reference register, so its shift-mode hold reads 0.03 ns
+higher than sign-off's on registers and about 0.12 ns lower on outputs
+(run 07).

@@ -81,3 +81,12 @@ the slow corner and hold at the fast corner, in ns. Area is the core area.
      - 
      - 
      - 7.79
+   * - 08 closing run, release run
+     - 7624f75 layout, c03ef89 sign-off
+     - Last ECO stage (9_eco), GDS, views, sign-off with the release bars
+     - +0.096 (flow); +0.0886 in sign-off
+     - 0
+     - +0.130 (flow); +0.114 func and +0.099 shift in sign-off
+     - 0
+     - 0 router violations
+     - 7.79
