@@ -436,7 +436,7 @@ sim:
 	@mkdir -p $(BUILD)/sim/$(TEST)
 	cd $(BUILD)/sim/$(TEST) && $(SIM_RUN) +incdir+$(CURDIR)/tb \
 	  $(abspath $(RTL_FILES) $(BENCH_FILES)) --top mlppp_tb --seed $(SEED) \
-	  +test=$(TEST) +period_ns=7.8125 > sim.log 2>&1; status=$$?; tail -3 sim.log; \
+	  +test=$(TEST) +seed=$(SEED) +period_ns=7.8125 > sim.log 2>&1; status=$$?; tail -3 sim.log; \
 	  test $$status -eq 0 && test "$$(tail -1 sim.log)" = "BENCH PASS"
 
 # The latency monitor must fail, and print no latency figure, when packets
