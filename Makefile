@@ -46,7 +46,7 @@ TIMED = /usr/bin/time -f '%e s elapsed, %M kB peak' -o $@.time
 .PHONY: all kit synth floorplan pdn place cts route eco clock-eco final picture handoff signoff-rebuilt views update-views gds \
         equiv equiv-layout check-views test-views release test-release \
         check check-floorplan check-withdrawn check-clocks check-flow test-checks test-equiv clean FORCE \
-        sim test-latency model signoff-function signoff-early signoff ci
+        sim test-latency test-holdoff model signoff-function signoff-early signoff ci
 
 all: place picture check
 
@@ -457,6 +457,21 @@ test-latency:
 	! grep -q 'FIGURE .*latency' $(LATENCY_CASE)/sim/workload/sim.log
 	@echo "The latency monitor failed on packets hidden from it."
 
+# The hold-off check of rx_pool must fail on a block whose fr_rx_ready never
+# falls. A patched copy of rx_ingress ties it high.
+HOLDOFF_CASE := $(BUILD)/holdoff_case
+
+test-holdoff:
+	@rm -rf $(HOLDOFF_CASE) && mkdir -p $(HOLDOFF_CASE)
+	cp rtl/rx_ingress.sv $(HOLDOFF_CASE)/rx_ingress.sv
+	patch --batch --forward --no-backup-if-mismatch $(HOLDOFF_CASE)/rx_ingress.sv tests/cases/holdoff/tied_ready.patch
+	! $(MAKE) --no-print-directory sim TEST=rx_pool BUILD=$(HOLDOFF_CASE) \
+	  RTL_FILES="$(patsubst rtl/rx_ingress.sv,$(HOLDOFF_CASE)/rx_ingress.sv,$(RTL_FILES))" \
+	  > $(HOLDOFF_CASE)/make.log 2>&1
+	grep -q 'BENCH FAIL fr_rx_ready held a waiting fragment off for [0-9]* of 1500 cycles' \
+	  $(HOLDOFF_CASE)/sim/rx_pool/sim.log
+	@echo "The hold-off check failed on a block whose fr_rx_ready never falls."
+
 # Receive protocol models; not part of CI
 model:
 	bash model/run.sh
@@ -481,7 +496,7 @@ signoff:
 # Continuous integration
 # ==============================================================================
 
-ci: signoff-function test-latency final check check-flow test-checks test-views test-release scan-check xcheck \
+ci: signoff-function test-latency test-holdoff final check check-flow test-checks test-views test-release scan-check xcheck \
     test-scan equiv equiv-layout test-equiv mutant-equiv test-mutant-equiv signoff-early signoff-rebuilt
 	@echo "ci: every step passed"
 

@@ -866,6 +866,11 @@
     tm_rx_hold = 1'b1;
     for (int p = 0; p < 80; p++)
       far_send(0, 64, 64);
+
+    // Wait out the fill before the window opens, because the 80 fragments
+    // take 720 beats to offer. Storage is full after the window's 64
+    // fragments, or sooner while bundles 1 to 7 still hold chunks from above.
+    fr_cycles(1500);
     longest_low = 0;
     low_run = 0;
     repeat (1500) begin
@@ -877,8 +882,9 @@
       if (low_run > longest_low)
         longest_low = low_run;
     end
-    if (longest_low < 1000)
-      fail($sformatf("fr_rx_ready never held off the far end with tm_rx_ stopped (longest %0d cycles)", longest_low));
+    if (longest_low < 1500)
+      fail($sformatf("fr_rx_ready held a waiting fragment off for %0d of 1500 cycles with tm_rx_ stopped and storage full",
+                     longest_low));
     tm_rx_hold = 1'b0;
     wait_far_empty();
     wait_rx_drained(50000, "tm_rx_ held");
