@@ -75,7 +75,7 @@ module tx_link_queues #(
   // Posted writes
   // ==========================================================================
 
-  logic [POSTED-1:0][8:0] post_addr [2];
+  logic [1:0][POSTED-1:0][8:0] post_addr;
   logic [31:0] post_data  [2][POSTED];
   logic [1:0]  post_first [2];
   logic [1:0]  post_next  [2];
