@@ -76,11 +76,11 @@ reason = "registers are word-addressed, and no writable register has a field in 
 # ============================================================================
 
 # In functional mode the scan outputs carry the last flop of each chain, which
-# can be a framer-clock register (the chains are stitched by placement);
-# nothing reads them in that mode.
+# can be a framer-clock register; nothing reads them in that mode. The chains
+# are stitched by placement, so the names follow the last layout.
 [[crossing]]
 scheme = "other"
-from = ["u_tx_egress.port_word*", "u_rx_fifo.storage*"]
+from = ["u_tx_egress.skid_word*", "u_rx_fifo.storage*"]
 to = ["scan_out*"]
 modes = ["func"]
 reason = "scan outputs are read only in shift mode, where every chain runs on the scan clock"
