@@ -107,8 +107,8 @@ at every crossing with a pin of the same net.
 The power below was computed by sign-off on the testbench's sustained
 workload (test workload, 832 us of simulated time) in functional mode at the
 slow corner. The activity comes from a simulation without cell delays, so
-glitch power is not included. The figures are those of run 08 (sign-off run
-with --record at commit 0caa84f) on the layout of commit 7624f75.
+glitch power is not included. The figures are those of run 09 (sign-off run
+with --record on the layout of commit 3d305df).
 
 .. list-table:: Power at the slow corner on the workload
    :header-rows: 1
@@ -118,13 +118,13 @@ with --record at commit 0caa84f) on the layout of commit 7624f75.
    * - Sequential cells
      - 93.6
    * - Clock tree
-     - 40.6
+     - 40.8
    * - SRAMs
      - 10.5
    * - Combinational cells
-     - 9.4
-   * - Total (internal 122.4, switching 31.6, leakage 0.2)
-     - 154.2
+     - 9.2
+   * - Total (internal 122.7, switching 31.2, leakage 0.2)
+     - 154.1
 
 The limit on static drop is 3% of the supply on each rail at the slow corner
 (32.4 mV at 1.08 V), and it is shared between the block and the chip's grid,
@@ -132,18 +132,18 @@ because their drops add. The block's own drop was computed with the chip's
 grid modelled as in the specification, section 7, and every crossing held at
 the supply. The chip's share is the rest of the limit, as the table shows.
 
-.. list-table:: Static drop at the slow corner (run 08, 0caa84f, layout of 7624f75)
+.. list-table:: Static drop at the slow corner (release run of run 09, bb49332, layout of 3d305df)
    :header-rows: 1
 
    * - Rail
      - Block
      - Left to the chip
    * - VDD
-     - 1.67 mV (0.15%)
-     - 30.7 mV (2.85%)
+     - 1.58 mV (0.15%)
+     - 30.8 mV (2.85%)
    * - VSS
-     - 1.95 mV (0.18%)
-     - 30.4 mV (2.82%)
+     - 1.92 mV (0.18%)
+     - 30.5 mV (2.82%)
 
 The chip must therefore lose at most 30 mV on either rail between its supply
 and the crossings over the block. A strap of the model fed at both the east
@@ -161,7 +161,7 @@ delay below runs from the pin to the clock pins of the block's registers,
 midway between the early and the late arrival of the 5% derates. Clock gates
 are part of the tree, and the SRAM clock pins, which lead on purpose, are not
 counted. The figures were read by ``make paths`` on the layout of commit
-7624f75, with the sign-off extraction of run 08. Their means equal the clock
+3d305df, with the sign-off extraction of run 09. Their means equal the clock
 arrivals that sign-off reports to within 1 ps.
 
 .. list-table:: Insertion delay from the clock pin to the registers (ns)
@@ -174,19 +174,19 @@ arrivals that sign-off reports to within 1 ps.
      - Fast, min / mean / max
    * - clk_core
      - 27,107
-     - 2.534 / 2.705 / 2.815
-     - 1.659 / 1.755 / 1.810
-     - 1.165 / 1.220 / 1.262
+     - 2.678 / 2.769 / 2.986
+     - 1.741 / 1.799 / 1.955
+     - 1.214 / 1.253 / 1.368
    * - clk_axil
      - 95
-     - 2.660 / 2.675 / 2.687
-     - 1.702 / 1.709 / 1.716
-     - 1.169 / 1.175 / 1.182
+     - 2.768 / 2.778 / 2.790
+     - 1.777 / 1.787 / 1.794
+     - 1.230 / 1.240 / 1.247
    * - clk_fr
      - 3,061
-     - 2.628 / 2.671 / 2.775
-     - 1.670 / 1.696 / 1.779
-     - 1.131 / 1.152 / 1.218
+     - 2.642 / 2.689 / 2.771
+     - 1.674 / 1.708 / 1.770
+     - 1.133 / 1.160 / 1.214
 
 The corners are slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C, with the
 SRAMs at fast_1p32V_m55C, and the wire capacitance scaled by 1.12, 1.0 and
@@ -197,7 +197,7 @@ resistance, so the sign-off extraction is the one to balance against.
 The chip's registers that face the block are balanced to the block's
 registers, not to its clock pins. The chip's tree must therefore reach each
 clock pin of the block earlier than those registers by the mean insertion
-delay of that clock at each corner, for example by 2.705 ns for clk_core at
+delay of that clock at each corner, for example by 2.769 ns for clk_core at
 the slow corner. A tree built with the block's clock pin as a sink of zero
 delay leaves the block's registers late by that much, which takes it from
 the hold margin of every path into the block and from the setup margin of
@@ -224,25 +224,25 @@ gives the worst slack of each kind, read as in section 3.1.
      - clk_axil may lag
      - clk_axil may lead
    * - Slow
-     - 2.742 / 0.863
-     - 2.684 / 0.435
-     - 0.863
-     - 0.435
+     - 3.625 / 0.876
+     - 1.351 / 0.518
+     - 0.876
+     - 0.518
    * - Typical
-     - 4.579 / 0.507
-     - 4.629 / 0.233
-     - 0.507
-     - 0.233
+     - 5.086 / 0.519
+     - 3.959 / 0.280
+     - 0.519
+     - 0.280
    * - Fast
-     - 5.584 / 0.313
-     - 5.728 / 0.125
-     - 0.313
-     - 0.125
+     - 5.875 / 0.311
+     - 5.344 / 0.153
+     - 0.311
+     - 0.153
 
 Hold bounds the skew at every corner, and the fast corner most. The rising
 edge of clk_axil must therefore arrive at the block's pin no more than
 0.25 ns after that of clk_core and no more than 0.1 ns before it, at every
-corner, which keeps about 0.03 ns of the smallest hold slack in reserve.
+corner, which keeps at least 0.05 ns of the smallest hold slack in reserve.
 
 3.3 clk_fr and the scan clock
 -----------------------------
@@ -253,8 +253,8 @@ skew between clk_fr and clk_core. In scan shift mode the tester drives the
 25 MHz scan clock on all three clock pins, and the block balances clk_fr to
 clk_core at its registers for that mode. A clk_core pin later than the
 clk_fr pin takes from the hold slack of the crossings from clk_fr registers
-to clk_core registers in shift mode, of which the smallest is 0.099 ns at
-the fast corner (sign-off, run 08, layout of 7624f75). The skew allowed the
+to clk_core registers in shift mode, of which the smallest is 0.103 ns at
+the fast corner (sign-off, run 09, layout of 3d305df). The skew allowed the
 other way has not been derived.
 
 4. Resets and scan
@@ -313,8 +313,8 @@ loaded with 0.020 pF.
      - 0
 
 The port registers lie close to the mean of their clock. At the slow corner
-the farthest is 0.092 ns from it on clk_core, 0.014 ns on clk_axil and
-0.088 ns on clk_fr (sign-off, run 08, layout of 7624f75). The resets are
+the farthest is 0.074 ns from it on clk_core, 0.012 ns on clk_axil and
+0.081 ns on clk_fr (release run of run 09, bb49332, layout of 3d305df). The resets are
 bounded inside the block to one period of their own clock from the pin and
 have no hold requirement.
 
@@ -323,8 +323,8 @@ have no hold requirement.
 
 The testbench measures throughput, the transmit buffer read and the latency
 from port to port in its sustained workload. The figures below are those of
-run 08 (sign-off run with --record at commit 0caa84f), on the RTL of that
-commit. The workload maps 24 links to six bundles of four, sends 256-byte
+the release run of run 09 (``make release`` at commit bb49332), on the RTL of
+that commit. The workload maps 24 links to six bundles of four, sends 256-byte
 packets each way (64-byte shares), and keeps fr_tx_ready high. Throughput is
 counted in member-link bytes over a window of 78,125 framer cycles after a
 warm-up of 1,500 core cycles, with the clocks at 7.8125, 15.625 and 10 ns.
@@ -373,4 +373,6 @@ views of section 1, the scan description, these notes and a manifest that
 gives the commit, whether the tree was clean, the sign-off verdict and the
 SHA-256 checksum of every file of the folder, so that the chip team can check
 each file against the release. The checksums of release 1.0 are those of its
-manifest, listed in the release notes.
+manifest, listed in the release notes. The GDS holds the time at which it
+was written, so its checksum differs from one build to the next, while the
+text views come out the same.

@@ -178,7 +178,7 @@ unclocked pin. The flow counts those apart and fails on the rest.
 4. Results
 ==========
 
-The figures below are those of run 08 (layout of commit 7624f75), at 24 links
+The figures below are those of run 09 (layout of commit 3d305df), at 24 links
 and 148,133 synthesized cells. The flow's slack is read on the router's
 extraction with sign-off's capacitance scaling and the 5% derates of the
 constraints, after the last stage (9_eco).
@@ -191,21 +191,21 @@ constraints, after the last stage (9_eco).
      - Hold WNS, flow
      - Setup and hold WNS, sign-off
    * - func, slow
-     - +0.096
-     - +0.397
-     - +0.0886, +0.393
+     - +0.253
+     - +0.399
+     - +0.232, +0.403
    * - func, fast
-     - +3.122
-     - +0.130
-     - +3.081, +0.114
+     - +3.160
+     - +0.132
+     - +3.112, +0.125
    * - shift, slow
-     - +24.837
-     - +0.397
-     - +24.821, +0.393
+     - +24.893
+     - +0.399
+     - +24.888, +0.403
    * - shift, fast
-     - +27.361
-     - +0.130
-     - +27.247, +0.099
+     - +27.296
+     - +0.132
+     - +27.200, +0.103
 
 The clock check read the figures below on the same layout, extracted by
 OpenROAD at the slow corner.
@@ -217,13 +217,13 @@ OpenROAD at the slow corner.
      - Value
      - Limit
    * - Insertion delay, latest sink
-     - 1.936 ns
+     - 1.932 ns
      - 3.0 ns
    * - Skew over every sink, SRAM clock pins included
-     - 0.526 ns
+     - 0.556 ns
      - 0.6 ns
    * - SRAM leads, twelve macros
-     - 0.203 to 0.372 ns
+     - 0.228 to 0.359 ns
      - 0.2 to 0.4 ns
 
 The routed layout has no router violation, no antenna violation, no unrouted
