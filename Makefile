@@ -477,8 +477,12 @@ model:
 	bash model/run.sh
 
 # The function checks of the sign-off command: lock, design, bench, coverage, mutants
+FUNCTION_JOBS    ?= 6
+SIGNOFF_FUNCTION  = signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(FUNCTION_JOBS) \
+                    --out $(BUILD)/signoff-function
+
 signoff-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff-function
+	$(SIGNOFF_FUNCTION)
 
 # Constraints and taps on the placed design
 signoff-early: $(PLACE_DIR)/3_place.odb
@@ -496,8 +500,19 @@ signoff:
 # Continuous integration
 # ==============================================================================
 
-ci: signoff-function test-latency test-holdoff final check check-flow test-checks test-views test-release scan-check xcheck \
-    test-scan equiv equiv-layout test-equiv mutant-equiv test-mutant-equiv signoff-early signoff-rebuilt
+# The function checks read only sources, so they run beside the layout steps.
+# Both streams run to their end, and either one failing fails CI.
+CI_STEPS := test-latency test-holdoff final check check-flow test-checks test-views test-release scan-check xcheck \
+            test-scan equiv equiv-layout test-equiv mutant-equiv test-mutant-equiv signoff-early signoff-rebuilt
+
+ci:
+	@mkdir -p $(BUILD)
+	$(SIGNOFF_FUNCTION) > $(BUILD)/signoff-function.log 2>&1 & function_pid=$$!; \
+	$(MAKE) --no-print-directory $(CI_STEPS); steps=$$?; \
+	wait $$function_pid; function=$$?; \
+	cat $(BUILD)/signoff-function.log; \
+	echo "ci: function checks exit $$function, other steps exit $$steps"; \
+	test $$function -eq 0 && test $$steps -eq 0
 	@echo "ci: every step passed"
 
 clean:
