@@ -90,3 +90,12 @@ the slow corner and hold at the fast corner, in ns. Area is the core area.
      - 0
      - 0 router violations
      - 7.79
+   * - 09 release run, release 1.0
+     - 3d305df layout, bb49332 and c9e6096 release
+     - Last ECO stage (9_eco), GDS, views, sign-off with the release bars
+     - +0.253 (flow); +0.232 in sign-off
+     - 0
+     - +0.132 (flow); +0.125 func and +0.103 shift in sign-off
+     - 0
+     - 0 router violations, DRC (main rules) and LVS clean
+     - 7.79
