@@ -216,8 +216,8 @@ $(HANDOFF_DIR)/$(TOP)_scan.txt: $(PLACE_DIR)/$(LAST_STAGE).odb flow/scan_view.tc
 	  || { tail -20 $(HANDOFF_DIR)/scan.log; exit 1; }
 	@tail -1 $(HANDOFF_DIR)/scan.log
 
-# Shift arcs, corner order and drivers of the timing views, pins and
-# obstructions of the abstract against the GDS, and the scan chains
+# Shift arcs, corner order and drivers of the timing views, pins, clock pins
+# and obstructions of the abstract against the GDS, and the scan chains
 check-views: $(BUILT_VIEWS) $(HANDOFF_DIR)/$(TOP).gds
 	python3 scripts/check_views.py --top $(TOP) \
 	  $(foreach corner,$(VIEW_CORNERS),--lib $(corner) $(HANDOFF_DIR)/$(TOP)_$(corner).lib) \
@@ -226,8 +226,8 @@ check-views: $(BUILT_VIEWS) $(HANDOFF_DIR)/$(TOP).gds
 
 # Each view check must fail on its bad input: a missing shift arc, a table
 # held at one transition, a fast corner slower than the slow one, pins off
-# the edge or off TopMetal1, open or misplaced obstructions and a chain on a
-# clock that the model lacks.
+# the edge or off TopMetal1, a clock pin written USE SIGNAL, open or misplaced
+# obstructions and a chain on a clock that the model lacks.
 VIEW_CASES := $(CHECK_DIR)/view_cases
 
 test-views:
@@ -240,6 +240,7 @@ test-views:
 	grep -q 'no driver fast  *FAIL .*scan_in\[0\]' $(VIEW_CASES)/views.log
 	grep -q 'corner order  *FAIL .*tm_rx_tdata\[0\] from clk_core' $(VIEW_CASES)/views.log
 	grep -q 'lef signal pins  *FAIL .*tm_rx_tdata\[0\]' $(VIEW_CASES)/views.log
+	grep -q 'lef clock pins  *FAIL .*clk_core SIGNAL' $(VIEW_CASES)/views.log
 	grep -q 'lef supply pins  *FAIL .*VSS' $(VIEW_CASES)/views.log
 	grep -q 'lef obstructions  *FAIL .*on TopMetal1.*Metal5 open' $(VIEW_CASES)/views.log
 	grep -q 'lef covers the gds  *FAIL .*Metal5 at' $(VIEW_CASES)/views.log

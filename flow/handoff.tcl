@@ -70,6 +70,30 @@ if {$start < 0 || $stop < $start} {
 set abstract [string cat [string range $abstract 0 $start] \
                 [die_obstructions {Metal1 Metal2 Metal3 Metal4 Metal5}] \
                 [string range $abstract $stop end]]
+# Clock pins
+# The layout tool writes every signal pin USE SIGNAL; the chip's router and
+# timing tools treat a pin by that attribute, so each port that a clock of the
+# constraints starts from is written USE CLOCK.
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    set name [get_full_name $source]
+    if {[llength [get_ports -quiet $name]] == 1} {
+      lappend clock_ports $name
+    }
+  }
+}
+if {![llength $clock_ports]} {
+  error "no clock of the constraints starts from a port"
+}
+foreach port [lsort -unique $clock_ports] {
+  set pattern "(\n  PIN $port\n(?:    \[^\n\]*\n)*?    USE )SIGNAL( ;)"
+  if {![regsub $pattern $abstract {\1CLOCK\2} abstract]} {
+    error "clock pin $port has no USE SIGNAL line in the abstract"
+  }
+}
+puts "Abstract: clock pins [lsort -unique $clock_ports] USE CLOCK"
+
 set channel [open $out_dir/abstract.lef w]
 puts -nonewline $channel $abstract
 close $channel

@@ -321,7 +321,7 @@ def read_lef(path, top):
     return size, pins, obstructions
 
 
-def check_abstract(report, path, top, gds):
+def check_abstract(report, path, top, gds, clocks):
     import klayout.db as db
 
     (width, height), pins, obstructions = read_lef(path, top)
@@ -343,6 +343,12 @@ def check_abstract(report, path, top, gds):
     report.item("lef signal pins", signal_names and not off_edge,
                 f"not on an edge in {'/'.join(SIGNAL_LAYERS)}: {some(off_edge)}" if off_edge
                 else f"{len(signal_names)} on the edges")
+
+    uses = {name: use for name, use, _, _ in pins}
+    unmarked = [f"{clock} {uses.get(clock, 'missing')}" for clock in clocks if uses.get(clock) != "CLOCK"]
+    report.item("lef clock pins", clocks and not unmarked,
+                f"not USE CLOCK: {some(unmarked)}" if unmarked
+                else f"{', '.join(clocks)} USE CLOCK" if clocks else "no clock known from the models or chains")
 
     supplies = {}
     for name, use, layer, _ in pins:
@@ -470,7 +476,9 @@ def main():
             count_arcs(models)
         lef_pins = None
         if arguments.lef:
-            check_abstract(report, arguments.lef, arguments.top, arguments.gds)
+            clocks = sorted({clock for model in models.values() for clock in model.clocks}
+                            or {chain["clock"] for chain in chains})
+            check_abstract(report, arguments.lef, arguments.top, arguments.gds, clocks)
             lef_pins = {name for name, _, _, _ in read_lef(arguments.lef, arguments.top)[1]}
         if arguments.scan:
             check_scan(report, chains, next(iter(models.values()), None), lef_pins)
