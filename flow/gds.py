@@ -68,5 +68,9 @@ for cell in list(layout.each_cell()):
 if missing:
     sys.exit("no layout for " + ", ".join(sorted(missing)))
 
-layout.write(out_file)
+# Every structure gets zero dates in place of the time of writing, so that two
+# builds from one commit give the same file.
+save_options = pya.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+layout.write(out_file, save_options)
 print("GDS: %s, %d cells from their layouts, top %s" % (out_file, replaced, top.name))
