@@ -26,20 +26,19 @@ read_timing_views $corner
 set ::clock_tree_built 1
 read_db $::env(DB_FILE)
 
-# Shift mode joins at the fast corner alone, where its hold is checked. The
-# first mode named takes the corner's scene, so func is named first.
+# Shift mode joins at every corner, for the skew between the clock pins that
+# it allows; its worst hold endpoints are listed at the fast corner. The first
+# mode named takes the corner's scene, so func is named first.
 set_mode func
 set scenes [list $corner]
-if {$corner eq "fast"} {
-  set libraries [list $kit_dir/lib/sg13g2_stdcell_${cell_corner}.lib]
-  foreach library [lsort [glob $kit_dir/lib/RM_IHPSG13_*_${memory_corner}.lib]] {
-    lappend libraries $library
-  }
-  set_mode shift
-  define_scene shift_$corner -mode shift -liberty $libraries
-  set_mode func
-  lappend scenes shift_$corner
+set libraries [list $kit_dir/lib/sg13g2_stdcell_${cell_corner}.lib]
+foreach library [lsort [glob $kit_dir/lib/RM_IHPSG13_*_${memory_corner}.lib]] {
+  lappend libraries $library
 }
+set_mode shift
+define_scene shift_$corner -mode shift -liberty $libraries
+set_mode func
+lappend scenes shift_$corner
 
 # SPEF_DIR names another extraction, one file per cell corner, to time the
 # layout with instead of the flow's.
@@ -57,16 +56,14 @@ if {[info exists ::env(SPEF_DIR)] && $::env(SPEF_DIR) ne ""} {
 # budgets take their reference register from the clock arrival at the time
 # they are read.
 read_constraints
-if {$corner eq "fast"} {
-  set wrapper $stage_dir/shift_mode.sdc
-  set channel [open $wrapper w]
-  puts $channel "source [file normalize $::env(SHIFT_SDC_FILE)]"
-  puts $channel "set_propagated_clock \[all_clocks\]"
-  close $channel
-  set_mode shift
-  read_sdc -mode shift $wrapper
-  set_mode func
-}
+set wrapper $stage_dir/shift_mode_$corner.sdc
+set channel [open $wrapper w]
+puts $channel "source [file normalize $::env(SHIFT_SDC_FILE)]"
+puts $channel "set_propagated_clock \[all_clocks\]"
+close $channel
+set_mode shift
+read_sdc -mode shift $wrapper
+set_mode func
 
 puts ""
 puts "Path report of $::env(DB_FILE) at the $corner corner ($cell_corner), scenes $scenes"
@@ -370,27 +367,49 @@ foreach clock {clk_core clk_axil clk_fr} {
 # The two clocks are timed as one. A lag of clk_axil at its pin adds to the
 # setup slack of core to axil paths and takes from their hold, and the other
 # way round for axil to core paths.
-puts ""
-puts "Paths between clk_core and clk_axil registers, worst slack (ns)"
-puts [format "  %-22s %9s %9s" paths setup hold]
+# Worst setup and hold slack of the paths each way between two register
+# sets in one scene, and the skew at the pins that they allow
+proc pin_skew {title scene first second first_name second_name} {
+  puts ""
+  puts $title
+  puts [format "  %-22s %9s %9s" paths setup hold]
+  set slack [dict create]
+  set ends  [dict create]
+  foreach {name from to} [list "$first_name to $second_name" $first $second \
+                               "$second_name to $first_name" $second $first] {
+    foreach {check delay} {setup max hold min} {
+      set path [lindex [find_timing_paths -path_delay $delay -scenes $scene -from $from -to $to \
+                          -group_path_count 1 -endpoint_path_count 1] 0]
+      if {$path eq ""} {
+        error "no $check path from [lindex $name 0] to [lindex $name 2] in $scene"
+      }
+      dict set slack $name $check [get_property $path slack]
+      dict set ends $name $check "[get_full_name [get_property $path startpoint]] -> [get_full_name [get_property $path endpoint]]"
+    }
+    puts [format "  %-22s %9.4f %9.4f" $name [dict get $slack $name setup] [dict get $slack $name hold]]
+    puts "    setup: [dict get $ends $name setup]"
+    puts "    hold:  [dict get $ends $name hold]"
+  }
+  set forward  "$first_name to $second_name"
+  set backward "$second_name to $first_name"
+  set lag  [expr {min([dict get $slack $forward hold],  [dict get $slack $backward setup])}]
+  set lead [expr {min([dict get $slack $forward setup], [dict get $slack $backward hold])}]
+  puts [format "Allowed skew at the pins: %s up to %.3f ns after %s, up to %.3f ns before it" \
+          $second_name $lag $first_name $lead]
+}
+
 set core [all_registers -clock clk_core]
 set axil [all_registers -clock clk_axil]
-set slack [dict create]
-set ends  [dict create]
-foreach {name from to} [list "clk_core to clk_axil" $core $axil "clk_axil to clk_core" $axil $core] {
-  foreach {check delay} {setup max hold min} {
-    set path [lindex [find_timing_paths -path_delay $delay -scenes $corner -from $from -to $to \
-                        -group_path_count 1 -endpoint_path_count 1] 0]
-    if {$path eq ""} {
-      error "no $check path from [lindex $name 0] to [lindex $name 2]"
-    }
-    dict set slack $name $check [get_property $path slack]
-    dict set ends $name $check "[get_full_name [get_property $path startpoint]] -> [get_full_name [get_property $path endpoint]]"
-  }
-  puts [format "  %-22s %9.4f %9.4f" $name [dict get $slack $name setup] [dict get $slack $name hold]]
-  puts "    setup: [dict get $ends $name setup]"
-  puts "    hold:  [dict get $ends $name hold]"
-}
-set lag  [expr {min([dict get $slack "clk_core to clk_axil" hold],  [dict get $slack "clk_axil to clk_core" setup])}]
-set lead [expr {min([dict get $slack "clk_core to clk_axil" setup], [dict get $slack "clk_axil to clk_core" hold])}]
-puts [format "Allowed skew at the pins: clk_axil up to %.3f ns after clk_core, up to %.3f ns before it" $lag $lead]
+set fr   [all_registers -clock clk_fr]
+pin_skew "Paths between clk_core and clk_axil registers, worst slack (ns)" $corner $core $axil clk_core clk_axil
+
+# ==============================================================================
+# clk_core and clk_fr in shift mode
+# ==============================================================================
+
+# The scan clock drives all three pins in shift mode. The registers keep the
+# functional domain of their pin, so a lag of the clk_fr pin adds to the setup
+# slack of core to fr paths and takes from their hold, and the other way round
+# for fr to core paths.
+pin_skew "Paths between clk_core and clk_fr registers in shift mode, worst slack (ns)" shift_$corner \
+  $core $fr clk_core clk_fr
