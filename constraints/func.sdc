@@ -70,8 +70,17 @@ set_output_delay {*}$core_outside -min 0         $tm_outputs
 # Scan ports
 # ------------------------------------------------------------------------------
 
-set scan_inputs  [get_ports {scan_en scan_mode scan_in*}]
-set scan_outputs [get_ports scan_out*]
+# Each chain holds the registers of one clock, and its scan_in and scan_out
+# ports are timed against that clock, with a quarter of its period outside
+# the block: chain 0 on clk_axil, chains 1 to 13 on clk_core, chains 14 and 15
+# on clk_fr (the stitching takes the clocks in name order and gives the core
+# clock the chains left over). scan_en and scan_mode reach every chain and are
+# timed against clk_core. A chain on another clock than its ports would be a
+# crossing to a port, which the sign-off's crossing check refuses.
+set scan_inputs  [get_ports {scan_en scan_mode scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]
+                             scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13]}]
+set scan_outputs [get_ports {scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]
+                             scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13]}]
 set scan_delay   [expr {$core_period / 4}]
 
 set_input_delay  {*}$core_outside -max $scan_delay $scan_inputs
@@ -99,6 +108,17 @@ set_input_delay  {*}$axil_outside -min 0           $axil_inputs
 set_output_delay {*}$axil_outside -max $axil_delay $axil_outputs
 set_output_delay {*}$axil_outside -min 0           $axil_outputs
 
+# ------------------------------------------------------------------------------
+# Scan ports of chain 0
+# ------------------------------------------------------------------------------
+
+set axil_scan_delay [expr {$axil_period / 4}]
+
+set_input_delay  {*}$axil_outside -max $axil_scan_delay [get_ports {scan_in[0]}]
+set_input_delay  {*}$axil_outside -min 0                [get_ports {scan_in[0]}]
+set_output_delay {*}$axil_outside -max $axil_scan_delay [get_ports {scan_out[0]}]
+set_output_delay {*}$axil_outside -min 0                [get_ports {scan_out[0]}]
+
 # ==============================================================================
 # clk_fr
 # ==============================================================================
@@ -116,6 +136,17 @@ set_input_delay  {*}$fr_outside -max $fr_delay $fr_inputs
 set_input_delay  {*}$fr_outside -min 0         $fr_inputs
 set_output_delay {*}$fr_outside -max $fr_delay $fr_outputs
 set_output_delay {*}$fr_outside -min 0         $fr_outputs
+
+# ------------------------------------------------------------------------------
+# Scan ports of chains 14 and 15
+# ------------------------------------------------------------------------------
+
+set fr_scan_delay [expr {$fr_period / 4}]
+
+set_input_delay  {*}$fr_outside -max $fr_scan_delay [get_ports {scan_in[14] scan_in[15]}]
+set_input_delay  {*}$fr_outside -min 0              [get_ports {scan_in[14] scan_in[15]}]
+set_output_delay {*}$fr_outside -max $fr_scan_delay [get_ports {scan_out[14] scan_out[15]}]
+set_output_delay {*}$fr_outside -min 0              [get_ports {scan_out[14] scan_out[15]}]
 
 # ==============================================================================
 # Crossings between clk_fr and the core clocks

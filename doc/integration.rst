@@ -77,8 +77,9 @@ scan_in and from scan_en to the clock of its chain, and clock-to-output to
 each scan_out, beside the functional arcs. Every arc follows the transition
 and load that the chip gives the port. The setup and hold arcs include the
 block's 5% derates, and the clock-to-output arcs do not, so the chip must
-apply its own derate to them. The abstract gives the clock pins USE SIGNAL,
-as the layout tool writes them.
+apply its own derate to them. The abstract gives clk_core, clk_axil and
+clk_fr USE CLOCK; the hand-off script writes them so, and the view check
+fails on a clock pin without it.
 
 The scan description gives each chain with its clock domain, its length and
 its ports, and the inputs held during shift. Chain k runs from scan_in[k] to
@@ -307,10 +308,22 @@ loaded with 0.020 pF.
      - clk_axil
      - 7.8
      - 0
-   * - scan_en, scan_mode, scan_in, scan_out
+   * - scan_en, scan_mode, scan_in[1] to [13], scan_out[1] to [13]
      - clk_core
      - 1.953
      - 0
+   * - scan_in[0], scan_out[0]
+     - clk_axil
+     - 3.906
+     - 0
+   * - scan_in[14], scan_in[15], scan_out[14], scan_out[15]
+     - clk_fr
+     - 2.5
+     - 0
+
+Each scan chain holds the registers of one clock, and its scan_in and
+scan_out are timed against that clock in functional mode, with a quarter of
+its period as budget; the scan description gives the clock of each chain.
 
 The port registers lie close to the mean of their clock. At the slow corner
 the farthest is 0.074 ns from it on clk_core, 0.012 ns on clk_axil and
@@ -372,7 +385,7 @@ in each.
 views of section 1, the scan description, these notes and a manifest that
 gives the commit, whether the tree was clean, the sign-off verdict and the
 SHA-256 checksum of every file of the folder, so that the chip team can check
-each file against the release. The checksums of release 1.0 are those of its
-manifest, listed in the release notes. The GDS holds the time at which it
-was written, so its checksum differs from one build to the next, while the
-text views come out the same.
+each file against the release. The checksums of each release are those of
+its manifest, listed in the release notes. The GDS is written with zero
+dates in place of the time of writing, and no other view carries a date, so
+a build from the release commit gives the same checksums.

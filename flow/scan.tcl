@@ -90,7 +90,8 @@ proc stitch_scan_chains {in_prefix out_prefix chain_count} {
   for {set given [dict size $domains]} {$given < $chain_count} {incr given} {
     set longest ""
     set longest_length 0
-    dict for {clock flops} $domains {
+    foreach clock [lsort [dict keys $domains]] {
+      set flops [dict get $domains $clock]
       set length [expr {double([llength $flops]) / [dict get $shares $clock]}]
       if {$length > $longest_length} {
         set longest $clock
@@ -100,9 +101,13 @@ proc stitch_scan_chains {in_prefix out_prefix chain_count} {
     dict incr shares $longest
   }
 
+  # Chains are numbered by clock name, so the clock of each chain, and with it
+  # the clock of its scan ports in the constraints, follows from the flop count
+  # of each domain alone.
   set chain 0
   set report {}
-  dict for {clock flops} $domains {
+  foreach clock [lsort [dict keys $domains]] {
+    set flops [dict get $domains $clock]
     set chains [dict get $shares $clock]
 
     # Serpentine walk: columns of equal flop count, up one, down the next

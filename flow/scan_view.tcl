@@ -141,6 +141,9 @@ foreach {port value} $held {
   lappend lines [format "%-12s %-12s %s" hold $port $value]
 }
 lappend lines "" $rule "# Chains" $rule ""
+lappend lines "# Each chain holds the registers of one clock. In functional mode its"
+lappend lines "# scan_in and scan_out are timed against that clock."
+lappend lines ""
 lappend lines [format "%-8s  %-9s %6s  %-12s %-13s %s" "# chain" clock flops scan_in scan_out inverts]
 foreach chain [lsort -integer -index 0 $chains] {
   lassign $chain index clock length in_port out_port inverts

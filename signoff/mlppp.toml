@@ -32,13 +32,15 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
-# Scan port budgets are the project's own: a quarter of the core period in
-# functional mode, a quarter of the scan period in shift mode.
+# Scan port budgets are the project's own: in functional mode a quarter of the
+# period of the clock that each port is timed against (the clock of its chain;
+# clk_core for scan_en and scan_mode), in shift mode a quarter of the scan
+# period.
 [[timing.port]]
 name = ["scan_*"]
 modes = ["func"]
-input_ns = [0.0, 1.953125]
-output_ns = [0.0, 1.953125]
+input_pct = [0.0, 25.0]
+output_pct = [0.0, 25.0]
 
 [[timing.port]]
 name = ["*"]
@@ -74,16 +76,6 @@ reason = "registers are word-addressed, and no writable register has a field in 
 # ============================================================================
 # Crossings
 # ============================================================================
-
-# In functional mode the scan outputs carry the last flop of each chain, which
-# can be a framer-clock register; nothing reads them in that mode. The chains
-# are stitched by placement, so the names follow the last layout.
-[[crossing]]
-scheme = "other"
-from = ["u_tx_egress.skid_word*", "u_rx_fifo.storage*"]
-to = ["scan_out*"]
-modes = ["func"]
-reason = "scan outputs are read only in shift mode, where every chain runs on the scan clock"
 
 [[crossing]]
 scheme = "synchroniser"
