@@ -24,11 +24,16 @@ set rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 # Repair on extracted parasitics
 # ==============================================================================
 
+# Setup is repaired up to a margin, because the sign-off's extraction has read
+# the worst path 0.02 to 0.04 ns below the flow's, and the block keeps 0.2 ns
+# of setup slack at the slow corner.
+set setup_margin 0.3
+
 # Fillers make way for the new cells and come back after the reroute.
 remove_fillers
 extract_by_corner $rules $eco_from
 global_route -start_incremental
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $::cts(hold_margin)
 detailed_placement
 global_route -end_incremental
