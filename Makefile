@@ -493,9 +493,27 @@ signoff-early: $(PLACE_DIR)/3_place.odb
 signoff-rebuilt: views
 	signoff run $(SIGNOFF_CONFIG) --only rebuilt -j $(THREADS) --out $(BUILD)/signoff-rebuilt
 
-# The whole sign-off run
+# The project's own checks of what the sign-off command doesn't measure: the
+# floorplan (outline, pin sides, macro orientation), the withdrawn memory, the
+# IR feed points, the core clock's insertion delay, skew and SRAM leads, the
+# flow's faults and slack, the hand-off views, scan shift through every chain
+# and the four-state reset run
+SIGNOFF_CHECKS := check-floorplan check-withdrawn check-feed check-clocks check-flow check-views scan-check xcheck
+SIGNOFF_LOG    := $(BUILD)/signoff.log
+CHECKS_LOG     := $(BUILD)/signoff-checks.log
+
+# From a clean checkout: the flow to its last stage, every hand-off view, the
+# project's checks, then the whole sign-off run. Every check runs even after
+# another has failed, and the target fails if any of them did.
 signoff:
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
+	$(MAKE) --no-print-directory final
+	$(MAKE) --no-print-directory handoff
+	@mkdir -p $(BUILD)
+	$(MAKE) --no-print-directory -k $(SIGNOFF_CHECKS) SCAN_DB=$(PLACE_DIR)/$(LAST_STAGE).odb 2>&1 \
+	  | tee $(CHECKS_LOG); checks=$${PIPESTATUS[0]}; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) 2>&1 | tee $(SIGNOFF_LOG); run=$${PIPESTATUS[0]}; \
+	echo "signoff: project checks exit $$checks, sign-off run exit $$run"; \
+	test $$checks -eq 0 && test $$run -eq 0
 
 # ==============================================================================
 # Continuous integration
@@ -525,8 +543,7 @@ clean:
 
 RELEASE_DIR    := $(BUILD)/release
 RELEASE_LOG    := $(BUILD)/signoff-release.log
-RELEASE_CHECKS := check check-flow check-clocks check-views scan-check xcheck test-checks test-views test-release \
-                  equiv-layout equiv
+RELEASE_CHECKS := $(SIGNOFF_CHECKS) test-checks test-views test-release equiv-layout equiv
 
 # From a clean checkout: the flow to its last stage, every view, the project's
 # checks, the sign-off run with the release bars, and the release folder. The
@@ -536,7 +553,7 @@ RELEASE_CHECKS := check check-flow check-clocks check-views scan-check xcheck te
 release:
 	$(MAKE) --no-print-directory final
 	$(MAKE) --no-print-directory handoff
-	$(MAKE) --no-print-directory $(RELEASE_CHECKS)
+	$(MAKE) --no-print-directory $(RELEASE_CHECKS) SCAN_DB=$(PLACE_DIR)/$(LAST_STAGE).odb
 	signoff run $(SIGNOFF_CONFIG) --release -j $(THREADS) 2>&1 | tee $(RELEASE_LOG); exit $${PIPESTATUS[0]}
 	python3 scripts/write_release.py --out $(RELEASE_DIR) --verdict $(RELEASE_LOG) --doc doc/integration.rst \
 	  $(HANDOFF_VIEWS)
