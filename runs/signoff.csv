@@ -6,16 +6,16 @@ mlppp,bench_tx_buffer_read_cycles,4
 mlppp,bench_tx_latency_max_cycles,2665
 mlppp,bench_tx_latency_mean_cycles,1368
 mlppp,bench_tx_mbps,6400
-mlppp,cell_area_um2,3.25886e+06
+mlppp,cell_area_um2,3.2667e+06
 mlppp,core_area_um2,7.78768e+06
 mlppp,die_area_um2,7.91158e+06
-mlppp,excepted_endpoints,67236
+mlppp,excepted_endpoints,67228
 mlppp,exceptions,14
-mlppp,hold_slack_ns,0.10323
+mlppp,hold_slack_ns,0.117651
 mlppp,max_delays_ns,73.4375
 mlppp,period_ns,7.8125
-mlppp,power_mw,154.077
-mlppp,setup_slack_ns,0.232242
+mlppp,power_mw,153.694
+mlppp,setup_slack_ns,0.399679
 mlppp,synth_cells,148121
 mlppp,timed_endpoints,184034
-mlppp,wire_length_um,1.21478e+07
+mlppp,wire_length_um,1.21728e+07
