@@ -10,18 +10,29 @@ On transmit it takes packets from the traffic manager, cuts each one into
 fragments with RFC 1990 long-sequence headers and spreads the fragments over
 the member links of the packet's bundle. On receive it takes fragments from the
 framer, puts them back in sequence order per bundle, declares lost fragments and
-hands whole packets back to the traffic manager. It serves up to 64 member links
-in 16 bundles at 6.4 Gbps each way.
+hands whole packets back to the traffic manager. As built, it serves up to 24
+member links in 16 bundles at 6.4 Gbps each way.
 
 The block is built on IHP SG13G2 with the kit's standard cells and twelve
 single-port SRAMs of the new memory release. It is one flat level, with top
-module ``mlppp`` and about 100,000 placed instances. The core clock is 128 MHz
-(7.8125 ns).
+module ``mlppp``. The core clock is 128 MHz (7.8125 ns).
 
-The member-link count is the top parameter ``LINKS``, 64 by default and legal
-from 24 to 64. Link numbers are 6 bits wide everywhere inside the block. Links
+The member-link count is the top parameter ``LINKS``, legal from 24 to 64.
+The release sets it to 24, the default of the RTL, from the first synthesis
+on (run 03). Link numbers are 6 bits wide everywhere inside the block. Links
 at or above ``LINKS`` do not exist: their registers read as zero and ignore
 writes, and the framer must not use their numbers.
+
+The plan gave the block about 100,000 placed instances and 12 SRAMs. That
+size was an estimate, and the first synthesis corrected it: at 64 links the
+block took 165,416 cells once the counter adders and the resequencer's
+search were shared, and at 24 links 147,385 cells and 169,313 placed
+instances (runs 01 and 03). The cause is the flop count, about twice the
+plan's, in parts that do not scale with the link count: the counters, the two
+FIFOs, the reorder maps and chunk links, and the packet records. ``LINKS`` was
+therefore set to 24, the lowest legal value. The release layout has 148,133
+synthesized cells, the twelve SRAMs included, and 179,017 placed standard
+cells with the clock tree, repair buffers and taps (run 10).
 
 2. Units and data flow
 ======================
