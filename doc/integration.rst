@@ -162,7 +162,7 @@ delay below runs from the pin to the clock pins of the block's registers,
 midway between the early and the late arrival of the 5% derates. Clock gates
 are part of the tree, and the SRAM clock pins, which lead on purpose, are not
 counted. The figures were read by ``make paths`` on the layout of commit
-3d305df, with the sign-off extraction of run 09. Their means equal the clock
+7e29be0, with the sign-off extraction of run 10. Their means equal the clock
 arrivals that sign-off reports to within 1 ps.
 
 .. list-table:: Insertion delay from the clock pin to the registers (ns)
@@ -175,19 +175,19 @@ arrivals that sign-off reports to within 1 ps.
      - Fast, min / mean / max
    * - clk_core
      - 27,107
-     - 2.678 / 2.769 / 2.986
-     - 1.741 / 1.799 / 1.955
-     - 1.214 / 1.253 / 1.368
+     - 2.703 / 2.824 / 2.989
+     - 1.763 / 1.841 / 1.943
+     - 1.230 / 1.287 / 1.355
    * - clk_axil
      - 95
-     - 2.768 / 2.778 / 2.790
-     - 1.777 / 1.787 / 1.794
-     - 1.230 / 1.240 / 1.247
+     - 2.792 / 2.801 / 2.812
+     - 1.781 / 1.790 / 1.797
+     - 1.232 / 1.240 / 1.246
    * - clk_fr
      - 3,061
-     - 2.642 / 2.689 / 2.771
-     - 1.674 / 1.708 / 1.770
-     - 1.133 / 1.160 / 1.214
+     - 2.701 / 2.751 / 2.830
+     - 1.711 / 1.743 / 1.806
+     - 1.163 / 1.187 / 1.240
 
 The corners are slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C, with the
 SRAMs at fast_1p32V_m55C, and the wire capacitance scaled by 1.12, 1.0 and
@@ -198,7 +198,7 @@ resistance, so the sign-off extraction is the one to balance against.
 The chip's registers that face the block are balanced to the block's
 registers, not to its clock pins. The chip's tree must therefore reach each
 clock pin of the block earlier than those registers by the mean insertion
-delay of that clock at each corner, for example by 2.769 ns for clk_core at
+delay of that clock at each corner, for example by 2.824 ns for clk_core at
 the slow corner. A tree built with the block's clock pin as a sink of zero
 delay leaves the block's registers late by that much, which takes it from
 the hold margin of every path into the block and from the setup margin of
@@ -225,20 +225,20 @@ gives the worst slack of each kind, read as in section 3.1.
      - clk_axil may lag
      - clk_axil may lead
    * - Slow
-     - 3.625 / 0.876
-     - 1.351 / 0.518
-     - 0.876
-     - 0.518
+     - 3.377 / 0.902
+     - 1.642 / 0.763
+     - 0.902
+     - 0.763
    * - Typical
-     - 5.086 / 0.519
-     - 3.959 / 0.280
-     - 0.519
-     - 0.280
+     - 4.960 / 0.551
+     - 4.167 / 0.398
+     - 0.551
+     - 0.398
    * - Fast
-     - 5.875 / 0.311
-     - 5.344 / 0.153
-     - 0.311
-     - 0.153
+     - 5.827 / 0.340
+     - 5.494 / 0.214
+     - 0.340
+     - 0.214
 
 Hold bounds the skew at every corner, and the fast corner most. The rising
 edge of clk_axil must therefore arrive at the block's pin no more than
@@ -251,12 +251,48 @@ corner, which keeps at least 0.05 ns of the smallest hold slack in reserve.
 clk_fr is asynchronous to the other two clocks and crosses only through the
 block's FIFOs and synchronizers, so in functional mode the chip holds no
 skew between clk_fr and clk_core. In scan shift mode the tester drives the
-25 MHz scan clock on all three clock pins, and the block balances clk_fr to
-clk_core at its registers for that mode. A clk_core pin later than the
-clk_fr pin takes from the hold slack of the crossings from clk_fr registers
-to clk_core registers in shift mode, of which the smallest is 0.103 ns at
-the fast corner (sign-off, run 09, layout of 3d305df). The skew allowed the
-other way has not been derived.
+25 MHz scan clock on all three clock pins, and the paths between clk_core
+and clk_fr registers are then timed as paths of one clock. The skew that
+the chip may allow between the two pins in shift mode follows from the
+slack of these paths, read as in section 3.2 with the registers of each
+side named by the functional clock of their pin: a lag of clk_fr at its pin
+adds to the setup slack of the paths from clk_core registers to clk_fr
+registers and takes from their hold slack, and the other way round on the
+paths back. The table gives the worst slack of each kind in shift mode
+(``make paths`` on the layout of 7e29be0 with the sign-off extraction of
+run 10).
+
+.. list-table:: Paths between clk_core and clk_fr registers in shift mode, worst slack (ns)
+   :header-rows: 1
+
+   * - Corner
+     - clk_core to clk_fr, setup / hold
+     - clk_fr to clk_core, setup / hold
+     - clk_fr may lag
+     - clk_fr may lead
+   * - Slow
+     - 34.432 / 0.639
+     - 35.008 / 0.730
+     - 0.639
+     - 0.730
+   * - Typical
+     - 36.227 / 0.419
+     - 36.634 / 0.372
+     - 0.419
+     - 0.372
+   * - Fast
+     - 37.148 / 0.279
+     - 37.500 / 0.161
+     - 0.279
+     - 0.161
+
+At the fast corner the worst hold paths are the transmit FIFO's words into
+its read register (clk_core to clk_fr) and its Gray read pointer into the
+first synchronizer stage (clk_fr to clk_core). Hold bounds the skew at every
+corner, and the fast corner most. In shift mode the rising edge of clk_fr
+must therefore arrive at the block's pin no more than 0.2 ns after that of
+clk_core and no more than 0.1 ns before it, at every corner, which keeps at
+least 0.05 ns of the smallest hold slack in reserve.
 
 4. Resets and scan
 ==================
