@@ -3,10 +3,17 @@
 # mutant_equiv.sh  Mutated RTL unit against the original, from reset
 # ==============================================================================
 #
-# tools/mutant_equiv.sh KIT_DIR TOP PATCH OUTPUT_FOLDER FILE...
+# tools/mutant_equiv.sh [--budget SECONDS] KIT_DIR TOP PATCH OUTPUT_FOLDER FILE...
 # FILE... are the unit's sources, as paths from the project root, and PATCH
-# changes some of them (patch -p1 from that root).
+# changes some of them (patch -p1 from that root). The budget is 600 s
+# unless given.
 set -euo pipefail
+
+budget=600
+if [ "${1:-}" = "--budget" ]; then
+  budget=$2
+  shift 2
+fi
 
 kit_dir=$1
 top=$2
@@ -67,7 +74,8 @@ gatesyn --top "$top" "${lib_args[@]}" --lef "$kit_dir/lef/sg13g2_tech.lef" --sam
 # ------------------------------------------------------------------------------
 
 quoted=$(printf "'%s', " "${libs[@]}")
-sed -e '/^#/d' -e "s|@TOP@|$top|g" -e "s|@LIBS@|${quoted%, }|" "$here/tools/mutant_equiv.yaml.in" > "$out_dir/job.yaml"
+sed -e '/^#/d' -e "s|@TOP@|$top|g" -e "s|@LIBS@|${quoted%, }|" -e "s|@BUDGET@|$budget|" \
+  "$here/tools/mutant_equiv.yaml.in" > "$out_dir/job.yaml"
 
 # Only a proof passes. A difference (exit 1 of eqcheck) is kept apart from
 # no answer, a refused job or a crash, which all become exit 2.

@@ -99,3 +99,7 @@ EQUIV_VERSION = $(EQUIV_TOOL) --version
 # copy, and eqcheck compares them in mode reset. Exit 0 is a proof, 1 a
 # difference, 2 no answer.
 MUTANT_EQUIV_RUN = bash tools/mutant_equiv.sh $(KIT_DIR)
+
+# The proof of the link-queue posting buffer takes about 900 s on four cores,
+# so it has a budget of 1,800 s of its own.
+MUTANT_EQUIV_LONG_RUN = bash tools/mutant_equiv.sh --budget 1800 $(KIT_DIR)
