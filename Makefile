@@ -622,7 +622,7 @@ test-scan: $(SCAN_DIR)/stitched.v
 # Mutants without effect
 # ==============================================================================
 
-.PHONY: mutant-equiv test-mutant-equiv
+.PHONY: mutant-equiv test-mutant-equiv mutant-equiv-long
 
 MUTANT_CASES := tests/cases/mutants
 MUTANT_DIR   := $(CHECK_DIR)/mutants
@@ -637,7 +637,21 @@ mutant-equiv: $(KIT_DIR)/memories.txt
 	$(MUTANT_EQUIV_RUN) rx_resequencer $(MUTANT_CASES)/search_slot_valid.patch $(MUTANT_DIR)/search_slot_valid \
 	  rtl/clock_gate.sv rtl/sram_512x32.sv rtl/rx_resequencer.sv
 
-# The check must find a lost reset that an output shows. Only exit 1, a
+# The posting buffer's length bit is proved on the balancer, the link queues
+# and the scheduler together, because only their spacing of enqueues and
+# reads keeps a posted write apart from the next enqueue. The link-queue
+# memories take their data pin only on a write, so the wrapper in
+# tests/cases holds the pin at zero otherwise. The proof takes about 15
+# minutes, so it runs outside CI.
+TX_QUEUE_LOOP := $(MUTANT_CASES)/sram_512x32_write_port.sv rtl/tx_balancer.sv rtl/tx_link_queues.sv \
+                 rtl/tx_scheduler.sv $(MUTANT_CASES)/tx_queue_loop.sv
+
+mutant-equiv-long: $(KIT_DIR)/memories.txt
+	$(MUTANT_EQUIV_LONG_RUN) tx_queue_loop $(MUTANT_CASES)/post_length.patch $(MUTANT_DIR)/post_length \
+	  $(TX_QUEUE_LOOP)
+
+# The check must find a lost reset that an output shows, and a length bit
+# that a posted write takes from the wrong descriptor bit. Only exit 1, a
 # difference, counts, so that a check that cannot run fails here too.
 test-mutant-equiv: $(KIT_DIR)/memories.txt
 	@mkdir -p $(MUTANT_DIR)
@@ -645,4 +659,8 @@ test-mutant-equiv: $(KIT_DIR)/memories.txt
 	  rtl/sram_512x64.sv rtl/rx_buffer.sv > $(MUTANT_DIR)/free_head.log 2>&1; \
 	  status=$$?; tail -1 $(MUTANT_DIR)/free_head.log; test $$status -eq 1
 	grep -q '^equivalence: designs differ' $(MUTANT_DIR)/free_head.log
-	@echo "The mutant check failed on its bad input."
+	$(MUTANT_EQUIV_RUN) tx_queue_loop $(MUTANT_CASES)/post_length_wrong.patch $(MUTANT_DIR)/post_length_wrong \
+	  $(TX_QUEUE_LOOP) > $(MUTANT_DIR)/post_length_wrong.log 2>&1; \
+	  status=$$?; tail -1 $(MUTANT_DIR)/post_length_wrong.log; test $$status -eq 1
+	grep -q '^equivalence: designs differ' $(MUTANT_DIR)/post_length_wrong.log
+	@echo "The mutant check failed on its bad inputs."
