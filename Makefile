@@ -503,7 +503,8 @@ signoff:
 # The function checks read only sources, so they run beside the layout steps.
 # Both streams run to their end, and either one failing fails CI.
 CI_STEPS := test-latency test-holdoff final check check-flow test-checks test-views test-release scan-check xcheck \
-            test-scan equiv equiv-layout test-equiv mutant-equiv test-mutant-equiv signoff-early signoff-rebuilt
+            test-scan equiv equiv-layout test-equiv mutant-equiv test-mutant-equiv mutant-reset-rule \
+            test-mutant-reset-rule signoff-early signoff-rebuilt
 
 ci:
 	@mkdir -p $(BUILD)
@@ -622,7 +623,7 @@ test-scan: $(SCAN_DIR)/stitched.v
 # Mutants without effect
 # ==============================================================================
 
-.PHONY: mutant-equiv test-mutant-equiv mutant-equiv-long
+.PHONY: mutant-equiv test-mutant-equiv mutant-equiv-long mutant-reset-rule test-mutant-reset-rule
 
 MUTANT_CASES := tests/cases/mutants
 MUTANT_DIR   := $(CHECK_DIR)/mutants
@@ -664,3 +665,23 @@ test-mutant-equiv: $(KIT_DIR)/memories.txt
 	  status=$$?; tail -1 $(MUTANT_DIR)/post_length_wrong.log; test $$status -eq 1
 	grep -q '^equivalence: designs differ' $(MUTANT_DIR)/post_length_wrong.log
 	@echo "The mutant check failed on its bad inputs."
+
+# The receive FIFO with its read-side up flag held at 1 differs from the
+# original, so it is model-checked against the reset rule instead: with
+# reset pulses as long as the specification asks, fr_rx_ready stays low
+# until both FIFO sides are out of reset, and the mutant's write side opens
+# one framer edge early at most. Both covers must be reached, and the
+# original must keep the rule with pulses of any length.
+FIFO_RESET_RUN := bash scripts/fifo_reset_proof.sh
+
+mutant-reset-rule:
+	$(FIFO_RESET_RUN) legal $(MUTANT_DIR)/rx_fifo_reset_legal
+	$(FIFO_RESET_RUN) reach $(MUTANT_DIR)/rx_fifo_reset_reach
+	$(FIFO_RESET_RUN) short_original $(MUTANT_DIR)/rx_fifo_reset_short_original
+
+# With reset pulses of any length the mutant must break the rule.
+test-mutant-reset-rule:
+	$(FIFO_RESET_RUN) short $(MUTANT_DIR)/rx_fifo_reset_short; test $$? -eq 1
+	grep -q 'failed assertion rx_fifo_reset.ready_held_mutant\|failed assertion rx_fifo_reset.ahead_one_edge' \
+	  $(MUTANT_DIR)/rx_fifo_reset_short/sby.log
+	@echo "The reset rule check failed on its bad input."
