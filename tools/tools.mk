@@ -100,6 +100,6 @@ EQUIV_VERSION = $(EQUIV_TOOL) --version
 # difference, 2 no answer.
 MUTANT_EQUIV_RUN = bash tools/mutant_equiv.sh $(KIT_DIR)
 
-# The proof of the link-queue posting buffer takes about 900 s on four cores,
-# so it has a budget of 1,800 s of its own.
+# The proof of the link-queue posting buffer took 911 s and 1,041 s on four
+# cores, so it has a budget of 1,800 s of its own.
 MUTANT_EQUIV_LONG_RUN = bash tools/mutant_equiv.sh --budget 1800 $(KIT_DIR)
