@@ -642,7 +642,7 @@ mutant-equiv: $(KIT_DIR)/memories.txt
 # and the scheduler together, because only their spacing of enqueues and
 # reads keeps a posted write apart from the next enqueue. The link-queue
 # memories take their data pin only on a write, so the wrapper in
-# tests/cases holds the pin at zero otherwise. The proof takes about 15
+# tests/cases holds the pin at zero otherwise. The proof takes 15 to 18
 # minutes, so it runs outside CI.
 TX_QUEUE_LOOP := $(MUTANT_CASES)/sram_512x32_write_port.sv rtl/tx_balancer.sv rtl/tx_link_queues.sv \
                  rtl/tx_scheduler.sv $(MUTANT_CASES)/tx_queue_loop.sv
