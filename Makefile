@@ -522,7 +522,8 @@ signoff:
 # The function checks read only sources, so they run beside the layout steps.
 # Both streams run to their end, and either one failing fails CI.
 CI_STEPS := test-latency test-holdoff final check check-flow test-checks test-views test-release scan-check xcheck \
-            test-scan equiv equiv-layout test-equiv mutant-equiv test-mutant-equiv signoff-early signoff-rebuilt
+            test-scan equiv equiv-layout test-equiv mutant-equiv test-mutant-equiv mutant-reset-rule \
+            test-mutant-reset-rule signoff-early signoff-rebuilt
 
 ci:
 	@mkdir -p $(BUILD)
@@ -640,7 +641,7 @@ test-scan: $(SCAN_DIR)/stitched.v
 # Mutants without effect
 # ==============================================================================
 
-.PHONY: mutant-equiv test-mutant-equiv
+.PHONY: mutant-equiv test-mutant-equiv mutant-equiv-long mutant-reset-rule test-mutant-reset-rule
 
 MUTANT_CASES := tests/cases/mutants
 MUTANT_DIR   := $(CHECK_DIR)/mutants
@@ -655,7 +656,21 @@ mutant-equiv: $(KIT_DIR)/memories.txt
 	$(MUTANT_EQUIV_RUN) rx_resequencer $(MUTANT_CASES)/search_slot_valid.patch $(MUTANT_DIR)/search_slot_valid \
 	  rtl/clock_gate.sv rtl/sram_512x32.sv rtl/rx_resequencer.sv
 
-# The check must find a lost reset that an output shows. Only exit 1, a
+# The posting buffer's length bit is proved on the balancer, the link queues
+# and the scheduler together, because only their spacing of enqueues and
+# reads keeps a posted write apart from the next enqueue. The link-queue
+# memories take their data pin only on a write, so the wrapper in
+# tests/cases holds the pin at zero otherwise. The proof takes 15 to 18
+# minutes, so it runs outside CI.
+TX_QUEUE_LOOP := $(MUTANT_CASES)/sram_512x32_write_port.sv rtl/tx_balancer.sv rtl/tx_link_queues.sv \
+                 rtl/tx_scheduler.sv $(MUTANT_CASES)/tx_queue_loop.sv
+
+mutant-equiv-long: $(KIT_DIR)/memories.txt
+	$(MUTANT_EQUIV_LONG_RUN) tx_queue_loop $(MUTANT_CASES)/post_length.patch $(MUTANT_DIR)/post_length \
+	  $(TX_QUEUE_LOOP)
+
+# The check must find a lost reset that an output shows, and a length bit
+# that a posted write takes from the wrong descriptor bit. Only exit 1, a
 # difference, counts, so that a check that cannot run fails here too.
 test-mutant-equiv: $(KIT_DIR)/memories.txt
 	@mkdir -p $(MUTANT_DIR)
@@ -663,4 +678,28 @@ test-mutant-equiv: $(KIT_DIR)/memories.txt
 	  rtl/sram_512x64.sv rtl/rx_buffer.sv > $(MUTANT_DIR)/free_head.log 2>&1; \
 	  status=$$?; tail -1 $(MUTANT_DIR)/free_head.log; test $$status -eq 1
 	grep -q '^equivalence: designs differ' $(MUTANT_DIR)/free_head.log
-	@echo "The mutant check failed on its bad input."
+	$(MUTANT_EQUIV_RUN) tx_queue_loop $(MUTANT_CASES)/post_length_wrong.patch $(MUTANT_DIR)/post_length_wrong \
+	  $(TX_QUEUE_LOOP) > $(MUTANT_DIR)/post_length_wrong.log 2>&1; \
+	  status=$$?; tail -1 $(MUTANT_DIR)/post_length_wrong.log; test $$status -eq 1
+	grep -q '^equivalence: designs differ' $(MUTANT_DIR)/post_length_wrong.log
+	@echo "The mutant check failed on its bad inputs."
+
+# The receive FIFO with its read-side up flag held at 1 differs from the
+# original, so it is model-checked against the reset rule instead: with
+# reset pulses as long as the specification asks, fr_rx_ready stays low
+# until both FIFO sides are out of reset, and the mutant's write side opens
+# one framer edge early at most. Both covers must be reached, and the
+# original must keep the rule with pulses of any length.
+FIFO_RESET_RUN := bash scripts/fifo_reset_proof.sh
+
+mutant-reset-rule:
+	$(FIFO_RESET_RUN) legal $(MUTANT_DIR)/rx_fifo_reset_legal
+	$(FIFO_RESET_RUN) reach $(MUTANT_DIR)/rx_fifo_reset_reach
+	$(FIFO_RESET_RUN) short_original $(MUTANT_DIR)/rx_fifo_reset_short_original
+
+# With reset pulses of any length the mutant must break the rule.
+test-mutant-reset-rule:
+	$(FIFO_RESET_RUN) short $(MUTANT_DIR)/rx_fifo_reset_short; test $$? -eq 1
+	grep -q 'failed assertion rx_fifo_reset.ready_held_mutant\|failed assertion rx_fifo_reset.ahead_one_edge' \
+	  $(MUTANT_DIR)/rx_fifo_reset_short/sby.log
+	@echo "The reset rule check failed on its bad input."
