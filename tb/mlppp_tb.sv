@@ -10,23 +10,28 @@ module mlppp_tb;
   // Clocks
   // ==========================================================================
 
+  localparam real CORE_PERIOD_NS = 7.8125;
+
   logic clk_core;
   logic clk_axil;
   logic clk_fr;
   real  period_ns;
 
+  // Every delay in the bench is a constant. A delay computed at run time,
+  // even in the watchdog, makes the simulator evaluate most of the design
+  // in its active region, which costs about a fifth more time per cycle.
+  // +period_ns is therefore only checked against the period built in.
+  //
   // clk_axil toggles on every rising core edge, in the same process, so that
   // both clocks rise in one time step with no delta between them.
   initial begin
     clk_core = 1'b0;
     clk_axil = 1'b0;
-    period_ns = 7.8125;
-    void'($value$plusargs("period_ns=%f", period_ns));
     forever begin
-      #(period_ns * 0.5ns);
+      #(CORE_PERIOD_NS * 0.5ns);
       clk_core = 1'b1;
       clk_axil = ~clk_axil;
-      #(period_ns * 0.5ns);
+      #(CORE_PERIOD_NS * 0.5ns);
       clk_core = 1'b0;
     end
   end
@@ -1377,7 +1382,11 @@ module mlppp_tb;
     rng_state = 32'h9E37_79B9 ^ seed;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
+    period_ns = CORE_PERIOD_NS;
+    void'($value$plusargs("period_ns=%f", period_ns));
     note($sformatf("test %s, seed %0d, core period %f ns", test_name, seed, period_ns));
+    if (period_ns != CORE_PERIOD_NS)
+      fail($sformatf("+period_ns=%f, but the bench runs the core clock at %f ns", period_ns, CORE_PERIOD_NS));
 
     reset_all();
     read_link_count();
@@ -1419,7 +1428,8 @@ module mlppp_tb;
     longint limit_us;
     limit_us = 3000;
     void'($value$plusargs("watchdog_us=%d", limit_us));
-    #(limit_us * 1us);
+    repeat (limit_us)
+      #(1us);
     fail($sformatf("watchdog: test %s still running after %0d us", test_name, limit_us));
     $finish;
   end

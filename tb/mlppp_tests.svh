@@ -561,7 +561,8 @@
         end
       join_none
       axil_cycles(i % 8);
-      #(1ns * random_range(0, 15));
+      repeat (random_range(0, 15))
+        #(1ns);
       rst_axil_n = 1'b0;
       axil_cycles(4);
       @(posedge clk_axil);
