@@ -515,6 +515,38 @@ module mlppp_tb;
       fail($sformatf("%s: register 0x%03h reads 0x%08h, expected 0x%08h", what, address, value, expected));
   endtask
 
+  // Reads queued together, so that each address goes out in the cycle that
+  // takes the response before it, a cycle sooner than from read_reg.
+  task automatic read_regs(input logic [11:0] addresses[$], output logic [31:0] values[$]);
+    axil_access access;
+    axil_access accesses[$];
+    foreach (addresses[i]) begin
+      access = new();
+      access.read = 1'b1;
+      access.address = addresses[i];
+      access.order = axil_order;
+      access.delay = axil_response_delay;
+      accesses.push_back(access);
+      axil_queue.push_back(access);
+    end
+    values.delete();
+    foreach (accesses[i]) begin
+      while (!accesses[i].finished)
+        @(posedge clk_axil);
+      if (accesses[i].aborted)
+        fail($sformatf("read of 0x%03h was cut", accesses[i].address));
+      values.push_back(accesses[i].read_data);
+    end
+  endtask
+
+  task automatic expect_regs(input logic [11:0] addresses[$], input logic [31:0] expected[$], input string what);
+    logic [31:0] values[$];
+    read_regs(addresses, values);
+    foreach (values[i])
+      if (values[i] !== expected[i])
+        fail($sformatf("%s: register 0x%03h reads 0x%08h, expected 0x%08h", what, addresses[i], values[i], expected[i]));
+  endtask
+
   // ==========================================================================
   // Configuration shadow
   // ==========================================================================
@@ -1224,26 +1256,41 @@ module mlppp_tb;
   // Bundles with no link and no expected count are left to the sweep at the
   // end of the run, which keeps the checks in mid-test short.
   task automatic check_counters(string what, bit loose_rx, bit loose_tx);
+    logic [11:0] addresses[$];
+    logic [31:0] values[$];
+    int          bundles[$];
+    int          kinds[$];
     logic [31:0] value;
-    longint expected;
-    for (int b = 0; b < BUNDLES; b++) begin
-      if (quiet_bundle(b))
+    longint      expected;
+    int          b;
+    int          k;
+    for (int bundle = 0; bundle < BUNDLES; bundle++) begin
+      if (quiet_bundle(bundle))
         continue;
-      for (int k = 0; k < COUNTERS; k++) begin
-        if (k <= TX_DROP_RESET ? loose_tx : loose_rx)
+      for (int kind = 0; kind < COUNTERS; kind++) begin
+        if (kind <= TX_DROP_RESET ? loose_tx : loose_rx)
           continue;
-        read_reg(counter_address(b, k), value);
-        if (k <= TX_DROP_RESET) begin
-          expected = k == TX_FRAGMENTS ? tx.fragments_seen[b] : tx_count[b][k];
-          // packets dropped for size may or may not count as accepted whole
-          if (k == TX_PACKETS && value != 32'(expected) && value == 32'(expected - tx_count[b][TX_DROP_SIZE]))
-            continue;
-        end else begin
-          expected = rx.counter[b][k];
-        end
-        if (value != 32'(expected))
-          fail($sformatf("%s: bundle %0d counter %0d reads %0d, expected %0d", what, b, k, value, expected));
+        addresses.push_back(counter_address(bundle, kind));
+        bundles.push_back(bundle);
+        kinds.push_back(kind);
       end
+    end
+    read_regs(addresses, values);
+
+    foreach (values[i]) begin
+      b = bundles[i];
+      k = kinds[i];
+      value = values[i];
+      if (k <= TX_DROP_RESET) begin
+        expected = k == TX_FRAGMENTS ? tx.fragments_seen[b] : tx_count[b][k];
+        // packets dropped for size may or may not count as accepted whole
+        if (k == TX_PACKETS && value != 32'(expected) && value == 32'(expected - tx_count[b][TX_DROP_SIZE]))
+          continue;
+      end else begin
+        expected = rx.counter[b][k];
+      end
+      if (value != 32'(expected))
+        fail($sformatf("%s: bundle %0d counter %0d reads %0d, expected %0d", what, b, k, value, expected));
     end
     if (!loose_rx) begin
       expect_reg(REG_RX_BAD_HEADER, 32'(rx.bad_header), {what, ": RX_BAD_HEADER"});
@@ -1252,18 +1299,32 @@ module mlppp_tb;
   endtask
 
   task automatic check_quiet_counters();
-    for (int b = 0; b < BUNDLES; b++)
-      if (quiet_bundle(b))
-        for (int k = 0; k < COUNTERS; k++)
-          expect_reg(counter_address(b, k), 0, $sformatf("quiet bundle %0d", b));
+    logic [11:0] addresses[$];
+    logic [31:0] zeros[$];
+    for (int b = 0; b < BUNDLES; b++) begin
+      if (!quiet_bundle(b))
+        continue;
+      addresses.delete();
+      zeros.delete();
+      for (int k = 0; k < COUNTERS; k++) begin
+        addresses.push_back(counter_address(b, k));
+        zeros.push_back(0);
+      end
+      expect_regs(addresses, zeros, $sformatf("quiet bundle %0d", b));
+    end
   endtask
 
   task automatic check_idle_state(string what);
+    logic [11:0] addresses[$];
+    logic [31:0] values[$];
     logic [31:0] value;
     expect_reg(REG_TX_PAYLOAD_FREE, PAYLOAD_WORDS, {what, ": TX_PAYLOAD_FREE after drain"});
     expect_reg(REG_RX_POOL_FREE, 32'(rx.pool_free), {what, ": RX_POOL_FREE after drain"});
+    for (int b = 0; b < BUNDLES; b++)
+      addresses.push_back(status_address(b));
+    read_regs(addresses, values);
     for (int b = 0; b < BUNDLES; b++) begin
-      read_reg(status_address(b), value);
+      value = values[b];
       if (value[6:0] != 7'(active_links(b)) || value[9:8] != 2'(rx.state[b]))
         fail($sformatf("%s: BUNDLE_STATUS[%0d] reads 0x%08h, expected %0d links in state %0d",
                        what, b, value, active_links(b), rx.state[b]));

@@ -290,6 +290,8 @@
     logic [31:0] written;
     logic [3:0]  strobe;
     logic [11:0] unmapped[$];
+    logic [11:0] addresses[$];
+    logic [31:0] values[$];
     logic [31:0] link_values[LINK_NUMBERS];
 
     // reset values
@@ -300,13 +302,23 @@
     expect_reg(REG_RX_POOL_FREE, POOL_CHUNKS, "RX_POOL_FREE at reset");
     expect_reg(REG_RX_BAD_HEADER, 0, "RX_BAD_HEADER at reset");
     expect_reg(REG_RX_NO_LINK, 0, "RX_NO_LINK at reset");
-    for (int l = 0; l < LINK_NUMBERS; l++)
-      expect_reg(link_address(l), 0, "LINK_CFG at reset");
+    addresses.delete();
+    values.delete();
+    for (int l = 0; l < LINK_NUMBERS; l++) begin
+      addresses.push_back(link_address(l));
+      values.push_back(0);
+    end
+    expect_regs(addresses, values, "LINK_CFG at reset");
     for (int b = 0; b < BUNDLES; b++) begin
       expect_reg(bundle_address(b), {7'h0, 9'(CHUNK_LIMIT_RESET), 2'h0, 14'(MRRU_RESET)}, "BUNDLE_CFG at reset");
       expect_reg(status_address(b), 0, "BUNDLE_STATUS at reset");
-      for (int k = 0; k < COUNTERS; k++)
-        expect_reg(counter_address(b, k), 0, "counter at reset");
+      addresses.delete();
+      values.delete();
+      for (int k = 0; k < COUNTERS; k++) begin
+        addresses.push_back(counter_address(b, k));
+        values.push_back(0);
+      end
+      expect_regs(addresses, values, "counter at reset");
     end
 
     // every LINK_CFG, all ones then a pattern, in the three AW and W orders;
@@ -324,8 +336,12 @@
     axil_response_delay = 0;
 
     // active links follow the enables
+    addresses.delete();
     for (int l = 0; l < link_count; l++)
-      read_reg(link_address(l), link_values[l]);
+      addresses.push_back(link_address(l));
+    read_regs(addresses, values);
+    for (int l = 0; l < link_count; l++)
+      link_values[l] = values[l];
     for (int b = 0; b < BUNDLES; b++) begin
       expected = 0;
       for (int l = 0; l < link_count; l++)
@@ -391,11 +407,13 @@
     end
 
     // configuration kept through those writes
-    for (int l = 0; l < LINK_NUMBERS; l++) begin
-      read_reg(link_address(l), value);
-      if ((value & 32'hFFFF_FC0E) != 0)
-        fail($sformatf("LINK_CFG[%0d] reserved bits set: 0x%08h", l, value));
-    end
+    addresses.delete();
+    for (int l = 0; l < LINK_NUMBERS; l++)
+      addresses.push_back(link_address(l));
+    read_regs(addresses, values);
+    for (int l = 0; l < LINK_NUMBERS; l++)
+      if ((values[l] & 32'hFFFF_FC0E) != 0)
+        fail($sformatf("LINK_CFG[%0d] reserved bits set: 0x%08h", l, values[l]));
 
     // write and read pending together return the new value
     for (int i = 0; i < 4; i++) begin
@@ -437,6 +455,8 @@
   // ==========================================================================
 
   task automatic test_reset_core();
+    logic [11:0] addresses[$];
+    logic [31:0] zeros[$];
     logic [31:0] value;
     bit          done;
     bit          read_done;
@@ -490,8 +510,13 @@
       fail("the fragments offered at the core reset were never accepted");
 
     // configuration and state back at reset values
-    for (int l = 0; l < link_count; l++)
-      expect_reg(link_address(l), 0, "LINK_CFG after core reset");
+    addresses.delete();
+    zeros.delete();
+    for (int l = 0; l < link_count; l++) begin
+      addresses.push_back(link_address(l));
+      zeros.push_back(0);
+    end
+    expect_regs(addresses, zeros, "LINK_CFG after core reset");
     for (int b = 0; b < BUNDLES; b++) begin
       expect_reg(bundle_address(b), {7'h0, 9'(CHUNK_LIMIT_RESET), 2'h0, 14'(MRRU_RESET)}, "BUNDLE_CFG after core reset");
       expect_reg(status_address(b), 0, "BUNDLE_STATUS after core reset");
@@ -1315,12 +1340,15 @@
   endtask
 
   task automatic check_rx_counters(string what, int bundle);
-    logic [31:0] value;
-    for (int k = RX_FRAGMENTS; k < COUNTERS; k++) begin
-      read_reg(counter_address(bundle, k), value);
-      if (value != 32'(rx.counter[bundle][k]))
-        fail($sformatf("%s: bundle %0d counter %0d reads %0d, expected %0d", what, bundle, k, value, rx.counter[bundle][k]));
-    end
+    logic [11:0] addresses[$];
+    logic [31:0] values[$];
+    for (int k = RX_FRAGMENTS; k < COUNTERS; k++)
+      addresses.push_back(counter_address(bundle, k));
+    read_regs(addresses, values);
+    for (int k = RX_FRAGMENTS; k < COUNTERS; k++)
+      if (values[k - RX_FRAGMENTS] != 32'(rx.counter[bundle][k]))
+        fail($sformatf("%s: bundle %0d counter %0d reads %0d, expected %0d", what, bundle, k,
+                       values[k - RX_FRAGMENTS], rx.counter[bundle][k]));
     expect_reg(REG_RX_POOL_FREE, 32'(rx.pool_free), {what, ": RX_POOL_FREE"});
   endtask
 
