@@ -108,8 +108,8 @@ at every crossing with a pin of the same net.
 The power below was computed by sign-off on the testbench's sustained
 workload (test workload, 832 us of simulated time) in functional mode at the
 slow corner. The activity comes from a simulation without cell delays, so
-glitch power is not included. The figures are those of run 09 (sign-off run
-with --record on the layout of commit 3d305df).
+glitch power is not included. The figures are those of run 10 (``make
+signoff`` at commit fe9cc45, layout of 7e29be0).
 
 .. list-table:: Power at the slow corner on the workload
    :header-rows: 1
@@ -119,13 +119,13 @@ with --record on the layout of commit 3d305df).
    * - Sequential cells
      - 93.6
    * - Clock tree
-     - 40.8
+     - 40.3
    * - SRAMs
      - 10.5
    * - Combinational cells
-     - 9.2
-   * - Total (internal 122.7, switching 31.2, leakage 0.2)
-     - 154.1
+     - 9.3
+   * - Total (internal 122.3, switching 31.2, leakage 0.2)
+     - 153.7
 
 The limit on static drop is 3% of the supply on each rail at the slow corner
 (32.4 mV at 1.08 V), and it is shared between the block and the chip's grid,
@@ -133,18 +133,18 @@ because their drops add. The block's own drop was computed with the chip's
 grid modelled as in the specification, section 7, and every crossing held at
 the supply. The chip's share is the rest of the limit, as the table shows.
 
-.. list-table:: Static drop at the slow corner (release run of run 09, bb49332, layout of 3d305df)
+.. list-table:: Static drop at the slow corner (run 10, make signoff at fe9cc45, layout of 7e29be0)
    :header-rows: 1
 
    * - Rail
      - Block
      - Left to the chip
    * - VDD
-     - 1.58 mV (0.15%)
-     - 30.8 mV (2.85%)
+     - 1.89 mV (0.17%)
+     - 30.5 mV (2.83%)
    * - VSS
-     - 1.92 mV (0.18%)
-     - 30.5 mV (2.82%)
+     - 1.55 mV (0.14%)
+     - 30.8 mV (2.86%)
 
 The chip must therefore lose at most 30 mV on either rail between its supply
 and the crossings over the block. A strap of the model fed at both the east
@@ -362,8 +362,8 @@ scan_out are timed against that clock in functional mode, with a quarter of
 its period as budget; the scan description gives the clock of each chain.
 
 The port registers lie close to the mean of their clock. At the slow corner
-the farthest is 0.074 ns from it on clk_core, 0.012 ns on clk_axil and
-0.081 ns on clk_fr (release run of run 09, bb49332, layout of 3d305df). The resets are
+the farthest is 0.095 ns from it on clk_core, 0.011 ns on clk_axil and
+0.079 ns on clk_fr (run 10, make signoff at fe9cc45, layout of 7e29be0). The resets are
 bounded inside the block to one period of their own clock from the pin and
 have no hold requirement.
 
@@ -372,8 +372,8 @@ have no hold requirement.
 
 The testbench measures throughput, the transmit buffer read and the latency
 from port to port in its sustained workload. The figures below are those of
-the release run of run 09 (``make release`` at commit bb49332), on the RTL of
-that commit. The workload maps 24 links to six bundles of four, sends 256-byte
+run 10 (the sign-off's bench check with ``--record`` at commit 64326ee),
+on the released RTL and testbench. The workload maps 24 links to six bundles of four, sends 256-byte
 packets each way (64-byte shares), and keeps fr_tx_ready high. Throughput is
 counted in member-link bytes over a window of 78,125 framer cycles after a
 warm-up of 1,500 core cycles, with the clocks at 7.8125, 15.625 and 10 ns.
@@ -396,7 +396,7 @@ warm-up of 1,500 core cycles, with the clocks at 7.8125, 15.625 and 10 ns.
      - Largest TX_READ_LATENCY over the run, from the request register in
        tx_fragmenter to the data in its input register
    * - Transmit latency, most and mean (bench_tx_latency_max_cycles, bench_tx_latency_mean_cycles)
-     - 2,665 and 1,368 core cycles
+     - 2,614.9 and 1,356.4 core cycles
      - From the ``tm_tx_`` beat with tlast to the header beat of the packet's
        first fragment on ``fr_tx_``
    * - Receive latency, most and mean (bench_rx_latency_max_cycles, bench_rx_latency_mean_cycles)
@@ -405,14 +405,15 @@ warm-up of 1,500 core cycles, with the clocks at 7.8125, 15.625 and 10 ns.
        arrive to the packet's first beat on ``tm_rx_``
 
 The latency figures are counted over the same window as the throughput, on
-2,196 transmit and 2,166 receive packets. Both paths carry traffic at once, received packets arrive as four
+2,197 transmit and 2,166 receive packets. Both paths carry traffic at once, received packets arrive as four
 64-byte fragments sent back to back, and fr_tx_ready and tm_rx_tready are
 held high. The traffic manager offers transmit packets back to back, faster
 than the member links carry them, so the transmit figures include the wait
 in the payload ring behind earlier packets and are not the latency of an
 idle block. The transmit figures differ by about 2% between the two
-simulators, because the bench's traffic generator is scheduled differently
-in each.
+simulators, and moved by as much when the bench's delays became constants
+in release 1.1 (2,665 and 1,368 cycles before), because the bench's traffic
+generator is scheduled differently in each case.
 
 7. Release
 ==========

@@ -30,7 +30,8 @@ The stages and their make targets are listed below.
        detailed route, fill
      - slow, fast, in both modes
    * - ``eco``
-     - Repair on extracted parasitics, incremental route
+     - Repair on extracted parasitics (setup up to 0.3 ns of slack, hold),
+       incremental route
      - slow, fast, in both modes
    * - ``clock-eco``
      - SRAM clock leads set from the extracted layout, in two rounds
@@ -178,7 +179,7 @@ unclocked pin. The flow counts those apart and fails on the rest.
 4. Results
 ==========
 
-The figures below are those of run 09 (layout of commit 3d305df), at 24 links
+The figures below are those of run 10 (layout of commit 7e29be0), at 24 links
 and 148,133 synthesized cells. The flow's slack is read on the router's
 extraction with sign-off's capacitance scaling and the 5% derates of the
 constraints, after the last stage (9_eco).
@@ -191,21 +192,21 @@ constraints, after the last stage (9_eco).
      - Hold WNS, flow
      - Setup and hold WNS, sign-off
    * - func, slow
-     - +0.253
-     - +0.399
-     - +0.232, +0.403
+     - +0.305
+     - +0.404
+     - +0.400, +0.401
    * - func, fast
-     - +3.160
-     - +0.132
-     - +3.112, +0.125
+     - +3.110
+     - +0.133
+     - +3.056, +0.118
    * - shift, slow
-     - +24.893
-     - +0.399
-     - +24.888, +0.403
+     - +25.079
+     - +0.404
+     - +25.125, +0.401
    * - shift, fast
-     - +27.296
-     - +0.132
-     - +27.200, +0.103
+     - +27.410
+     - +0.133
+     - +27.388, +0.118
 
 The clock check read the figures below on the same layout, extracted by
 OpenROAD at the slow corner.
@@ -217,13 +218,13 @@ OpenROAD at the slow corner.
      - Value
      - Limit
    * - Insertion delay, latest sink
-     - 1.932 ns
+     - 1.976 ns
      - 3.0 ns
    * - Skew over every sink, SRAM clock pins included
-     - 0.556 ns
+     - 0.567 ns
      - 0.6 ns
    * - SRAM leads, twelve macros
-     - 0.228 to 0.359 ns
+     - 0.216 to 0.366 ns
      - 0.2 to 0.4 ns
 
 The routed layout has no router violation, no antenna violation, no unrouted

@@ -3,8 +3,8 @@ mlppp,bench_rx_latency_max_cycles,145.7
 mlppp,bench_rx_latency_mean_cycles,91.5
 mlppp,bench_rx_mbps,6400
 mlppp,bench_tx_buffer_read_cycles,4
-mlppp,bench_tx_latency_max_cycles,2665
-mlppp,bench_tx_latency_mean_cycles,1368
+mlppp,bench_tx_latency_max_cycles,2614.9
+mlppp,bench_tx_latency_mean_cycles,1356.4
 mlppp,bench_tx_mbps,6400
 mlppp,cell_area_um2,3.2667e+06
 mlppp,core_area_um2,7.78768e+06
