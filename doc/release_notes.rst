@@ -2,7 +2,183 @@
 MLPPP bundle engine: release notes
 =====================================================
 
-1. Release 1.0
+1. Release 1.1
+==============
+
+Release 1.1 of ``mlppp`` is commit f5a647a. It corrects the hand-off of
+release 1.0 and changes nothing of the block's function: the RTL, the level
+``mlppp``, the modes ``func`` and ``shift`` and the frozen outline are those
+of release 1.0. ``make signoff`` (at fe9cc45) and ``make release`` (at
+f5a647a), each in a fresh clone with an empty build folder, ended SIGNOFF
+PASS (run 10).
+
+1.1 Changes
+-----------
+
+.. list-table:: Changes of release 1.1
+   :header-rows: 1
+
+   * - Change
+     - Reason
+   * - ``make signoff`` runs the flow to its last stage, the hand-off views,
+       the project's checks and the whole sign-off run, and fails if any of
+       them fails
+     - It had no prerequisites, so from a clean checkout every layout check
+       ended in error
+   * - Each chain's scan_in and scan_out are timed against the clock of the
+       chain (chain 0 clk_axil, chains 14 and 15 clk_fr), with a quarter of
+       its period; the crossing entry for the scan outputs is removed
+     - scan_out[14] and scan_out[15] were clk_fr registers timed against
+       clk_core, and the crossing entry had to follow the register that
+       placement put at the end of each chain
+   * - The timing ECO repairs setup up to 0.3 ns of slack
+     - The layout of the new constraints left one path at +0.194 ns in the
+       flow, under the 0.2 ns that the block keeps
+   * - The abstract gives the three clock pins USE CLOCK, and the view check
+       fails on a clock pin without it
+     - The layout tool writes them USE SIGNAL, and the chip's tools treat a
+       pin by that attribute
+   * - The GDS is written with zero dates
+     - Its checksum changed from build to build, so the manifest's could not
+       be rebuilt from the release commit
+   * - The specification states the block as built: 24 links, and the
+       measured size against the planned estimate
+     - Section 1 still gave 64 links and about 100,000 placed instances
+   * - The integration notes derive the skew allowed between the clk_fr and
+       clk_core pins in shift mode in both directions
+     - One direction was left underived
+   * - Mutant 110 is proved harmless, and mutant 98 is model-checked against
+       the reset rule
+     - Both survived without a decision in release 1.0
+   * - The bench's delays are constants, and its register checks queue reads
+     - The bench runs took about 43 s against the sign-off's 40 s note
+
+1.2 Figures before and after
+----------------------------
+
+From the sign-off runs of run 10 on the layout of commit 7e29be0, against
+those of release 1.0 (run 09, layout of 3d305df).
+
+.. list-table:: Figures of release 1.1
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - Release 1.1
+   * - Setup slack, slow corner, functional mode
+     - +0.232 ns
+     - +0.400 ns
+   * - Hold slack, fast corner, functional and shift mode
+     - +0.125 ns, +0.103 ns
+     - +0.118 ns, +0.118 ns
+   * - Core clock insertion delay and skew, slow corner (clock check)
+     - 1.932 ns, 0.556 ns
+     - 1.976 ns, 0.567 ns
+   * - SRAM clock leads
+     - 0.228 to 0.359 ns
+     - 0.216 to 0.366 ns
+   * - Throughput each way, transmit buffer read
+     - 6,400 Mbps, 4 core cycles
+     - 6,400 Mbps, 4 core cycles
+   * - Transmit latency, most and mean
+     - 2,665 and 1,368 core cycles
+     - 2,614.9 and 1,356.4 core cycles
+   * - Power, slow corner, workload
+     - 154.1 mW
+     - 153.7 mW
+   * - Static drop, VDD and VSS
+     - 0.15%, 0.18%
+     - 0.17%, 0.14%
+   * - Synthesized cells, placed cells, cell area
+     - 148,133, 178,180, 3,258,860 um2
+     - 148,133, 179,017, 3,266,700 um2
+   * - Mutants caught (all, control)
+     - 28 of 30, 18 of 20
+     - 28 of 30, 18 of 20
+   * - Bench runs together (the sign-off's bench check)
+     - 41.5 s
+     - 43.4 s on a quiet machine; see the open items
+
+The kit's extra DRC rules were run on the release 1.0 GDS only; release 1.1
+moved cells of the same outline, and its GDS was checked with the main
+rules of the sign-off run.
+
+1.3 Contents
+------------
+
+The manifest of the release run (commit f5a647a, clean tree, SIGNOFF PASS)
+lists these files with their SHA-256 checksums. The GDS, the netlist and the
+SPEF files are rebuilt by ``make release`` and are not kept in the
+repository. The checksums are reproducible: the GDS is written with zero
+dates and no other view carries a date, and every built view of the table,
+the GDS included, had the same checksum in two builds from commit f5a647a
+(the release run and a run of ``.ci/run``, each in a fresh clone) and in the
+``make signoff`` build at fe9cc45. ``integration.rst`` is the committed
+file of the release commit.
+
+.. list-table:: Files of release 1.1
+   :header-rows: 1
+
+   * - File
+     - Bytes
+     - SHA-256
+   * - ``mlppp.gds``
+     - 242,672,762
+     - ``d0b17b776b38568bd14622662495e6c0e6bc3899036b4dd7986ea1a7e31c62cd``
+   * - ``mlppp.v``
+     - 25,769,974
+     - ``8099f48042af356d3ee1d3c95a780bfbd9a72e73f646f8926ebc61a71eb49d66``
+   * - ``mlppp_slow.spef``
+     - 318,503,625
+     - ``a46dc936ee2b8f3d83d9357e8a7d8626a978c06ad1525a96678ae783a5f91e7e``
+   * - ``mlppp_typical.spef``
+     - 318,503,622
+     - ``d6a14cff38a2b6c544be03942250855343cee04306750b3f1443afbf57310a05``
+   * - ``mlppp_fast.spef``
+     - 318,503,625
+     - ``81b25212cca72c72ac2217ebe7e5646df44e55c25cda0bcea69b68a7c3ffd2c3``
+   * - ``mlppp.lef``
+     - 277,209
+     - ``81911fbf595ae687cae2aadb1e0848a5f6fac54d8cad6595d3064711566a8933``
+   * - ``mlppp_slow.lib``
+     - 1,523,658
+     - ``80a8fbd3c50323391a808f63ced16c7a21882b6ec81a938f35db497e1d75c66e``
+   * - ``mlppp_typical.lib``
+     - 1,538,087
+     - ``dd5d24048a4871d73985d75b97fcc7b2a7a0a7723db6331563fccd84cfae14c9``
+   * - ``mlppp_fast.lib``
+     - 1,535,583
+     - ``0491bc78150121b21ac69cffcbcf7889718dfa6855e3b279387a773afd8d2ae6``
+   * - ``func.sdc``
+     - 211,155
+     - ``f24cbd8648a6e4291755fb860651d06bf3dd1161c8dbb0aeaf7859a2ad57cf0d``
+   * - ``shift.sdc``
+     - 222,228
+     - ``ecd5cb92553aebf53de073b9d8dcdcf2c50bed7051aaa0ac8f4c2b6f68b671fb``
+   * - ``mlppp_scan.txt``
+     - 2,290
+     - ``2c7cb243ff52bf928bf95628ee6998a3f18ab41102690f1c51296ed1b8df730f``
+   * - ``integration.rst``
+     - 17,170
+     - ``3f234882a5291cce8f594a9d1b7bdce35a183bbd81e6c51a6fda68365e5d543f``
+
+1.4 Open items
+--------------
+
+- Mutants 98 and 110 still survive the sign-off's mutant check, and the
+  bars are met. 110 is proved harmless (``make mutant-equiv-long``, outside
+  CI). 98 is not equal to the original: its write side can open one framer
+  edge earlier after a reset, which the specification does not define; the
+  model check does not compare the words that the read side delivers.
+- The bench runs still take more than the 40 s note on this machine
+  (43.4 s quiet), although they do 15 to 20% less work; the bench now runs
+  the core clock at its built-in period only.
+- The timing models carry no derate on clock-to-output.
+- The sign-off's RTL check rests 14 of its 93,985 compare points on random
+  cycles rather than a proof; the equivalence tool proves the synthesis
+  netlist equal to the RTL.
+
+2. Release 1.0
 ==============
 
 Release 1.0 of ``mlppp`` is commit c9e6096. Its ``make release`` run, in a
@@ -41,8 +217,8 @@ run 09 on the layout of commit 3d305df.
    * - Synthesized cells, placed cells, cell area
      - 148,133, 178,180, 3,258,860 um2
 
-2. Changes since the RTL freeze
-===============================
+2.1 Changes since the RTL freeze
+--------------------------------
 
 Each change below follows a report, and none changes the block's function
 or its cell count.
@@ -64,8 +240,8 @@ or its cell count.
   block's storage is full, as the specification's receive rules
   (section 4.2) make it, and it passes with every seed tried.
 
-3. Contents
-===========
+2.2 Contents
+------------
 
 The manifest of the release run lists these files with their SHA-256
 checksums. The GDS, the netlist and the SPEF files are rebuilt by ``make
@@ -119,8 +295,8 @@ the files that the release run wrote.
      - ``cff44a48647b41d0958e8ef20d984401e59e2c0dda642b9abb1066c2537f400e``
 
 
-4. Open items
-=============
+2.3 Open items
+--------------
 
 - Mutants 98 (the receive FIFO's read-side handshake stuck, which can only
   move fr_rx_ready one framer cycle earlier after a reset) and 110 (a write

@@ -99,3 +99,12 @@ the slow corner and hold at the fast corner, in ns. Area is the core area.
      - 0
      - 0 router violations, DRC (main rules) and LVS clean
      - 7.79
+   * - 10 corrections to the hand-off, release 1.1
+     - 7e29be0 layout, fe9cc45 make signoff, f5a647a release
+     - Last ECO stage (9_eco), GDS, views, whole sign-off runs (make signoff, make release)
+     - +0.305 (flow); +0.400 in sign-off
+     - 0
+     - +0.133 (flow); +0.118 func and +0.118 shift in sign-off
+     - 0
+     - 0 router violations, DRC (main rules) and LVS clean
+     - 7.79
