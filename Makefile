@@ -404,6 +404,14 @@ test-checks: $(KIT_DIR)/memories.txt
 	! KIT_DIR=$(KIT_DIR) DEF_FILE=tests/cases/clocks/late_sram.def SDC_FILE=tests/cases/clocks/clock.sdc \
 	  $(OPENROAD) scripts/check_clocks.tcl > $(CHECK_DIR)/late_sram.log 2>&1
 	grep -q 'lead u_tx_buffer.u_bank0  *FAIL' $(CHECK_DIR)/late_sram.log
+	! KIT_DIR=$(KIT_DIR) DEF_FILE=tests/cases/clocks/bare_clock.def SDC_FILE=tests/cases/clocks/clock.sdc \
+	  RC_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules \
+	  $(OPENROAD) scripts/check_clocks.tcl > $(CHECK_DIR)/bare_clock.log 2>&1
+	grep -q 'clock net parasitics  *FAIL  none on clock_1' $(CHECK_DIR)/bare_clock.log
+	! KIT_DIR=$(KIT_DIR) DEF_FILE=tests/cases/clocks/late_sram.def SDC_FILE=tests/cases/clocks/clock.sdc \
+	  RC_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules \
+	  $(OPENROAD) scripts/check_clocks.tcl > $(CHECK_DIR)/unrouted.log 2>&1
+	grep -q 'clock net parasitics  *FAIL  nothing extracted' $(CHECK_DIR)/unrouted.log
 	! python3 scripts/check_flow.py --faults tests/cases/flow/faults.rpt --corners tests/cases/flow/corners.rpt \
 	  --log tests/cases/flow/stage.log --pending tests/cases/flow/pending > $(CHECK_DIR)/flow_faults.log 2>&1
 	grep -q 'router_violations  *FAIL' $(CHECK_DIR)/flow_faults.log

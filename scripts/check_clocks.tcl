@@ -40,15 +40,78 @@ read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 
-# A routed DEF is extracted. Before routing, the placement estimate takes the
-# platform's clock wire values, which are well above Metal4 and Metal5.
+# A routed DEF is extracted, and the capacitance scaled as sign-off scales it
+# at the slow corner. The extraction only fills the database, so the timer
+# gets it back through a SPEF file. Before routing, the placement estimate
+# takes the platform's clock wire values, which are well above Metal4 and
+# Metal5.
+source [file join [file dirname [info script]] .. flow parasitics.tcl]
 if {[info exists ::env(RC_RULES)] && $::env(RC_RULES) ne ""} {
   extract_parasitics -ext_model_file $::env(RC_RULES)
+  set spef_base [file join [expr {[info exists ::env(TMPDIR)] ? $::env(TMPDIR) : "/tmp"}] clock_check_[pid]]
+  write_spef $spef_base.nominal.spef
+  if {![file exists $spef_base.nominal.spef]} {
+    result "clock net parasitics" 0 "nothing extracted from $def_file"
+    puts "CLOCK CHECK FAIL ($failures)"
+    exit 1
+  }
+  scale_spef_capacitance $spef_base.nominal.spef $spef_base.slow.spef [dict get $::flow(rc_scale) slow]
+  read_spef $spef_base.slow.spef
+  file delete $spef_base.nominal.spef $spef_base.slow.spef
+  set parasitics "extracted, capacitance x [dict get $::flow(rc_scale) slow]"
 } else {
   estimate_parasitics -placement
+  set parasitics "placement estimate"
 }
 
-puts "Clock check of $def_file at the slow corner"
+puts "Clock check of $def_file at the slow corner, parasitics $parasitics"
+
+# ==============================================================================
+# Parasitics of the clock nets
+# ==============================================================================
+
+# Every clock net's driver must carry parasitics. Without them the tree's
+# wires count as nothing, which once put the latest sink 1 ns early.
+with_output_to_variable annotation_text {report_parasitic_annotation -report_unannotated}
+set unannotated [dict create]
+set listing 0
+foreach line [split $annotation_text "\n"] {
+  if {[regexp {^Found (\d+) unannotated drivers} $line -> count]} {
+    set listing 1
+    set expected $count
+  } elseif {[regexp {^Found \d+ partially} $line]} {
+    set listing 0
+  } elseif {$listing && [string trim $line] ne ""} {
+    dict set unannotated [string trim $line] 1
+  }
+}
+if {![info exists expected] || $expected != [dict size $unannotated]} {
+  error "report_parasitic_annotation could not be read"
+}
+set clock_nets 0
+set bare_nets {}
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  incr clock_nets
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      if {[dict exists $unannotated $driver]} {
+        lappend bare_nets [$net getName]
+      }
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT" && [dict exists $unannotated [$bterm getName]]} {
+      lappend bare_nets [$net getName]
+    }
+  }
+}
+result "clock net parasitics" [expr {$clock_nets > 0 && [llength $bare_nets] == 0}] \
+  [expr {[llength $bare_nets] ? "none on [lindex $bare_nets 0] and [expr {[llength $bare_nets] - 1}] more of $clock_nets clock nets" :
+         "$clock_nets clock nets"}]
 
 # ==============================================================================
 # Sinks of the core clock
