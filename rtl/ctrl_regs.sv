@@ -8,7 +8,7 @@ module ctrl_regs #(
   input  logic                clk,
   input  logic                rst_n,
   input  logic                axil_ready,
-  input  logic                scan_mode,
+  input  logic                scan_en,
 
   // register requests from the AXI4-Lite side
   input  logic                reg_req,
@@ -300,7 +300,7 @@ module ctrl_regs #(
       clock_gate u_low_gate (
         .clk         (clk),
         .enable      ((step != 2'd0) | in_reset),
-        .test_enable (scan_mode),
+        .test_enable (scan_en),
         .gated_clk   (counter_clk[kind])
       );
 
@@ -316,7 +316,7 @@ module ctrl_regs #(
       clock_gate u_high_gate (
         .clk         (clk),
         .enable      (serve | in_reset),
-        .test_enable (scan_mode),
+        .test_enable (scan_en),
         .gated_clk   (high_clk[kind])
       );
 
@@ -356,14 +356,14 @@ module ctrl_regs #(
   clock_gate u_bad_header_gate (
     .clk         (clk),
     .enable      (bad_header_event | in_reset),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .gated_clk   (bad_header_clk)
   );
 
   clock_gate u_no_link_gate (
     .clk         (clk),
     .enable      (no_link_event | in_reset),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .gated_clk   (no_link_clk)
   );
 
@@ -509,7 +509,7 @@ module ctrl_regs #(
   clock_gate u_config_gate (
     .clk         (clk),
     .enable      (write_now | in_reset),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .gated_clk   (config_clk)
   );
 

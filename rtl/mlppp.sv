@@ -257,7 +257,7 @@ module mlppp #(
     .clk                          (clk_core),
     .rst_n                        (core_rst_n[RESET_REGS]),
     .axil_ready                   (axil_ready_core),
-    .scan_mode                    (scan_mode),
+    .scan_en                      (scan_en),
     .reg_req                      (reg_req),
     .reg_write                    (reg_write),
     .reg_addr                     (reg_addr),
@@ -758,7 +758,7 @@ module mlppp #(
   ) u_rx_resequencer (
     .clk                    (clk_core),
     .rst_n                  (core_rst_n[RESET_RX_RESEQUENCER]),
-    .scan_mode              (scan_mode),
+    .scan_en                (scan_en),
     .cfg_link_enable        (cfg_link_enable),
     .cfg_link_bundle        (cfg_link_bundle),
     .cfg_link_added         (cfg_link_added),

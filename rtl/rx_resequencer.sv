@@ -7,7 +7,7 @@ module rx_resequencer #(
 ) (
   input  logic               clk,
   input  logic               rst_n,
-  input  logic               scan_mode,
+  input  logic               scan_en,
 
   input  logic [LINKS-1:0]   cfg_link_enable,
   input  logic [LINKS*4-1:0] cfg_link_bundle,
@@ -1209,7 +1209,7 @@ module rx_resequencer #(
     clock_gate u_gate (
       .clk         (clk),
       .enable      (fragment_ready & fragment_link == 6'(link)),
-      .test_enable (scan_mode),
+      .test_enable (scan_en),
       .gated_clk   (latest_clk)
     );
 
