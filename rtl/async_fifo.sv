@@ -6,6 +6,8 @@ module async_fifo #(
   parameter int WIDTH = 82,
   parameter int DEPTH = 32
 ) (
+  input  logic                       scan_en,
+
   input  logic                       wr_clk,
   input  logic                       wr_rst_n,
   input  logic                       wr_valid,
@@ -118,13 +120,29 @@ module async_fifo #(
   end
 
   // storage
-  always_ff @(posedge wr_clk or negedge wr_rst_n) begin
-    if (!wr_rst_n) begin
-      for (int entry = 0; entry < DEPTH; entry++) begin
+  logic wr_in_reset;
+
+  assign wr_in_reset = ~wr_rst_n;
+
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
+    logic entry_write;
+    logic entry_clk;
+
+    assign entry_write = push & (wr_bin[ADDR_BITS-1:0] == ADDR_BITS'(entry));
+
+    clock_gate u_gate (
+      .clk         (wr_clk),
+      .enable      (entry_write | wr_in_reset),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk or negedge wr_rst_n) begin
+      if (!wr_rst_n) begin
         storage[entry] <= '0;
+      end else if (push && wr_bin[ADDR_BITS-1:0] == ADDR_BITS'(entry)) begin
+        storage[entry] <= wr_data;
       end
-    end else if (push) begin
-      storage[wr_bin[ADDR_BITS-1:0]] <= wr_data;
     end
   end
 

@@ -393,6 +393,7 @@ module mlppp #(
   tx_ingress u_tx_ingress (
     .clk                       (clk_core),
     .rst_n                     (core_rst_n[RESET_TX_INGRESS]),
+    .scan_en                   (scan_en),
     .tm_tx_tdata               (tm_tx_tdata),
     .tm_tx_tkeep               (tm_tx_tkeep),
     .tm_tx_tlast               (tm_tx_tlast),
@@ -572,6 +573,7 @@ module mlppp #(
     .WIDTH (TX_FIFO_WIDTH),
     .DEPTH (32)
   ) u_tx_fifo (
+    .scan_en  (scan_en),
     .wr_clk   (clk_core),
     .wr_rst_n (tx_fifo_core_rst_n),
     .wr_valid (tx_fifo_wr_valid),
@@ -698,6 +700,7 @@ module mlppp #(
     .WIDTH (RX_FIFO_WIDTH),
     .DEPTH (32)
   ) u_rx_fifo (
+    .scan_en  (scan_en),
     .wr_clk   (clk_fr),
     .wr_rst_n (fifo_fr_rst_n),
     .wr_valid (rx_fifo_wr_valid),

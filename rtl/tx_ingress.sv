@@ -5,6 +5,7 @@
 module tx_ingress (
   input  logic          clk,
   input  logic          rst_n,
+  input  logic          scan_en,
 
   input  logic [63:0]   tm_tx_tdata,
   input  logic [7:0]    tm_tx_tkeep,
@@ -287,33 +288,54 @@ module tx_ingress (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int r = 0; r < RECORDS; r++) begin
+  // One gate for each record. The gates are also open while the reset is
+  // asserted, so that a simulation that starts in reset clears the records.
+  logic in_reset;
+
+  assign in_reset = ~rst_n;
+
+  for (genvar r = 0; r < RECORDS; r++) begin : g_record
+    logic allocate_hit;
+    logic cut_hit;
+    logic add_hit;
+    logic done_hit;
+    logic record_clk;
+
+    assign allocate_hit = beat_allocate & (allocate_pointer[5:0] == 6'(r));
+    assign cut_hit = (cut_divider_valid & (cut_divider_record == 6'(r)))
+                     | (cut_balancer_valid & (cut_balancer_record == 6'(r)));
+    assign add_hit = add_valid & (add_record == 6'(r));
+    assign done_hit = done_valid & (done_record == 6'(r));
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (allocate_hit | cut_hit | (add_hit ^ done_hit) | in_reset),
+      .test_enable (scan_en),
+      .gated_clk   (record_clk)
+    );
+
+    always_ff @(posedge record_clk or negedge rst_n) begin
+      if (!rst_n) begin
         record_bundle[r] <= '0;
         record_start[r] <= '0;
         record_length[r] <= '0;
         record_count[r] <= '0;
-      end
-      record_cut <= '0;
-    end else begin
-      for (int r = 0; r < RECORDS; r++) begin
-        if (beat_allocate && allocate_pointer[5:0] == 6'(r)) begin
-          record_bundle[r] <= bundle_now;
-          record_start[r] <= current_start;
-          record_length[r] <= packet_bytes;
-          record_count[r] <= '0;
-          record_cut[r] <= 1'b0;
-        end else begin
-          if ((cut_divider_valid && cut_divider_record == 6'(r))
-              || (cut_balancer_valid && cut_balancer_record == 6'(r))) begin
-            record_cut[r] <= 1'b1;
-          end
-          if (add_valid && add_record == 6'(r) && !(done_valid && done_record == 6'(r))) begin
-            record_count[r] <= record_count[r] + 8'd1;
-          end else if (done_valid && done_record == 6'(r) && !(add_valid && add_record == 6'(r))) begin
-            record_count[r] <= record_count[r] - 8'd1;
-          end
+        record_cut[r] <= 1'b0;
+      end else if (beat_allocate && allocate_pointer[5:0] == 6'(r)) begin
+        record_bundle[r] <= bundle_now;
+        record_start[r] <= current_start;
+        record_length[r] <= packet_bytes;
+        record_count[r] <= '0;
+        record_cut[r] <= 1'b0;
+      end else begin
+        if ((cut_divider_valid && cut_divider_record == 6'(r))
+            || (cut_balancer_valid && cut_balancer_record == 6'(r))) begin
+          record_cut[r] <= 1'b1;
+        end
+        if (add_valid && add_record == 6'(r) && !(done_valid && done_record == 6'(r))) begin
+          record_count[r] <= record_count[r] + 8'd1;
+        end else if (done_valid && done_record == 6'(r) && !(add_valid && add_record == 6'(r))) begin
+          record_count[r] <= record_count[r] - 8'd1;
         end
       end
     end

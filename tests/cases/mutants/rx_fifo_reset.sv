@@ -139,6 +139,7 @@ module rx_fifo_reset #(
   );
 
   async_fifo u_rx_fifo (
+    .scan_en (1'b0),
     .wr_clk (clk_fr), .wr_rst_n (fifo_fr_rst_n), .wr_valid (wr_valid), .wr_ready (wr_ready),
     .wr_data (wr_data), .wr_free (wr_free),
     .rd_clk (clk_core), .rd_rst_n (fifo_core_rst_n), .rd_valid (), .rd_ready (rd_ready), .rd_data ()
@@ -159,6 +160,7 @@ module rx_fifo_reset #(
   );
 
   async_fifo_mutant u_mutant_fifo (
+    .scan_en (1'b0),
     .wr_clk (clk_fr), .wr_rst_n (fifo_fr_rst_n), .wr_valid (mutant_wr_valid), .wr_ready (mutant_wr_ready),
     .wr_data (mutant_wr_data), .wr_free (mutant_wr_free),
     .rd_clk (clk_core), .rd_rst_n (fifo_core_rst_n), .rd_valid (), .rd_ready (rd_ready), .rd_data ()
@@ -174,12 +176,14 @@ module rx_fifo_reset #(
   wire [5:0] idle_mutant_wr_free;
 
   async_fifo u_idle_fifo (
+    .scan_en (1'b0),
     .wr_clk (clk_fr), .wr_rst_n (fifo_fr_rst_n), .wr_valid (1'b0), .wr_ready (), .wr_data (82'd0),
     .wr_free (idle_wr_free),
     .rd_clk (clk_core), .rd_rst_n (fifo_core_rst_n), .rd_valid (), .rd_ready (1'b0), .rd_data ()
   );
 
   async_fifo_mutant u_idle_mutant_fifo (
+    .scan_en (1'b0),
     .wr_clk (clk_fr), .wr_rst_n (fifo_fr_rst_n), .wr_valid (1'b0), .wr_ready (), .wr_data (82'd0),
     .wr_free (idle_mutant_wr_free),
     .rd_clk (clk_core), .rd_rst_n (fifo_core_rst_n), .rd_valid (), .rd_ready (1'b0), .rd_data ()
