@@ -810,6 +810,7 @@ module mlppp #(
   rx_reassembler u_rx_reassembler (
     .clk                 (clk_core),
     .rst_n               (core_rst_n[RESET_RX_REASSEMBLER]),
+    .scan_en             (scan_en),
     .cfg_mrru            (cfg_mrru),
     .release_valid       (release_valid),
     .release_ready       (release_ready),
@@ -859,6 +860,7 @@ module mlppp #(
   rx_buffer u_rx_buffer (
     .clk                (clk_core),
     .rst_n              (core_rst_n[RESET_RX_BUFFER]),
+    .scan_en            (scan_en),
     .chunk_alloc_valid  (chunk_alloc_valid),
     .chunk_alloc_ready  (chunk_alloc_ready),
     .chunk_alloc_id     (chunk_alloc_id),

@@ -5,6 +5,7 @@
 module rx_buffer (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // allocation
   output logic        chunk_alloc_valid,
@@ -94,13 +95,29 @@ module rx_buffer (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int chunk = 0; chunk < CHUNKS; chunk++) begin
+  // Each chunk link has a clock gate of its own. The gate is also open while
+  // the reset is asserted, so that a simulation that starts in reset still
+  // loads the reset values at a clock edge.
+  logic in_reset;
+
+  assign in_reset = ~rst_n;
+
+  for (genvar chunk = 0; chunk < CHUNKS; chunk++) begin : g_chunk
+    logic link_clk;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      ((append & tail == 8'(chunk)) | in_reset),
+      .test_enable (scan_en),
+      .gated_clk   (link_clk)
+    );
+
+    always_ff @(posedge link_clk or negedge rst_n) begin
+      if (!rst_n) begin
         next_chunk[chunk] <= 8'(chunk + 1);
+      end else if (append & tail == 8'(chunk)) begin
+        next_chunk[chunk] <= append_first;
       end
-    end else if (append) begin
-      next_chunk[tail] <= append_first;
     end
   end
 

@@ -5,6 +5,7 @@
 module rx_reassembler (
   input  logic          clk,
   input  logic          rst_n,
+  input  logic          scan_en,
 
   input  logic [16*14-1:0] cfg_mrru,
 
@@ -718,24 +719,51 @@ module rx_reassembler (
       output_write <= '0;
       output_count <= '0;
       for (int entry = 0; entry < OUTPUT_DEPTH; entry++) begin
-        output_data[entry]      <= '0;
-        output_keep[entry]      <= '0;
-        output_last[entry]      <= 1'b0;
-        output_begin[entry]     <= 1'b0;
-        output_bundle[entry]    <= '0;
-        output_threshold[entry] <= '0;
+        output_last[entry]  <= 1'b0;
+        output_begin[entry] <= 1'b0;
       end
     end else begin
       output_read  <= output_read + 4'(output_pop);
       output_write <= output_write + 4'(output_push);
       output_count <= output_count + 5'(output_push) - 5'(output_pop);
       if (output_push) begin
-        output_data[output_write]      <= beat_data;
-        output_keep[output_write]      <= beat_keep;
-        output_last[output_write]      <= beat_last;
-        output_begin[output_write]     <= beat_begin | begin_held;
-        output_bundle[output_write]    <= beat_bundle;
-        output_threshold[output_write] <= begin_held ? begin_threshold : beat_threshold;
+        output_last[output_write]  <= beat_last;
+        output_begin[output_write] <= beat_begin | begin_held;
+      end
+    end
+  end
+
+  // The words of each entry have a clock gate of their own. The gate is also
+  // open while the reset is asserted, so that a simulation that starts in
+  // reset still clears the entry at a clock edge.
+  logic in_reset;
+
+  assign in_reset = ~rst_n;
+
+  for (genvar entry = 0; entry < OUTPUT_DEPTH; entry++) begin : g_entry
+    logic entry_load;
+    logic entry_clk;
+
+    assign entry_load = output_push & output_write == 4'(entry);
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (entry_load | in_reset),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        output_data[entry]      <= '0;
+        output_keep[entry]      <= '0;
+        output_bundle[entry]    <= '0;
+        output_threshold[entry] <= '0;
+      end else if (output_push & output_write == 4'(entry)) begin
+        output_data[entry]      <= beat_data;
+        output_keep[entry]      <= beat_keep;
+        output_bundle[entry]    <= beat_bundle;
+        output_threshold[entry] <= begin_held ? begin_threshold : beat_threshold;
       end
     end
   end

@@ -270,8 +270,7 @@ module rx_resequencer #(
       complete_q   <= '0;
       head_begin_q <= '0;
       for (int bundle = 0; bundle < BUNDLES; bundle++) begin
-        last_slot_q[bundle] <= '0;
-        gap_q[bundle]       <= '0;
+        gap_q[bundle] <= '0;
       end
     end else begin
       for (int bundle = 0; bundle < BUNDLES; bundle++) begin
@@ -286,7 +285,6 @@ module rx_resequencer #(
           fresh[bundle]        <= ~stale_any[bundle] & ~changed[bundle];
           settled[bundle]      <= ~stale_shape[bundle] & ~reshaped[bundle];
           complete_q[bundle]   <= search_complete;
-          last_slot_q[bundle]  <= search_last;
           gap_q[bundle]        <= search_gap;
           head_begin_q[bundle] <= search_begin;
         end else begin
@@ -1075,12 +1073,67 @@ module rx_resequencer #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int bundle = 0; bundle < BUNDLES; bundle++) begin
-        slot_valid[bundle] <= '0;
-        slot_begin[bundle] <= '0;
-        slot_end[bundle]   <= '0;
+        state[bundle] <= UNSYNCHRONIZED;
       end
     end else begin
       for (int bundle = 0; bundle < BUNDLES; bundle++) begin
+        logic stepped;
+        stepped = (loss_go & decide_hit[bundle]) | (back_go & back_step & back_hit[bundle]);
+        if (start_go & decide_hit[bundle]) begin
+          state[bundle] <= RUNNING;
+        end
+        if (stepped) begin
+          state[bundle] <= HUNTING;
+        end
+        if (back_go & back_run & back_hit[bundle]) begin
+          state[bundle] <= RUNNING;
+        end
+        if (back_go & back_unsync & back_hit[bundle]) begin
+          state[bundle] <= UNSYNCHRONIZED;
+        end
+      end
+    end
+  end
+
+  // window clock gates
+  // The gates are also open while the reset is asserted, so that a simulation
+  // that starts in reset still clears these flops at a clock edge.
+  logic in_reset;
+
+  assign in_reset = ~rst_n;
+
+  for (genvar bundle = 0; bundle < BUNDLES; bundle++) begin : g_window
+    logic map_load;
+    logic head_load;
+    logic map_clk;
+    logic head_clk;
+
+    // The gates open on every decision and every window step of the bundle,
+    // whatever the outcome, because the outcome and the decision's priority
+    // over the steps settle late in the cycle.
+    assign map_load  = (decide_busy & decide_hit[bundle])
+                     | (back_valid & back_clear & back_hit[bundle])
+                     | advance_hit[bundle];
+    assign head_load = (decide_busy & decide_hit[bundle])
+                     | (back_valid & back_step & back_hit[bundle])
+                     | (take & offer_bundle == 4'(bundle))
+                     | advance_hit[bundle]
+                     | (search_valid & search_bundle == 4'(bundle));
+
+    // reorder maps
+    clock_gate u_map_gate (
+      .clk         (clk),
+      .enable      (map_load | in_reset),
+      .test_enable (scan_en),
+      .gated_clk   (map_clk)
+    );
+
+    always_ff @(posedge map_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        slot_valid[bundle] <= '0;
+        slot_begin[bundle] <= '0;
+        slot_end[bundle]   <= '0;
+      end else begin
         for (int slot = 0; slot < 64; slot++) begin
           logic stored;
           logic cleared;
@@ -1098,18 +1151,22 @@ module rx_resequencer #(
         end
       end
     end
-  end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int bundle = 0; bundle < BUNDLES; bundle++) begin
-        state[bundle]   <= UNSYNCHRONIZED;
-        head[bundle]    <= '0;
-        start[bundle]   <= '0;
-        pending[bundle] <= '0;
-      end
-    end else begin
-      for (int bundle = 0; bundle < BUNDLES; bundle++) begin
+    // head, start, pending count and last slot
+    clock_gate u_head_gate (
+      .clk         (clk),
+      .enable      (head_load | in_reset),
+      .test_enable (scan_en),
+      .gated_clk   (head_clk)
+    );
+
+    always_ff @(posedge head_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        head[bundle]        <= '0;
+        start[bundle]       <= '0;
+        pending[bundle]     <= '0;
+        last_slot_q[bundle] <= '0;
+      end else begin
         logic stepped;
         stepped = (loss_go & decide_hit[bundle]) | (back_go & back_step & back_hit[bundle]);
         if (take & offer_bundle == 4'(bundle)) begin
@@ -1121,20 +1178,15 @@ module rx_resequencer #(
           head[bundle]    <= advance_head;
         end
         if (start_go & decide_hit[bundle]) begin
-          state[bundle] <= RUNNING;
           head[bundle]  <= fragment_sequence;
           start[bundle] <= fragment_sequence[5:0];
         end
         if (stepped) begin
-          state[bundle] <= HUNTING;
           head[bundle]  <= head[bundle] + 24'd1;
           start[bundle] <= start[bundle] + 6'd1;
         end
-        if (back_go & back_run & back_hit[bundle]) begin
-          state[bundle] <= RUNNING;
-        end
-        if (back_go & back_unsync & back_hit[bundle]) begin
-          state[bundle] <= UNSYNCHRONIZED;
+        if (search_valid & search_bundle == 4'(bundle)) begin
+          last_slot_q[bundle] <= search_last;
         end
       end
     end
