@@ -52,8 +52,8 @@ SIM_RUN = $(SIM_TOOL) sim --timescale 1ns/1ps --threads 4 $(SIM_LIBS)
 
 SIM_VERSION = $(SIM_TOOL) --version
 
-# The scan and reset checks run on three threads. A netlist runs without the
-# cells' timing paths.
+# The scan and reset checks and the gate duty run take three threads. A
+# netlist runs without the cells' timing paths.
 CHECK_SIM_RUN   = $(SIM_TOOL) sim --timescale 1ns/1ps --threads 3 $(SIM_LIBS)
 NETLIST_SIM_RUN = $(CHECK_SIM_RUN) -nospecify
 
