@@ -524,6 +524,39 @@ signoff:
 	test $$checks -eq 0 && test $$run -eq 0
 
 # ==============================================================================
+# Power
+# ==============================================================================
+
+.PHONY: duty
+
+POWER_DIR  := $(BUILD)/power
+DUTY_SIM   := $(POWER_DIR)/duty_sim
+DUTY_FILE  := $(POWER_DIR)/duty.tsv
+DUTY_PROBE := tests/power/duty_probe.sv
+
+duty: $(DUTY_FILE)
+
+# The workload run of make sim, with a probe bound into every clock gate, on
+# three threads. Each probe writes its own line as the run ends. The gate
+# paths lose the testbench's scope (mlppp_tb.dut), the probe's own name and
+# the escapes of escaped names, as in the netlist.
+$(DUTY_FILE): $(RTL_FILES) $(BENCH_FILES) $(DUTY_PROBE)
+	@rm -rf $(DUTY_SIM) && mkdir -p $(DUTY_SIM)
+	cd $(DUTY_SIM) && $(CHECK_SIM_RUN) +incdir+$(CURDIR)/tb $(abspath $(RTL_FILES) $(BENCH_FILES) $(DUTY_PROBE)) \
+	  --top mlppp_tb --seed $(SEED) +test=workload +seed=$(SEED) +period_ns=7.8125 +duty_file=probe.tsv \
+	  > sim.log 2>&1; status=$$?; tail -1 sim.log; \
+	  test $$status -eq 0 && test "$$(tail -1 sim.log)" = "BENCH PASS"
+	test -s $(DUTY_SIM)/probe.tsv
+	set -o pipefail; { printf 'gate\tedges\tenabled_edges\tduty\n'; \
+	  awk -F'\t' -v OFS='\t' -v scope=mlppp_tb.dut. \
+	    'NF != 3 || index($$1, scope) != 1 || $$2 !~ /^[1-9][0-9]*$$/ || $$3 !~ /^[0-9]+$$/ \
+	       { print "FAIL unparsed probe line " NR ": " $$0 > "/dev/stderr"; exit 1 } \
+	     { gate = substr($$1, length(scope) + 1); sub(/\.u_duty_probe$$/, "", gate); gsub(/[\\ ]/, "", gate); \
+	       print gate, $$2, $$3, sprintf("%.6f", $$3 / $$2) }' $(DUTY_SIM)/probe.tsv | LC_ALL=C sort; } > $@.new
+	mv $@.new $@
+	@echo "$$(( $$(wc -l < $@) - 1 )) gates in $@"
+
+# ==============================================================================
 # Continuous integration
 # ==============================================================================
 
