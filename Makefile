@@ -527,7 +527,7 @@ signoff:
 # Power
 # ==============================================================================
 
-.PHONY: duty
+.PHONY: duty power-banks test-power
 
 POWER_DIR  := $(BUILD)/power
 DUTY_SIM   := $(POWER_DIR)/duty_sim
@@ -556,14 +556,60 @@ $(DUTY_FILE): $(RTL_FILES) $(BENCH_FILES) $(DUTY_PROBE)
 	mv $@.new $@
 	@echo "$$(( $$(wc -l < $@) - 1 )) gates in $@"
 
+# Power by unit and by bank, and the estimate against the release 1.2 target,
+# from a sign-off run's instances and its layout. DUTY= leaves the duty out.
+INSTANCES       ?= $(BUILD)/signoff/mlppp/power/instances.tsv
+DEF             ?= $(PLACE_DIR)/$(LAST_STAGE).def
+DUTY            ?= $(DUTY_FILE)
+POWER_TARGET_MW := 115
+POWER_BANKS      = python3 scripts/power_banks.py --banks flow/clock_gating.tsv
+
+power-banks: $(DUTY)
+	@mkdir -p $(POWER_DIR)
+	$(POWER_BANKS) --instances $(INSTANCES) --def $(DEF) $(if $(DUTY),--duty $(DUTY)) \
+	  --target-mw $(POWER_TARGET_MW) --tsv $(POWER_DIR)/banks.tsv > $(POWER_DIR)/banks.txt; \
+	  status=$$?; cat $(POWER_DIR)/banks.txt; exit $$status
+
+# The bank report must fail on each bad input: a row that matches no flop, a
+# flop in two rows, an unparsed row, a duty above 1, an instances file without
+# total_w, gates that clock flops outside their row, and instances that the
+# DEF lacks. The good case is checked against the figures worked out by hand.
+POWER_CASES := tests/cases/power
+POWER_CASE   = python3 scripts/power_banks.py --def $(POWER_CASES)/block.def --target-mw 170 \
+               --instances $(POWER_CASES)/instances.tsv --banks $(POWER_CASES)/banks.tsv
+POWER_BAD   := banks:no_flop banks:overlap banks:unparsed banks:stray duty:over_duty instances:no_total \
+               instances:other_layout
+
+test-power:
+	@mkdir -p $(CHECK_DIR)/power
+	$(POWER_CASE) --duty $(POWER_CASES)/duty.tsv > $(CHECK_DIR)/power/good.log
+	grep -q 'u_fifo  *5  *21.000  *13.000  *3.500  *0.000  *37.500$$' $(CHECK_DIR)/power/good.log
+	grep -q 'gated  *fifo  *4  *16.000  *1  *8.000  *1 in duty  *0.10000' $(CHECK_DIR)/power/good.log
+	grep -q '^  estimate  *168.400 mW$$' $(CHECK_DIR)/power/good.log
+	$(POWER_CASE) > $(CHECK_DIR)/power/open.log
+	grep -q 'largest duty of unmeasured banks within the target  *0.1667$$' $(CHECK_DIR)/power/open.log
+	@for case in $(POWER_BAD); do \
+	  name=$${case#*:}; \
+	  ! $(POWER_CASE) --$${case%%:*} $(POWER_CASES)/$$name.tsv > $(CHECK_DIR)/power/$$name.log 2>&1 || exit 1; \
+	  cat $(CHECK_DIR)/power/$$name.log; \
+	done
+	grep -q 'FAIL .*no_flop.tsv line 3: registers u_regs.config\* match no flop' $(CHECK_DIR)/power/no_flop.log
+	grep -q 'FAIL .* is matched by banks line 2 and line 3 of .*overlap.tsv' $(CHECK_DIR)/power/overlap.log
+	grep -q 'FAIL .*unparsed.tsv line 3: unparsed' $(CHECK_DIR)/power/unparsed.log
+	grep -q 'FAIL .*stray.tsv line 3: its gates clock 1 flops outside its registers' $(CHECK_DIR)/power/stray.log
+	grep -q 'FAIL .*over_duty.tsv line 3: duty 1.500000 .* is outside 0..1' $(CHECK_DIR)/power/over_duty.log
+	grep -q 'FAIL .*no_total.tsv has no column total_w' $(CHECK_DIR)/power/no_total.log
+	grep -q 'FAIL 1 instances of .*other_layout.tsv are not in' $(CHECK_DIR)/power/other_layout.log
+	@echo "The bank report failed on each bad input."
+
 # ==============================================================================
 # Continuous integration
 # ==============================================================================
 
 # The function checks read only sources, so they run beside the layout steps.
 # Both streams run to their end, and either one failing fails CI.
-CI_STEPS := test-latency test-holdoff final check check-flow test-checks test-views test-release scan-check xcheck \
-            test-scan equiv equiv-layout test-equiv mutant-equiv test-mutant-equiv mutant-reset-rule \
+CI_STEPS := test-latency test-holdoff final check check-flow test-checks test-views test-release test-power scan-check \
+            xcheck test-scan equiv equiv-layout test-equiv mutant-equiv test-mutant-equiv mutant-reset-rule \
             test-mutant-reset-rule signoff-early signoff-rebuilt
 
 ci:
