@@ -173,6 +173,63 @@ if {[dict size $latencies] > 0} {
 }
 
 # ==============================================================================
+# Gated and ungated registers
+# ==============================================================================
+
+# Registers behind each clock gate, found through the buffers and inverters of
+# the branch below its output
+proc gated_registers {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master] ||
+        [string match sg13g2_dlygate* $master]} {
+      set output [$inst findITerm [expr {[string match sg13g2_inv_* $master] ? "Y" : "X"}]]
+      lappend found {*}[gated_registers [$output getNet]]
+    } elseif {[$iterm getMTerm] ne "" && [[$iterm getMTerm] getName] eq "CLK" &&
+              ![string match *lgcp* $master]} {
+      lappend found "[$inst getName]/CLK"
+    }
+  }
+  return $found
+}
+
+set gated [dict create]
+set gate_sizes {}
+foreach inst [$block getInsts] {
+  if {![string match *lgcp* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set registers [gated_registers [[$inst findITerm GCLK] getNet]]
+  lappend gate_sizes [llength $registers]
+  foreach name $registers {
+    dict set gated $name 1
+  }
+}
+set gated_times {}
+set ungated_times {}
+dict for {name time} $latencies {
+  if {[dict exists $gated $name]} {
+    lappend gated_times $time
+  } elseif {![string match */A_CLK $name]} {
+    lappend ungated_times $time
+  }
+}
+set small [llength [lsearch -all -exact -integer [lmap size $gate_sizes {expr {$size < 8}}] 1]]
+puts [format "  %-40s %-5s %s" "clock gates" info \
+  [expr {[llength $gate_sizes] ? [format "%d gates, %d to %d registers each, %d with fewer than 8" \
+      [llength $gate_sizes] [tcl::mathfunc::min {*}$gate_sizes] [tcl::mathfunc::max {*}$gate_sizes] $small] : "none"}]]
+foreach {label times} [list "gated registers" $gated_times "ungated registers" $ungated_times] {
+  puts [format "  %-40s %-5s %s" $label info \
+    [expr {[llength $times] ? [format "%d, latency %.3f to %.3f ns" [llength $times] \
+        [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]] : "none"}]]
+}
+
+# ==============================================================================
 # SRAM leads
 # ==============================================================================
 
