@@ -4,6 +4,7 @@
 # ==============================================================================
 #
 # tools/equiv.sh --rtl FILE_LIST KIT_DIR TOP NETLIST OUTPUT_FOLDER
+# tools/equiv.sh --release FILE_LIST KIT_DIR TOP NETLIST OUTPUT_FOLDER
 # tools/equiv.sh --synth SYNTH_NETLIST KIT_DIR TOP NETLIST OUTPUT_FOLDER
 set -euo pipefail
 
@@ -11,6 +12,13 @@ reference=
 case ${1:-} in
   --rtl)
     reference=rtl
+    template_name=equiv.yaml.in
+    file_list=$(readlink -f "$2")
+    shift 2
+    ;;
+  --release)
+    reference=rtl
+    template_name=equiv_release.yaml.in
     file_list=$(readlink -f "$2")
     shift 2
     ;;
@@ -20,7 +28,7 @@ case ${1:-} in
     shift 2
     ;;
   *)
-    echo "equiv.sh: give --rtl FILE_LIST or --synth SYNTH_NETLIST"
+    echo "equiv.sh: give --rtl FILE_LIST, --release FILE_LIST or --synth SYNTH_NETLIST"
     exit 2
     ;;
 esac
@@ -62,7 +70,7 @@ if [ $reference = rtl ]; then
   gatesyn ref --top "$top" "${lib_args[@]}" --remove-port scan_out \
     -o "$out_dir/in/ref.v" --findings "$out_dir/findings.txt" "${sources[@]}" > "$out_dir/ref.log" 2>&1 \
     || { tail -20 "$out_dir/ref.log"; exit 2; }
-  template=$here/tools/equiv.yaml.in
+  template=$here/tools/$template_name
 else
   python3 "$here/scripts/wire_output.py" --port scan_out "$synth_netlist" "$out_dir/in/synth.v" || exit 2
   template=$here/tools/equiv_synth.yaml.in
