@@ -45,7 +45,7 @@ TIMED = /usr/bin/time -f '%e s elapsed, %M kB peak' -o $@.time
 
 .PHONY: all kit synth floorplan pdn place cts route eco clock-eco final picture handoff signoff-rebuilt views update-views gds \
         equiv equiv-layout check-views test-views release test-release \
-        check check-floorplan check-withdrawn check-clocks check-flow test-checks test-equiv clean FORCE \
+        check check-floorplan check-withdrawn check-clocks check-flow test-checks test-equiv equiv-release test-equiv-release clean FORCE \
         sim test-latency test-holdoff model signoff-function signoff-early signoff ci
 
 all: place picture check
@@ -273,6 +273,36 @@ equiv: $(EQUIV_PROOF)
 
 # The hand-off netlist against the synthesis netlist
 equiv-layout: $(EQUIV_LAYOUT_PROOF)
+
+# The synthesis netlist against the RTL of release 1.1, with both test inputs
+# low. The clock gates of release 1.2 stand for the load enables of release
+# 1.1, so this proves that gating kept the function.
+RELEASE_BASE      := f5a647a
+RELEASE_RTL       := $(CHECK_DIR)/release_rtl
+EQUIV_RELEASE_DIR := $(CHECK_DIR)/equiv_release
+
+equiv-release: $(EQUIV_RELEASE_DIR)/proved
+
+$(RELEASE_RTL)/files.f: $(DESIGN_JSON)
+	@rm -rf $(RELEASE_RTL) && mkdir -p $(RELEASE_RTL)
+	git archive $(RELEASE_BASE) rtl | tar -x -C $(RELEASE_RTL)
+	for file in $(RTL_FILES); do test -s $(RELEASE_RTL)/$$file || exit 1; echo $(abspath $(RELEASE_RTL))/$$file; done > $@
+
+$(EQUIV_RELEASE_DIR)/proved: $(SYNTH_DIR)/synth.v $(RELEASE_RTL)/files.f $(RTL_FILES) tools/equiv.sh tools/equiv_release.yaml.in
+	@mkdir -p $(@D)
+	rm -f $@
+	$(TIMED) $(EQUIV_RUN) --release $(RELEASE_RTL)/files.f $(KIT_DIR) $(TOP) $(SYNTH_DIR)/synth.v $(EQUIV_RELEASE_DIR)
+	@cat $@.time
+	touch $@
+
+# The release check must find an operator of the release 1.1 RTL changed.
+test-equiv-release: $(SYNTH_DIR)/synth.v $(RELEASE_RTL)/files.f
+	@mkdir -p $(EQUIV_CASES)
+	python3 tests/cases/equiv/swap_operator.py --file $(abspath $(RELEASE_RTL))/rtl/tx_egress.sv $(RELEASE_RTL)/files.f $(EQUIV_CASES)/release
+	$(EQUIV_RUN) --release $(EQUIV_CASES)/release/files.f $(KIT_DIR) $(TOP) $(SYNTH_DIR)/synth.v $(EQUIV_CASES)/release_operator \
+	  > $(EQUIV_CASES)/release_operator.log 2>&1; status=$$?; tail -1 $(EQUIV_CASES)/release_operator.log; test $$status -eq 1
+	grep -q '^equivalence: netlists differ' $(EQUIV_CASES)/release_operator.log
+	@echo "The release equivalence check failed on its bad input."
 
 # The RTL check must find one OR of the RTL made an AND, and the layout check
 # one AND gate on a data path made an OR. Only exit 1, a difference, counts,

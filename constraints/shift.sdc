@@ -22,10 +22,21 @@ set_clock_uncertainty -hold  0.05 [get_clocks clk_scan]
 # ==============================================================================
 
 # Shift mode holds both test inputs high. scan_mode bypasses the reset
-# synchronizers and enables every clock gate, and scan_en selects the scan
-# data pins.
+# synchronizers.
 set_case_analysis 1 [get_ports scan_mode]
-set_case_analysis 1 [get_ports scan_en]
+
+set scan_selects {}
+foreach flop [get_cells -quiet -filter "ref_name =~ sg13g2_sdf*" *] {
+  lappend scan_selects [get_pins [get_full_name $flop]/SCE]
+}
+if {[llength $scan_selects] == 0} {
+  error "shift.sdc: no scan flops in the design"
+}
+
+# scan_en opens every clock gate and selects the scan data pins. It is held
+# at the scan flops' select pins only, so that its tree to the clock gates is
+# timed from the port, as the tester lowers it between shift and capture.
+set_case_analysis 1 $scan_selects
 
 # ==============================================================================
 # Drivers, loads, limits and derates
