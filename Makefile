@@ -362,6 +362,23 @@ paths:
 	done
 
 # ==============================================================================
+# Timing exceptions
+# ==============================================================================
+
+.PHONY: exceptions
+
+DEF_FILE ?= $(PLACE_DIR)/$(LAST_STAGE).def
+
+# One table for each mode: the endpoints that each exception covers
+exceptions: $(DEF_FILE)
+	@mkdir -p $(CHECK_DIR)
+	@status=0; for sdc in $(SDC_FILE) $(SHIFT_SDC); do \
+	  KIT_DIR=$(KIT_DIR) DEF_FILE=$(DEF_FILE) SDC_FILE=$$sdc $(OPENROAD) scripts/exception_report.tcl 2>&1 \
+	    | grep -v '^\[INFO ODB' | tee $(CHECK_DIR)/exceptions_$$(basename $$sdc .sdc).log; \
+	  test $${PIPESTATUS[0]} -eq 0 || status=1; \
+	done; exit $$status
+
+# ==============================================================================
 # Supply feed of the IR check
 # ==============================================================================
 
@@ -412,6 +429,12 @@ test-checks: $(KIT_DIR)/memories.txt
 	  RC_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules \
 	  $(OPENROAD) scripts/check_clocks.tcl > $(CHECK_DIR)/unrouted.log 2>&1
 	grep -q 'clock net parasitics  *FAIL  nothing extracted' $(CHECK_DIR)/unrouted.log
+	! KIT_DIR=$(KIT_DIR) DEF_FILE=tests/cases/clocks/late_sram.def SDC_FILE=tests/cases/exceptions/no_match.sdc \
+	  $(OPENROAD) scripts/exception_report.tcl > $(CHECK_DIR)/no_match.log 2>&1
+	grep -q 'FAIL  line 9 covers no endpoint' $(CHECK_DIR)/no_match.log
+	! KIT_DIR=$(KIT_DIR) DEF_FILE=tests/cases/clocks/late_sram.def SDC_FILE=tests/cases/exceptions/bad_option.sdc \
+	  $(OPENROAD) scripts/exception_report.tcl > $(CHECK_DIR)/bad_option.log 2>&1
+	grep -q 'FAIL  .*bad_option.sdc could not be read' $(CHECK_DIR)/bad_option.log
 	! python3 scripts/check_flow.py --faults tests/cases/flow/faults.rpt --corners tests/cases/flow/corners.rpt \
 	  --log tests/cases/flow/stage.log --pending tests/cases/flow/pending > $(CHECK_DIR)/flow_faults.log 2>&1
 	grep -q 'router_violations  *FAIL' $(CHECK_DIR)/flow_faults.log

@@ -157,6 +157,9 @@ that ``make test-checks`` gives it, or ``make test-views`` for the view check.
        macro, an unconnected supply pin, a fault of the grid, an unrouted net,
        a router violation or negative slack at a corner, unless signoff/pending
        lists it
+   * - ``exceptions``
+     - An exception line of either mode's constraints that cannot be read or
+       that covers no endpoint, on the last stage or on ``DEF_FILE``
    * - ``equiv``
      - Anything but a proof that the hand-off netlist equals the RTL
    * - ``check-views``
@@ -234,3 +237,163 @@ sign-off's extraction, and the hold of an output against the late clock
 arrival at its reference register, so its shift-mode hold reads 0.03 ns
 higher than sign-off's on registers and about 0.12 ns lower on outputs
 (run 07).
+
+5. Timing exceptions
+====================
+
+The constraints hold fourteen timing exceptions, ten in functional mode and
+four in shift mode. Four of them are case analyses on scan_mode and scan_en,
+which set the mode. The other ten bound the paths that no clock edge can time,
+which are the crossings between clk_fr and clk_core and the reset inputs, and
+release them from hold. The constraints hold no multicycle path, minimum
+delay, disabled arc or clock group, and the hand-off constraints of each mode
+add none.
+
+``make exceptions`` counts the endpoints that each exception covers, one table
+for each mode, on the last stage or on the layout that ``DEF_FILE`` names. A
+path exception covers an endpoint when at least one path to it matches the
+exception's ``-from``, ``-through`` and ``-to`` on the exception's own side
+(setup, hold or both). Every path exception of the mode is lifted first, and
+the timer then lists the matching paths of each exception, one for each
+endpoint and unconstrained paths included, so the count is exact and does not
+depend on the other exceptions. A case analysis covers the timing checks on
+its pin and in its fan-out, traced through the arcs that the constant blocks.
+The report fails on a line that cannot be read and on an exception that covers
+no endpoint. It takes about one minute for each mode.
+
+The table below gives each exception with its reason as the constraints write
+it, and the endpoints that it covers on the release 1.1 layout (run 10). Each
+exception belongs to one mode, and the other mode's column holds a dash.
+
+.. list-table:: Timing exceptions and the endpoints that they cover
+   :header-rows: 1
+
+   * - Mode
+     - Constraint
+     - Covers
+     - Reason
+     - func
+     - shift
+   * - func
+     - ``set_case_analysis 0 scan_mode``
+     - The clear pins of 30,229 registers, 2,804 data pins that read a reset
+       and 734 enable pins of the 379 clock gates
+     - Both test inputs are held low, so the reset synchronizers drive the
+       resets and the scan data pins are deselected
+     - 33,767
+     - –
+   * - func
+     - ``set_case_analysis 0 scan_en``
+     - The scan enable pin of every scan flop
+     - As above
+     - 30,263
+     - –
+   * - func
+     - ``set_max_delay -from clk_fr -to clk_core``, 7.8125 ns
+     - The read data and valid registers of the receive FIFO (83) and the
+       first stages of the 14 pointer and flag synchronizers into clk_core
+     - The clocks have no phase relation. One core period keeps the skew
+       between pointer bits under one cycle of either clock
+     - 97
+     - –
+   * - func
+     - ``set_false_path -hold -from clk_fr -to clk_core``
+     - The same endpoints
+     - The capturing edge can fall anywhere in the launch cycle
+     - 97
+     - –
+   * - func
+     - ``set_max_delay -from clk_core -to clk_fr``, 7.8125 ns
+     - The read data and valid registers of the transmit FIFO (81) and the
+       first stages of the 14 pointer and flag synchronizers into clk_fr
+     - As for the crossing into clk_core
+     - 95
+     - –
+   * - func
+     - ``set_false_path -hold -from clk_core -to clk_fr``
+     - The same endpoints
+     - As for the crossing into clk_core
+     - 95
+     - –
+   * - func
+     - ``set_max_delay -from rst_core_n``, 7.8125 ns
+     - The first stages of its three synchronizers and 16 bypass multiplexer
+       inputs
+     - The reset is asserted asynchronously and released through a
+       synchronizer in each domain, and is bounded to one period of its own
+       clock
+     - 19
+     - –
+   * - func
+     - ``set_max_delay -from rst_axil_n``, 15.625 ns
+     - The first stages of its two synchronizers and two bypass multiplexer
+       inputs
+     - As for rst_core_n
+     - 4
+     - –
+   * - func
+     - ``set_max_delay -from rst_fr_n``, 10.0 ns
+     - The first stages of its two synchronizers and two bypass multiplexer
+       inputs
+     - As for rst_core_n
+     - 4
+     - –
+   * - func
+     - ``set_false_path -hold -from`` the three resets
+     - The endpoints of the three bounds above
+     - The tester and the chip drive the resets with no relation to any
+       clock edge
+     - 27
+     - –
+   * - shift
+     - ``set_case_analysis 1 scan_mode``
+     - The same pins as in functional mode
+     - Both test inputs are held high. scan_mode bypasses the reset
+       synchronizers and enables every clock gate, and scan_en selects the
+       scan data pins
+     - –
+     - 33,767
+   * - shift
+     - ``set_case_analysis 1 scan_en``
+     - The scan enable pin of every scan flop
+     - As above
+     - –
+     - 30,263
+   * - shift
+     - ``set_max_delay -from`` the three resets, 40.0 ns
+     - The clear pins of 30,229 registers, 2,811 data pins that read a reset
+       and 355 clock gate enables
+     - The tester holds the resets inactive while it shifts, and they reach
+       the registers directly, so each is bounded to one scan period
+     - –
+     - 33,395
+   * - shift
+     - ``set_false_path -hold -from`` the three resets
+     - The same endpoints
+     - The resets change with no relation to the scan clock
+     - –
+     - 33,395
+
+The large counts come from the resets and the test inputs. In shift mode
+scan_mode high sends each reset port through the bypass multiplexers straight
+to the clear pins of its domain's registers, so the three ports reach every
+register with a clear (rst_core_n alone reaches 29,894 of them), the data pins
+of the registers whose next state reads a reset and the enables of the clock
+gates. Both shift exceptions cover these 33,395 endpoints. scan_mode is the
+select of those same multiplexers in both modes and the test enable of the
+clock gates, so its case analysis covers the same registers. scan_en reaches
+the scan enable pin of all 30,263 scan flops, which its constant removes from
+timing in both modes. In functional mode the constant on scan_mode deselects
+the bypass inputs, so each reset port reaches only the first stages of its
+synchronizers and the bypass inputs, which the timer counts as endpoints
+because nothing is timed beyond them. The crossings are small because data
+crosses only through the two asynchronous FIFOs.
+
+The sign-off's 67,228 excepted endpoints equal the sum of the ten path
+exceptions over both modes (438 in functional mode and 66,790 in shift mode).
+The sign-off therefore counts an endpoint once for each path exception that
+covers it, so every crossing and reset endpoint counts twice (once for its
+bound and once for its hold release), and it leaves the four case analyses
+out, although they are among its 14 exceptions. Counted once in each mode,
+the path exceptions cover 219 endpoints in functional mode and 33,395 in shift
+mode, and all exceptions together cover 64,249 and 64,037.
