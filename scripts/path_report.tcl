@@ -361,6 +361,72 @@ foreach clock {clk_core clk_axil clk_fr} {
 }
 
 # ==============================================================================
+# Port and crossing registers
+# ==============================================================================
+
+# The registers that face each interface, and the clk_core and clk_axil
+# registers on the paths between the two clocks, as the chip balances them
+proc interface_registers {pattern} {
+  set found [dict create]
+  set inputs  [get_ports -quiet -filter "direction == input" $pattern]
+  set outputs [get_ports -quiet -filter "direction == output" $pattern]
+  if {$inputs ne ""} {
+    foreach pin [get_fanout -from $inputs -endpoints_only -flat] {
+      set clock [clock_pin $pin]
+      if {$clock ne "" && ![is_macro_pin $clock]} {
+        dict set found [get_full_name $clock] $clock
+      }
+    }
+  }
+  if {$outputs ne ""} {
+    foreach pin [get_fanin -to $outputs -startpoints_only -flat] {
+      set clock [clock_pin $pin]
+      if {$clock ne "" && ![is_macro_pin $clock]} {
+        dict set found [get_full_name $clock] $clock
+      }
+    }
+  }
+  return [dict values $found]
+}
+
+proc crossing_clock_pins {from to} {
+  set found [dict create]
+  foreach {first second side} [list $from $to startpoint $to $from endpoint] {
+    foreach path [find_timing_paths -path_delay max -scenes $::corner -from [get_clocks $first] \
+                    -to [get_clocks $second] -group_path_count 100000 -endpoint_path_count 1] {
+      set clock [clock_pin [get_property $path $side]]
+      if {$clock ne ""} {
+        dict set found [get_full_name $clock] $clock
+      }
+    }
+  }
+  return [dict values $found]
+}
+
+puts ""
+puts "Clock arrival at the registers of each interface, midway between early and late arrival (ns)"
+puts [format "  %-26s %-9s %7s %8s %8s %8s" registers clock count min mean max]
+foreach {label clock pins} [list \
+    "tm_ ports"              clk_core [interface_registers tm_*] \
+    "fr_ ports"              clk_fr   [interface_registers fr_*] \
+    "axil_ ports"            clk_axil [interface_registers axil_*] \
+    "crossing, clk_core side" clk_core [crossing_clock_pins clk_core clk_axil] \
+    "crossing, clk_axil side" clk_axil [crossing_clock_pins clk_axil clk_core]] {
+  set times {}
+  foreach pin $pins {
+    set time [latency $pin $clock]
+    if {$time ne ""} {
+      lappend times $time
+    }
+  }
+  if {[llength $times] == 0} {
+    error "no $clock registers found for $label"
+  }
+  puts [format "  %-26s %-9s %7d %8.3f %8.3f %8.3f" $label $clock [llength $times] \
+    [tcl::mathfunc::min {*}$times] [mean $times] [tcl::mathfunc::max {*}$times]]
+}
+
+# ==============================================================================
 # clk_core and clk_axil
 # ==============================================================================
 

@@ -135,3 +135,13 @@ built = "build/place/handoff/shift.sdc"
 [[rebuilt]]
 committed = "views/mlppp_scan.txt"
 built = "build/place/handoff/mlppp_scan.txt"
+
+# ============================================================================
+# Goals
+# ============================================================================
+
+# Power target of release 1.2: the workload run in functional mode at the
+# slow corner, over the whole run, as the power check measures it
+[[goal]]
+figure = "power_mw"
+max = 115
