@@ -159,3 +159,83 @@ the flow run that covers the finding.
        link of its bundle.
      - Equal backlogs go to the next link after the bundle's previous winner.
      - tx_balance
+
+2. Power recovery findings
+==========================
+
+The findings below were raised against the clock gating plan of release 1.2
+before the RTL changed. Each was shown with a failing case, and the plan was
+changed as stated. No requirement or margin was eased. The last column names
+the check or run that covers the finding.
+
+.. list-table:: Power recovery findings
+   :header-rows: 1
+   :widths: 5 8 37 35 15
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - P1
+     - high
+     - 12,000 flops of 3.1 uW at 20% duty save 29.8 mW, not 33 mW, and with
+       8 mW of clock tree and about 450 gates clocked every cycle the
+       estimate came to about 117 mW, over the target of 115 mW.
+     - The budget is built bank by bank from the measured power of each
+       flop and the measured duty of each enable, each gate charged as a
+       held flop with two leaf buffers, and the list extended until at
+       least 3 mW of margin remains.
+     - Run 11 (power by unit and bank, estimate 95.6 mW), and the sign-off's
+       power figure of the release 1.2 layout against it in the release
+       record
+   * - P2
+     - high
+     - A gate enable written by hand that misses a rare load term (a
+       fragment dropped by a framer reset leaves a packet record's count one
+       high) passes the unchanged testbench and the netlist-to-RTL proof,
+       and payload space leaks until tm_tx_tready stays low.
+     - The next-state logic of every register is that of release 1.1 and
+       stays inside the gated block as its load condition. Each gate's
+       enable covers every cycle in which release 1.1 loads the bank, and
+       the changed RTL is proved equal to the RTL of release 1.1.
+     - make equiv-release (synthesis netlist against the release 1.1 RTL,
+       test enables low), make equiv and equiv-layout, the testbench on the
+       RTL and both netlists (sign-off bench and gatesim)
+   * - P3
+     - medium
+     - With every gate's test enable on scan_mode, which is high in shift
+       and capture, the gates are open under test, so a GATE pin stuck low
+       (a transmit FIFO entry never written) cannot be observed.
+     - The test enable of every gate, those of release 1.1 included, is
+       scan_en. scan_mode keeps only the reset synchronizer bypass. scan_en
+       has a buffer tree and is timed to every gate in shift mode.
+     - make scan-check (shift through every chain), make scan-capture (a
+       closed gate holds and an open one loads), shift-mode timing of
+       scan_en at sign-off
+   * - P4
+     - medium
+     - The transmit FIFO flops are the clk_core sinks farthest from the pin,
+       so a gate with a buffer level below it makes them later, and either
+       insertion and skew grow or the port registers move away from the
+       delays published to the chip.
+     - Gates take the place of a buffer level and the tree builder balances
+       their branches with the rest. Insertion delay at most 3.0 ns and skew
+       at most 0.6 ns at the slow corner, and the arrival at the port and
+       crossing registers within 0.1 ns of release 1.1 at every corner.
+     - make check-clocks (gated and ungated registers) and make paths at
+       each corner on the sign-off extraction, release 1.1 against release
+       1.2, in the release record
+   * - P5
+     - medium
+     - An enable registered one cycle early (the resequencer's loss
+       condition) reads the valid map as it was, so a head fragment recorded
+       in the same cycle is still seen as missing and a complete packet is
+       discarded.
+     - No enable is registered early. The balancer's select loop, the
+       resequencer's minimum rule and the SRAM read data stay on the free
+       clock, and a gate enable may only cover more cycles than the load
+       condition of release 1.1.
+     - The bank list with the reason of each exclusion
+       (flow/clock_gating.tsv), make equiv-release, the gating checks at
+       every corner at sign-off

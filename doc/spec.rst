@@ -621,8 +621,84 @@ The resets act as follows.
 
 There are two modes. In ``func`` the clocks run as above. In ``shift`` the
 tester drives the 25 MHz scan clock on clk_core, clk_axil and clk_fr, scan_en
-and scan_mode are high, scan_mode bypasses the reset synchronizers and enables
-every clock gate. Each scan chain stays within one clock domain.
+and scan_mode are high, scan_mode bypasses the reset synchronizers and scan_en
+opens every clock gate. Each scan chain stays within one clock domain.
+
+6.1 Clock gating
+----------------
+
+Register banks that hold their value in most cycles are clocked through the
+kit's latch-based scan clock gate (sg13g2_slgcp_1). The kit has no flop with
+an enable, so an ungated bank that holds is a flop fed back through a
+multiplexer and clocked every cycle. The gated banks are listed below, with
+the load condition that is the enable of each gate.
+
+.. list-table:: Gated register banks
+   :header-rows: 1
+
+   * - Unit
+     - Registers
+     - Gates
+     - Flops
+     - Enable
+   * - async_fifo (transmit and receive)
+     - Each FIFO entry
+     - 32 each, on the write clock
+     - 2,560 and 2,624
+     - Push into that entry
+   * - rx_buffer
+     - Each chunk link
+     - 256
+     - 2,048
+     - Append to that chunk
+   * - rx_resequencer
+     - Valid, B and E maps of each reorder window
+     - 16
+     - 3,072
+     - Fragment stored or lost, slot cleared or window advanced on that bundle
+   * - rx_resequencer
+     - Head, start, pending and last slot of each window
+     - 16
+     - 688
+     - Decision, step, take, advance or search result on that bundle
+   * - tx_ingress
+     - Each packet record
+     - 64
+     - 2,432
+     - Record written, cut, or its fragment count changed
+   * - rx_reassembler
+     - Each output queue entry
+     - 16
+     - 1,296
+     - Push into that entry
+   * - ctrl_regs
+     - Each counter's low and high part, the two global counters
+     - 354
+     - 5,696
+     - Count step (low part) or carry served (high part)
+   * - ctrl_regs
+     - Configuration registers
+     - 1
+     - 648
+     - Register write
+   * - rx_resequencer
+     - Latest sequence of each link
+     - 24
+     - 576
+     - Fragment ready on that link
+
+Every gate's enable is true in every cycle in which the bank loads, and also
+while the bank's reset is asserted, so that a simulation that starts in reset
+clears the bank at a clock edge. The next-state logic of each register is
+kept behind its gate, so a gate that opens more often changes nothing. No
+enable is registered ahead of the load. The balancer's select loop and the
+resequencer's minimum rule, whose enables come late in the cycle, and the
+read data flops of the SRAM wrappers, whose clock lead over the macro is set
+by the layout, stay on the free-running clock.
+
+The test enable of every gate is scan_en. In shift mode the gates are open,
+and in capture (scan_en low) each gate follows its functional enable, so the
+scan test observes the enable logic. scan_mode has no effect on the gates.
 
 7. Floorplan and power
 ======================
@@ -743,6 +819,12 @@ follows the same route and is balanced to clk_core at the registers where they
 exchange data. clk_fr has a small tree in the eastern strip, delayed at its
 root to the core registers across the FIFOs, because in shift mode the scan
 clock drives all three pins and these paths then have hold checks.
+
+The block must draw at most 115 mW at the slow corner (slow_1p08V_125C) in
+functional mode, over the whole workload run of the testbench, with the
+extracted parasitics of the layout. This is the power target of release 1.2,
+which reaches it by the clock gating of section 6.1. Release 1.1 drew
+153.8 mW on the same run.
 
 8. Verification
 ===============

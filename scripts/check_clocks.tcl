@@ -130,8 +130,10 @@ proc latency {pin} {
 set sinks [dict create]
 set unclocked {}
 set block [ord::get_db_block]
+set gate_pins [dict create]
 foreach pin [all_registers -clock clk_core -clock_pins] {
   if {[string match *lgcp* [get_property [get_cells -of_objects $pin] ref_name]]} {
+    dict set gate_pins [get_full_name $pin] $pin
     continue
   }
   dict set sinks [get_full_name $pin] $pin
@@ -190,9 +192,8 @@ proc gated_registers {net} {
         [string match sg13g2_dlygate* $master]} {
       set output [$inst findITerm [expr {[string match sg13g2_inv_* $master] ? "Y" : "X"}]]
       lappend found {*}[gated_registers [$output getNet]]
-    } elseif {[$iterm getMTerm] ne "" && [[$iterm getMTerm] getName] eq "CLK" &&
-              ![string match *lgcp* $master]} {
-      lappend found "[$inst getName]/CLK"
+    } elseif {[[$iterm getMTerm] getName] eq "CLK" && ![string match *lgcp* $master]} {
+      lappend found "[string map {\\ ""} [$inst getName]]/CLK"
     }
   }
   return $found
@@ -200,14 +201,23 @@ proc gated_registers {net} {
 
 set gated [dict create]
 set gate_sizes {}
+set units [dict create]
 foreach inst [$block getInsts] {
   if {![string match *lgcp* [[$inst getMaster] getName]]} {
     continue
   }
   set registers [gated_registers [[$inst findITerm GCLK] getNet]]
   lappend gate_sizes [llength $registers]
-  foreach name $registers {
-    dict set gated $name 1
+  set name [string map {\\ ""} [$inst getName]]
+  set unit [lindex [split $name .] 0]
+  if {[dict exists $gate_pins $name/CLK]} {
+    set time [latency [dict get $gate_pins $name/CLK]]
+    if {$time ne ""} {
+      dict lappend units $unit $time
+    }
+  }
+  foreach register $registers {
+    dict set gated $register $unit
   }
 }
 set gated_times {}
@@ -218,6 +228,20 @@ dict for {name time} $latencies {
   } elseif {![string match */A_CLK $name]} {
     lappend ungated_times $time
   }
+}
+# Clock pins of the gates and of their registers, unit by unit
+dict for {unit times} $units {
+  set registers {}
+  dict for {name time} $latencies {
+    if {[dict exists $gated $name] && [dict get $gated $name] eq $unit} {
+      lappend registers $time
+    }
+  }
+  puts [format "  %-40s %-5s %s" "gates of $unit" info \
+    [format "%d gates at %.3f to %.3f ns, %d registers at %s" [llength $times] \
+       [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] [llength $registers] \
+       [expr {[llength $registers] ? [format "%.3f to %.3f ns" [tcl::mathfunc::min {*}$registers] \
+                                         [tcl::mathfunc::max {*}$registers]] : "none"}]]]
 }
 set small [llength [lsearch -all -exact -integer [lmap size $gate_sizes {expr {$size < 8}}] 1]]
 puts [format "  %-40s %-5s %s" "clock gates" info \
