@@ -639,7 +639,7 @@ test-power:
 # The function checks read only sources, so they run beside the layout steps.
 # Both streams run to their end, and either one failing fails CI.
 CI_STEPS := test-latency test-holdoff final check check-flow test-checks test-views test-release test-power scan-check \
-            xcheck test-scan equiv equiv-layout test-equiv mutant-equiv test-mutant-equiv mutant-reset-rule \
+            scan-capture xcheck test-scan equiv equiv-layout test-equiv mutant-equiv test-mutant-equiv mutant-reset-rule \
             test-mutant-reset-rule signoff-early signoff-rebuilt
 
 ci:
@@ -707,7 +707,7 @@ test-release:
 # Scan shift and reset checks
 # ==============================================================================
 
-.PHONY: scan-check xcheck test-scan
+.PHONY: scan-check scan-capture xcheck test-scan
 
 SCAN_DIR   := $(BUILD)/scan
 SCAN_CASES := $(SCAN_DIR)/cases
@@ -730,6 +730,12 @@ $(SCAN_DIR)/stitched.v: FORCE
 scan-check: $(SCAN_DIR)/stitched.v
 	$(SCAN_SHIFT) --netlist $< --out $(SCAN_DIR)/shift
 
+# A random load of every chain, then one capture edge with scan_en low and
+# the functional inputs at 0. Every clock gate must follow its GATE, and
+# every register behind a closed gate must hold while the others load.
+scan-capture: $(SCAN_DIR)/stitched.v
+	$(SCAN_SHIFT) --capture --netlist $< --out $(SCAN_DIR)/capture
+
 # Control outputs of the RTL after the three resets, in four states
 xcheck:
 	@mkdir -p $(XCHECK_DIR)
@@ -737,8 +743,9 @@ xcheck:
 	  --top xcheck_tb > sim.log 2>&1; status=$$?; tail -3 sim.log; \
 	  test $$status -eq 0 && test "$$(tail -1 sim.log)" = "XCHECK PASS"
 
-# Both checks must fail on their bad inputs: a chain cut at one scan input, a
-# flop whose scan enable is tied low, and an output that loses its reset.
+# The checks must fail on their bad inputs: a chain cut at one scan input, a
+# flop whose scan enable is tied low, a clock gate whose test enable is tied
+# high with its GATE low, and an output that loses its reset.
 test-scan: $(SCAN_DIR)/stitched.v
 	@mkdir -p $(SCAN_CASES)
 	python3 tests/cases/scan/break_chain.py scd $< $(SCAN_CASES)/cut_scd.v
@@ -747,6 +754,11 @@ test-scan: $(SCAN_DIR)/stitched.v
 	python3 tests/cases/scan/break_chain.py sce $< $(SCAN_CASES)/cut_sce.v
 	! $(SCAN_SHIFT) --netlist $(SCAN_CASES)/cut_sce.v --out $(SCAN_CASES)/cut_sce > $(SCAN_CASES)/cut_sce.log 2>&1
 	grep -q 'FAIL shift chain [0-9]*: ' $(SCAN_CASES)/cut_sce.log
+	python3 tests/cases/scan/break_chain.py gate $< $(SCAN_CASES)/open_gate.v
+	! $(SCAN_SHIFT) --capture --netlist $(SCAN_CASES)/open_gate.v --out $(SCAN_CASES)/open_gate \
+	  > $(SCAN_CASES)/open_gate.log 2>&1
+	grep -q 'FAIL capture gate .*: GATE 0, SCE 1, its clock passed the edge' $(SCAN_CASES)/open_gate.log
+	grep -q 'FAIL capture 1 of [0-9]* gates did not follow GATE' $(SCAN_CASES)/open_gate.log
 	python3 tests/cases/scan/drop_reset.py rtl/ctrl_axil.sv $(SCAN_CASES)/rtl
 	! $(MAKE) --no-print-directory xcheck XCHECK_DIR=$(SCAN_CASES)/xcheck \
 	  XCHECK_RTL="$(patsubst rtl/ctrl_axil.sv,$(SCAN_CASES)/rtl/ctrl_axil.sv,$(RTL_FILES))" \

@@ -5,6 +5,7 @@
 
 import argparse
 import os
+import random
 import re
 import shlex
 import subprocess
@@ -124,32 +125,36 @@ def reached(netlist, net):
     return found
 
 
-def clock_root(netlist, net, cache):
-    """Port at the root of a clock net, through buffers, inverters and gates."""
-    path = []
+def clock_path(netlist, net, cache):
+    """Root port of a clock net, the gates above it (nearest first) and its inversion."""
+    start = net
+    steps = []
     while net not in cache:
-        path.append(net)
         if net in netlist.port_of:
-            root = netlist.port_of[net][0]
+            cache[net] = (netlist.port_of[net][0], (), 0)
             break
         driver = netlist.drivers.get(net)
-        if driver is None or len(path) > 100:
-            root = None
-            break
-        name, pin = driver
-        cell = netlist.cells[name]
+        cell = netlist.cells[driver[0]] if driver else ""
         if BUFFER.match(cell) or INVERTER.match(cell):
-            net = netlist.pins[name].get("A")
+            steps.append((net, None, int(bool(INVERTER.match(cell)))))
+            net = netlist.pins[driver[0]].get("A")
         elif CLOCK_GATE.match(cell):
-            net = netlist.pins[name].get("CLK")
+            steps.append((net, driver[0], 0))
+            net = netlist.pins[driver[0]].get("CLK")
         else:
-            root = None
+            cache[net] = (None, (), 0)
             break
-    else:
-        root = cache[net]
-    for step in path:
-        cache[step] = root
-    return root
+        if len(steps) > 100:
+            cache[net] = (None, (), 0)
+            break
+
+    root, gates, inverted = cache[net]
+    for step, gate, flip in reversed(steps):
+        if gate:
+            gates = (gate,) + gates
+        inverted ^= flip
+        cache[step] = (root, gates, inverted)
+    return cache[start]
 
 
 def trace_chains(netlist, chain_count):
@@ -202,7 +207,7 @@ def trace_chains(netlist, chain_count):
 
         if not flops and not any(error.startswith(f"chain {index}:") for error in errors):
             errors.append(f"chain {index}: holds no flop")
-        roots = {clock_root(netlist, netlist.pins[name].get("CLK"), clocks) for name in flops}
+        roots = {clock_path(netlist, netlist.pins[name].get("CLK"), clocks)[0] for name in flops}
         if None in roots:
             errors.append(f"chain {index}: a flop's clock does not trace to a port")
         if len(roots) > 1:
@@ -253,48 +258,62 @@ def write_sim_netlist(source, target, flop_types, wrapper_prefix):
     return count
 
 
-def simulate(arguments, netlist, chains):
-    out_dir = arguments.out
-    cycles = max(len(chain["flops"]) for chain in chains) + PATTERN
-    streams = [stream(chain["index"], cycles) for chain in chains]
-
-    stimulus = os.path.join(out_dir, "stimulus.txt")
-    response = os.path.join(out_dir, "response.txt")
-    with open(stimulus, "w") as out:
+def write_stimulus(path, streams, cycles):
+    """One line a shift, chain 15 first."""
+    with open(path, "w") as out:
         for cycle in range(cycles):
             out.write("".join(str(streams[index][cycle]) for index in reversed(range(CHAINS))) + "\n")
-    if os.path.exists(response):
-        os.remove(response)
+    return path
 
+
+def delayed_netlist(arguments, netlist, chains, name):
     flop_types = {cell for cell in netlist.cells.values() if SCAN_FLOP.match(cell)}
-    sim_netlist = os.path.join(out_dir, "shift_netlist.v")
-    wrapped = write_sim_netlist(arguments.netlist, sim_netlist, flop_types, "scan_sim_")
-    if wrapped != sum(len(chain["flops"]) for chain in chains):
-        raise ScanError(f"{wrapped} scan flops given an output delay, the chains hold "
-                        f"{sum(len(chain['flops']) for chain in chains)}")
+    path = os.path.join(arguments.out, name)
+    wrapped = write_sim_netlist(arguments.netlist, path, flop_types, "scan_sim_")
+    held = sum(len(chain["flops"]) for chain in chains)
+    if wrapped != held:
+        raise ScanError(f"{wrapped} scan flops given an output delay, the chains hold {held}")
+    return path
 
-    command = shlex.split(arguments.simulator) + [
-        os.path.abspath(arguments.cells), os.path.abspath(sim_netlist), os.path.abspath(arguments.bench),
-        "--top", "scan_shift_tb",
-        f"+stimulus={os.path.abspath(stimulus)}", f"+response={os.path.abspath(response)}",
-        f"+cycles={cycles}"]
-    log_path = os.path.join(out_dir, "shift_sim.log")
+
+def run_simulator(arguments, sources, plusargs, log_name):
+    """Runs the bench on the cells and the given sources, returns the time taken."""
+    command = shlex.split(arguments.simulator) + [os.path.abspath(arguments.cells)]
+    command += [os.path.abspath(source) for source in sources]
+    command += [os.path.abspath(arguments.bench), "--top", "scan_shift_tb"] + plusargs
+    log_path = os.path.join(arguments.out, log_name)
     start = time.time()
     with open(log_path, "w") as log:
         log.write(" ".join(shlex.quote(word) for word in command) + "\n")
         log.flush()
         try:
             result = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT,
-                                    timeout=arguments.timeout, cwd=out_dir)
+                                    timeout=arguments.timeout, cwd=arguments.out)
         except subprocess.TimeoutExpired:
             raise ScanError(f"simulation passed its limit of {arguments.timeout} s, see {log_path}")
         except OSError as error:
             raise ScanError(f"simulator did not start: {error}")
-    elapsed = time.time() - start
     if result.returncode != 0:
         raise ScanError(f"simulator exited {result.returncode}, see {log_path}")
+    return time.time() - start
+
+
+def simulate(arguments, netlist, chains):
+    out_dir = arguments.out
+    cycles = max(len(chain["flops"]) for chain in chains) + PATTERN
+    streams = [stream(chain["index"], cycles) for chain in chains]
+
+    stimulus = write_stimulus(os.path.join(out_dir, "stimulus.txt"), streams, cycles)
+    response = os.path.join(out_dir, "response.txt")
+    if os.path.exists(response):
+        os.remove(response)
+    sim_netlist = delayed_netlist(arguments, netlist, chains, "shift_netlist.v")
+
+    elapsed = run_simulator(arguments, [sim_netlist], [
+        f"+stimulus={os.path.abspath(stimulus)}", f"+response={os.path.abspath(response)}",
+        f"+cycles={cycles}"], "shift_sim.log")
     if not os.path.exists(response):
-        raise ScanError(f"simulator wrote no response, see {log_path}")
+        raise ScanError(f"simulator wrote no response, see {os.path.join(out_dir, 'shift_sim.log')}")
 
     with open(response) as source:
         lines = [line.strip() for line in source if line.strip()]
@@ -336,8 +355,218 @@ def observed_length(column, expected, invert):
 
 
 # ==============================================================================
+# Capture
+# ==============================================================================
+
+PROBE = "scan_capture_probe"
+SHOWN = 10
+
+
+def random_stream(chain, length, seed):
+    generator = random.Random(seed * CHAINS + chain)
+    return [generator.getrandbits(1) for _ in range(length)]
+
+
+def probe_name(netlist, instance, pin):
+    """Net on a pin of the netlist under test as seen from the bench."""
+    net = netlist.pins[instance].get(pin)
+    # A reference into a cell instance makes every cycle of the run several
+    # times slower, so the net in the top module is read wherever there is one.
+    name = instance if net is None else net
+    if "'" in name:
+        return name
+    space = " " if name.startswith("\\") else ""
+    return f"scan_shift_tb.dut.{name}{space}" + ("" if net else f".{pin}")
+
+
+def write_probe(path, events):
+    """Probe bound into the bench that writes each group of pins at its event."""
+    lines = [f"module {PROBE};", "",
+             "  int    file;", "  string path;", "",
+             "  initial begin",
+             '    if (!$value$plusargs("capture=%s", path)) $fatal(1, "needs +capture=FILE");',
+             '    file = $fopen(path, "w");',
+             '    if (file == 0) $fatal(1, "cannot write %s", path);',
+             "  end"]
+    for event, groups in events:
+        lines += ["", f"  always @(scan_shift_tb.{event}) begin"]
+        for label, pins in groups:
+            if not pins:
+                lines.append(f'    $fwrite(file, "{label} \\n");')
+                continue
+            lines.append(f'    $fwrite(file, "{label} %b\\n", {{')
+            lines.append(",\n".join(f"      {pin}" for pin in pins))
+            lines.append("    });")
+        lines += ["    $fflush(file);", "  end"]
+    lines += ["", "endmodule", "", f"bind scan_shift_tb {PROBE} u_capture_probe ();"]
+    with open(path, "w") as out:
+        out.write("\n".join(lines) + "\n")
+    return path
+
+
+def read_values(path, widths):
+    if not os.path.exists(path):
+        raise ScanError(f"simulator wrote no capture values to {path}")
+    values = {}
+    with open(path) as source:
+        for line in source:
+            label, _, bits = line.rstrip("\n").partition(" ")
+            values[label] = bits
+    for label, width in widths.items():
+        if len(values.get(label, "")) != width:
+            raise ScanError(f"{path}: {label} holds {len(values.get(label, ''))} bits, expected {width}")
+    return values
+
+
+def capture(arguments, netlist, chains):
+    out_dir = arguments.out
+    cycles = max(len(chain["flops"]) for chain in chains)
+    streams = [random_stream(chain["index"], cycles, arguments.seed) for chain in chains]
+    stimulus = write_stimulus(os.path.join(out_dir, "stimulus.txt"), streams, cycles)
+    sim_netlist = delayed_netlist(arguments, netlist, chains, "capture_netlist.v")
+
+    # Clock of every gate and register
+    gates = sorted(name for name, cell in netlist.cells.items() if CLOCK_GATE.match(cell))
+    flops = [name for chain in chains for name in chain["flops"]]
+    clocks = {}
+    paths = {name: clock_path(netlist, netlist.pins[name].get("CLK"), clocks) for name in gates + flops}
+    unrooted = [name for name, path in paths.items() if path[0] is None]
+    if unrooted:
+        raise ScanError(f"{len(unrooted)} clock pins trace to no port, first {unrooted[0]}")
+    # A register on an inverted clock would load at the falling edge, after
+    # the data that was sampled for it had moved on.
+    inverted = [name for name, path in paths.items() if path[2]]
+    if inverted:
+        raise ScanError(f"{len(inverted)} clock pins on an inverted clock, first {inverted[0]}")
+
+    # Probe
+    def pins(names, pin):
+        return [probe_name(netlist, name, pin) for name in names]
+
+    test = [probe_name(netlist, gate, "SCE") if "slgcp" in netlist.cells[gate] else "1'b0" for gate in gates]
+    events = [
+        ("before_capture", [("enable", pins(gates, "GATE")), ("test", test), ("data", pins(flops, "D")),
+                            ("state", pins(flops, "Q")), ("reset", pins(flops, "RESET_B"))]),
+        ("after_capture", [("clock", pins(gates, "GCLK")), ("captured", pins(flops, "Q"))])]
+    probe = write_probe(os.path.join(out_dir, "capture_probe.sv"), events)
+
+    values_path = os.path.join(out_dir, "capture.txt")
+    if os.path.exists(values_path):
+        os.remove(values_path)
+    elapsed = run_simulator(arguments, [sim_netlist, probe], [
+        f"+stimulus={os.path.abspath(stimulus)}",
+        f"+response={os.path.abspath(os.path.join(out_dir, 'response.txt'))}",
+        f"+cycles={cycles}", f"+capture={os.path.abspath(values_path)}"], "capture_sim.log")
+
+    widths = {label: len(names) for _, groups in events for label, names in groups}
+    values = read_values(values_path, widths)
+    sample = {label: dict(zip(gates if label in ("enable", "test", "clock") else flops, bits))
+              for label, bits in values.items() if label in widths}
+    return judge_capture(gates, flops, paths, sample), elapsed, cycles
+
+
+def judge_capture(gates, flops, paths, sample):
+    """Rows of the capture table, failures and the full report."""
+    enable, test, clock = sample["enable"], sample["test"], sample["clock"]
+
+    def opening(names):
+        bits = [enable[name] for name in names]
+        if "0" in bits:
+            return "0"
+        return "1" if all(bit == "1" for bit in bits) else "x"
+
+    rows = {kind: dict.fromkeys(("gates", "registers", "differ", "changed", "unknown", "faults"), 0)
+            for kind in ("closed", "open", "ungated", "unknown")}
+    gate_faults = []
+    seen = {}
+    for gate in gates:
+        want = opening((gate,) + paths[gate][1])
+        got = clock[gate]
+        seen[gate] = {"0": "closed", "1": "open"}.get(got, "unknown")
+        rows[seen[gate]]["gates"] += 1
+        if got not in "01":
+            gate_faults.append(f"gate {gate}: GATE {enable[gate]}, SCE {test[gate]}, GCLK {got} after the edge")
+        elif want in "01" and got != want:
+            action = "passed" if got == "1" else "stopped"
+            gate_faults.append(f"gate {gate}: GATE {enable[gate]}, SCE {test[gate]}, its clock {action} the edge")
+
+    register_faults = []
+    for flop in flops:
+        behind = paths[flop][1]
+        row = rows[seen[behind[0]] if behind else "ungated"]
+        row["registers"] += 1
+        data, before, after = sample["data"][flop], sample["state"][flop], sample["captured"][flop]
+        where = f" behind {behind[0]}" if behind else ""
+        if sample["reset"][flop] != "1":
+            row["faults"] += 1
+            register_faults.append(f"register {flop}{where}: RESET_B {sample['reset'][flop]} in capture")
+            continue
+        loads = opening(behind)
+        want = data if loads == "1" else before if loads == "0" else "x"
+        if data in "01" and before in "01" and data != before:
+            row["differ"] += 1
+        if before in "01" and after in "01" and before != after:
+            row["changed"] += 1
+        if want not in "01":
+            row["unknown"] += 1
+        elif after != want:
+            row["faults"] += 1
+            action = "load" if loads == "1" else "hold"
+            register_faults.append(f"register {flop}{where}: Q {before}, D {data}, took {after}, should {action}")
+
+    report = [f"{'gate':<70s} GATE SCE GCLK  seen"]
+    report += [f"{gate:<70s} {enable[gate]:>4s} {test[gate]:>3s} {clock[gate]:>4s}  {seen[gate]}"
+               for gate in gates]
+    report += [""] + gate_faults + register_faults
+    return rows, gate_faults, register_faults, report
+
+
+def capture_verdict(rows, gate_faults, register_faults):
+    lines = [f"{'':9s} {'gates':>6s} {'registers':>10s} {'D != Q':>7s} {'changed':>8s} "
+             f"{'unknown':>8s} {'faults':>7s}"]
+    for kind, row in rows.items():
+        if kind == "unknown" and not row["gates"]:
+            continue
+        gates = "-" if kind == "ungated" else str(row["gates"])
+        lines.append(f"{kind:9s} {gates:>6s} {row['registers']:10d} {row['differ']:7d} {row['changed']:8d} "
+                     f"{row['unknown']:8d} {row['faults']:7d}")
+
+    gate_count = sum(row["gates"] for row in rows.values())
+    register_count = sum(row["registers"] for row in rows.values())
+    failures = [f"FAIL capture {fault}" for fault in gate_faults[:SHOWN]]
+    if gate_faults:
+        failures.append(f"FAIL capture {len(gate_faults)} of {gate_count} gates did not follow GATE")
+    failures += [f"FAIL capture {fault}" for fault in register_faults[:SHOWN]]
+    if register_faults:
+        failures.append(f"FAIL capture {len(register_faults)} of {register_count} registers "
+                        f"did not hold or load as their gates asked")
+    if not rows["closed"]["gates"]:
+        failures.append("FAIL capture no gate seen closed")
+    if not rows["open"]["gates"]:
+        failures.append("FAIL capture no gate seen open")
+    return lines, failures
+
+
+# ==============================================================================
 # Main
 # ==============================================================================
+
+def check_capture(arguments, netlist, chains):
+    (rows, gate_faults, register_faults, report), elapsed, cycles = capture(arguments, netlist, chains)
+    with open(os.path.join(arguments.out, "capture.rpt"), "w") as out:
+        out.write("\n".join(report) + "\n")
+    print(f"simulated {cycles} shifts of a random pattern (seed {arguments.seed}) "
+          f"and one capture edge in {elapsed:.0f} s")
+    lines, failures = capture_verdict(rows, gate_faults, register_faults)
+    for line in lines + failures:
+        print(line)
+    if failures:
+        print("SCAN CAPTURE FAIL")
+        return 1
+    print("every gate followed GATE and every register held or loaded as its gate asked")
+    print("SCAN CAPTURE PASS")
+    return 0
+
 
 def main():
     parser = argparse.ArgumentParser(description="Traces the scan chains of a netlist and shifts through them")
@@ -349,8 +578,12 @@ def main():
     parser.add_argument("--chains", type=int, default=CHAINS)
     parser.add_argument("--timeout", type=int, default=600)
     parser.add_argument("--trace-only", action="store_true")
+    parser.add_argument("--capture", action="store_true",
+                        help="load a random pattern and check one capture edge instead of the shift")
+    parser.add_argument("--seed", type=int, default=1)
     arguments = parser.parse_args()
     os.makedirs(arguments.out, exist_ok=True)
+    verdict = "SCAN CAPTURE" if arguments.capture else "SCAN"
 
     try:
         start = time.time()
@@ -370,13 +603,15 @@ def main():
         for error in errors:
             print(f"FAIL trace {error}")
         if errors:
-            print("SCAN FAIL")
+            print(f"{verdict} FAIL")
             return 1
         if len(chains) != CHAINS:
             raise ScanError(f"the bench drives {CHAINS} chains, the trace found {len(chains)}")
         if arguments.trace_only:
             print("SCAN TRACE PASS")
             return 0
+        if arguments.capture:
+            return check_capture(arguments, netlist, chains)
 
         failures, elapsed, cycles = simulate(arguments, netlist, chains)
         print(f"simulated {cycles} shifts in {elapsed:.0f} s")
@@ -390,7 +625,7 @@ def main():
         return 0
     except (ScanError, OSError) as error:
         print(f"FAIL {error}")
-        print("SCAN FAIL")
+        print(f"{verdict} FAIL")
         return 1
 
 

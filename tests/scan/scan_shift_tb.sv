@@ -1,5 +1,5 @@
 // ============================================================================
-// scan_shift_tb.sv : shift mode testbench for the stitched netlist
+// scan_shift_tb.sv : shift and capture testbench for the stitched netlist
 // ============================================================================
 
 `timescale 1ns/1ps
@@ -10,6 +10,7 @@ module scan_shift_tb;
   localparam int      MAX_CYCLES  = 65536;
 
   logic        scan_clk;
+  logic        scan_enable;
   logic [15:0] scan_in;
   wire  [15:0] scan_out;
 
@@ -20,8 +21,11 @@ module scan_shift_tb;
   int          cycles;
   int          response;
 
-  // Functional inputs are held at zero and the resets inactive, so every
-  // flop takes its scan input alone.
+  event        before_capture;
+  event        after_capture;
+
+  // Functional inputs are held at zero and the resets inactive, in shift and
+  // in capture, so that in shift every flop takes its scan input alone.
   mlppp dut (
     .clk_core     (scan_clk),
     .clk_axil     (scan_clk),
@@ -76,7 +80,7 @@ module scan_shift_tb;
     .axil_rvalid  (),
     .axil_rready  (1'b0),
 
-    .scan_en      (1'b1),
+    .scan_en      (scan_enable),
     .scan_mode    (1'b1),
     .scan_in      (scan_in),
     .scan_out     (scan_out)
@@ -89,8 +93,9 @@ module scan_shift_tb;
   // Bit k of the stimulus goes in before edge k + 1, and line k of the
   // response is scan_out after that edge, sampled at the falling edge.
   initial begin
-    scan_clk = 1'b0;
-    scan_in  = '0;
+    scan_clk    = 1'b0;
+    scan_enable = 1'b1;
+    scan_in     = '0;
 
     if (!$value$plusargs("stimulus=%s", stimulus_file)
         || !$value$plusargs("response=%s", response_file)
@@ -120,6 +125,18 @@ module scan_shift_tb;
 
     $fclose(response);
     $display("shifted %0d cycles", cycles);
+
+    // One capture edge, for a probe that the capture check binds in. scan_en
+    // falls while the clock is low, so that every gate's latch takes GATE.
+    if ($test$plusargs("capture=")) begin
+      #(HALF_PERIOD / 2) scan_enable = 1'b0;
+      #(HALF_PERIOD / 2 - 1ns) -> before_capture;
+      #1ns scan_clk = 1'b1;
+      #(HALF_PERIOD / 2) -> after_capture;
+      #(HALF_PERIOD / 2) scan_clk = 1'b0;
+      $display("captured once");
+    end
+
     $finish;
   end
 

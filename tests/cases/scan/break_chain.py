@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ==============================================================================
-# break_chain.py  Stitched netlist with one scan flop broken
+# break_chain.py  Stitched netlist with one scan flop or clock gate broken
 # ==============================================================================
 
 import argparse
@@ -8,40 +8,54 @@ import re
 import sys
 
 FLOP = re.compile(r"^(\s*sg13g2_sdfr\w+\s+(\\\S+|\S+)\s*\()(.*?)(\)\s*;)", re.S | re.M)
+GATE = re.compile(r"^(\s*sg13g2_slgcp_\w+\s+(\\\S+|\S+)\s*\()(.*?)(\)\s*;)", re.S | re.M)
+
+# Pins tied in each mode. A gate gets GATE low as well as SCE high, so that
+# it must stay closed in capture whatever the pattern leaves on its enable.
+TIES = {
+    "scd": [("SCD", "1'b0")],
+    "sce": [("SCE", "1'b0")],
+    "gate": [("GATE", "1'b0"), ("SCE", "1'b1")],
+}
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Cuts the scan input or the scan enable of one flop")
-    parser.add_argument("mode", choices=["scd", "sce"])
+    parser = argparse.ArgumentParser(description="Ties pins of one scan flop or one scan clock gate")
+    parser.add_argument("mode", choices=sorted(TIES))
     parser.add_argument("netlist")
     parser.add_argument("output")
-    parser.add_argument("--skip", type=int, default=1000, help="scan flops passed before the broken one")
+    parser.add_argument("--skip", type=int, help="instances passed before the broken one (1000 flops or no gate)")
     arguments = parser.parse_args()
+    skip = arguments.skip if arguments.skip is not None else 0 if arguments.mode == "gate" else 1000
 
     with open(arguments.netlist) as source:
         text = source.read()
 
-    # The chosen flop takes its scan input from another flop, not a port.
-    pin = re.compile(r"\.(" + arguments.mode.upper() + r")\(\s*(\\\S+|[^()\s]+)\s*\)")
+    # A flop is chosen that takes its scan input from another flop, not a port.
     seen = 0
-    for match in FLOP.finditer(text):
+    for match in (GATE if arguments.mode == "gate" else FLOP).finditer(text):
         connections = match.group(3)
         scan_input = re.search(r"\.SCD\(\s*(\\\S+|[^()\s]+)\s*\)", connections)
-        if scan_input is None or scan_input.group(1).startswith("scan_in"):
+        if arguments.mode != "gate" and (scan_input is None or scan_input.group(1).startswith("scan_in")):
             continue
         seen += 1
-        if seen <= arguments.skip:
+        if seen <= skip:
             continue
-        broken, count = pin.subn(r".\1(1'b0)", connections)
-        if count != 1:
+        broken = connections
+        counts = []
+        for pin, value in TIES[arguments.mode]:
+            broken, count = re.subn(r"\.(" + pin + r")\(\s*(\\\S+|[^()\s]+)\s*\)", rf".\1({value})", broken)
+            counts.append(count)
+        if set(counts) != {1}:
             continue
+
         text = text[:match.start(3)] + broken + text[match.end(3):]
-        print(f"{arguments.mode.upper()} of {match.group(2)} tied low")
+        print(", ".join(f"{pin} to {value}" for pin, value in TIES[arguments.mode]) + f" on {match.group(2)}")
         with open(arguments.output, "w") as out:
             out.write(text)
         return 0
 
-    print(f"no scan flop to break in {arguments.netlist}")
+    print(f"no instance to break in {arguments.netlist}")
     return 1
 
 
