@@ -559,7 +559,7 @@ signoff-rebuilt: views
 # IR feed points, the core clock's insertion delay, skew and SRAM leads, the
 # flow's faults and slack, the hand-off views, scan shift through every chain
 # and the four-state reset run
-SIGNOFF_CHECKS := check-floorplan check-withdrawn check-feed check-clocks check-flow check-views scan-check xcheck
+SIGNOFF_CHECKS := check-floorplan check-withdrawn check-feed check-clocks check-flow check-views scan-check scan-capture xcheck
 SIGNOFF_LOG    := $(BUILD)/signoff.log
 CHECKS_LOG     := $(BUILD)/signoff-checks.log
 
@@ -662,7 +662,7 @@ test-power:
 # The function checks read only sources, so they run beside the layout steps.
 # Both streams run to their end, and either one failing fails CI.
 CI_STEPS := test-latency test-holdoff final check check-flow test-checks test-views test-release test-power scan-check \
-            scan-capture xcheck test-scan equiv equiv-layout test-equiv mutant-equiv test-mutant-equiv mutant-reset-rule \
+            scan-capture xcheck test-scan equiv equiv-layout test-equiv equiv-release test-equiv-release mutant-equiv test-mutant-equiv mutant-reset-rule \
             test-mutant-reset-rule signoff-early signoff-rebuilt
 
 ci:
@@ -684,7 +684,7 @@ clean:
 
 RELEASE_DIR    := $(BUILD)/release
 RELEASE_LOG    := $(BUILD)/signoff-release.log
-RELEASE_CHECKS := $(SIGNOFF_CHECKS) test-checks test-views test-release equiv-layout equiv
+RELEASE_CHECKS := $(SIGNOFF_CHECKS) test-checks test-views test-release equiv-layout equiv equiv-release
 
 # From a clean checkout: the flow to its last stage, every view, the project's
 # checks, the sign-off run with the release bars, and the release folder. The

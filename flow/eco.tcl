@@ -29,12 +29,18 @@ set rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 # of setup slack at the slow corner.
 set setup_margin 0.3
 
+# The last repair keeps more hold margin. The flow's extraction read the worst
+# shift-mode hold at the fast corner (clk_fr pointers into the core's
+# synchronizers, fr_tx_ outputs) 0.06 ns above sign-off's, and the block keeps
+# 0.09 ns.
+set hold_margin [expr {$eco_to eq "9_eco" ? 0.16 : $::cts(hold_margin)}]
+
 # Fillers make way for the new cells and come back after the reroute.
 remove_fillers
 extract_by_corner $rules $eco_from
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $::cts(hold_margin)
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $stage_dir/reports/${eco_to}_drc.rpt

@@ -78,14 +78,15 @@ set ::scan(port_buffer) sg13g2_buf_2
 # Clock tree
 # ==============================================================================
 
-# The trunk buffers stand about 800 um apart on double-width Metal4 and
+# The trunk buffers stand about 400 um apart on double-width Metal4 and
 # Metal5. The register tree keeps its own skew well inside the block's
 # 0.6 ns, because the SRAM clock pins are set early on purpose. Without
-# sg13g2_buf_4 the tree has fewer, stronger levels, and its latest register
-# came 0.25 ns earlier on the release 1.1 placement. The longer trunk step
-# took 0.1 ns more off it with the gated banks.
+# sg13g2_buf_4 the tree has fewer, stronger levels, which makes up for the
+# level that the clock gates add. Trunk buffers 800 um apart took 0.14 ns
+# off the latest register but 0.2 ns off the port registers, whose arrival
+# the chip is balanced to, so the trunk keeps its step.
 set ::cts(trunk_buffer)        sg13g2_buf_16
-set ::cts(trunk_step)          800.0
+set ::cts(trunk_step)          400.0
 set ::cts(trunk_layers)        Metal4-Metal5
 set ::cts(tree_buffers)        {sg13g2_buf_8 sg13g2_buf_16}
 set ::cts(tree_skew)           0.25

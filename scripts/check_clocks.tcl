@@ -130,10 +130,8 @@ proc latency {pin} {
 set sinks [dict create]
 set unclocked {}
 set block [ord::get_db_block]
-set gate_pins [dict create]
 foreach pin [all_registers -clock clk_core -clock_pins] {
   if {[string match *lgcp* [get_property [get_cells -of_objects $pin] ref_name]]} {
-    dict set gate_pins [get_full_name $pin] $pin
     continue
   }
   dict set sinks [get_full_name $pin] $pin
@@ -210,8 +208,9 @@ foreach inst [$block getInsts] {
   lappend gate_sizes [llength $registers]
   set name [string map {\\ ""} [$inst getName]]
   set unit [lindex [split $name .] 0]
-  if {[dict exists $gate_pins $name/CLK]} {
-    set time [latency [dict get $gate_pins $name/CLK]]
+  set clock_pin [get_pins -quiet $name/CLK]
+  if {$clock_pin ne ""} {
+    set time [latency $clock_pin]
     if {$time ne ""} {
       dict lappend units $unit $time
     }
