@@ -81,9 +81,12 @@ the root of the tree. The clk_axil trunk runs four rows above it to the same
 turn and then to the centroid of its own registers.
 
 The tree builder starts below the roots and leaves the trunks as they are. It
-balances the branches behind the clock gates of ctrl_regs with the rest of the
-tree, at a skew of its own of at most 0.25 ns and with at most eight sinks on
-each net, as the kit's fanout limit asks. clk_fr gets its own tree from its pin
+balances the branches behind the clock gates with the rest of the tree, at a
+skew of its own of at most 0.25 ns and with at most eight sinks on each net,
+as the kit's fanout limit asks. It builds the tree of sg13g2_buf_8 and
+sg13g2_buf_16 only: with sg13g2_buf_4 among its cells the tree had more and
+slower levels, and its latest register came 0.25 ns later on the release 1.1
+placement. clk_fr gets its own tree from its pin
 on the east edge, delayed at its root as section 2.4 describes.
 
 2.2 SRAM branches
@@ -114,6 +117,16 @@ for another delay cell or buffer size, where that brings the pin nearer its
 target. The stage runs twice (7_clock and 8_clock), and the second round
 mends what the reroute of the first left off target by more than 0.01 ns.
 
+Up to release 1.1 the clock check extracted the layout into the database but
+never gave the timer the result, so every clock net counted as its pin loads
+alone. The plan aimed at leads of that unloaded tree, and on the release 1.1
+layout the twelve leads are 0.42 to 0.71 ns with the wires counted, the
+latest register 2.990 ns and the skew over every sink 0.871 ns, where the
+check had reported 0.216 to 0.366 ns, 1.976 ns and 0.567 ns (run 11, the
+corrected check on a rebuild of that layout). The check now reads its
+extraction back, and it agrees with the sign-off's extraction and with the
+path reports on the latest register to 1 ps.
+
 2.3 clk_axil balance
 --------------------
 
@@ -132,6 +145,26 @@ framer registers were clocked about 1.9 ns before the core registers, which
 missed hold into the core's synchronizers by 1.04 ns in shift mode and broke
 the shift mode's port skew.
 
+2.5 Clock gates
+---------------
+
+Release 1.2 clocks 19,016 of the 27,107 clk_core registers through 811 clock
+gates (specification, section 6.1). The tree builder takes each gate's clock
+pin as a sink of the tree above and builds a branch of its own below the
+gate's output, so that the gate stands in place of a buffer level. A gate of
+up to eight registers drives them directly. On the release 1.2 layout the
+transmit FIFO gates, whose entries are the sinks farthest from the pin, are
+clocked at 2.02 to 2.13 ns and their registers at 2.84 to 2.98 ns, at the
+slow corner. The gates are fed from the upper levels of the tree, not from
+the leaf buffers, and their branches end with the other registers (clock
+check, run 12).
+
+Trunk buffers 800 um apart took 0.14 ns off the latest register but 0.2 ns
+off the registers at the ports, whose arrival the chip is balanced to
+(integration notes, section 3.1), which then moved more than the 0.1 ns
+that the chip allows. The trunk therefore keeps its 400 um step, and the
+tree's latest register stays at 2.98 ns (section 4).
+
 3. Checks
 =========
 
@@ -149,9 +182,11 @@ that ``make test-checks`` gives it, or ``make test-views`` for the view check.
    * - ``check-withdrawn``
      - The withdrawn SRAM in the netlist, the DEF or the GDS
    * - ``check-clocks``
-     - clk_core insertion delay over 3.0 ns or skew over 0.6 ns over every
-       sink, SRAM clock pins included, or an SRAM lead outside 0.2 to 0.4 ns,
-       at the slow corner on the extracted last stage
+     - A clock net without parasitics, clk_core insertion delay over 3.0 ns
+       or skew over 0.6 ns over every sink, SRAM clock pins included, or an
+       SRAM lead outside 0.2 to 0.4 ns, at the slow corner on the last stage
+       extracted by OpenROAD with the capacitance scaled by 1.12; it also
+       lists the gated and ungated registers and each unit's gates
    * - ``check-flow``
      - An unconstrained endpoint, a constraint that names nothing, an illegal
        macro, an unconnected supply pin, a fault of the grid, an unrouted net,
@@ -242,8 +277,9 @@ higher than sign-off's on registers and about 0.12 ns lower on outputs
 ====================
 
 The constraints hold fourteen timing exceptions, ten in functional mode and
-four in shift mode. Four of them are case analyses on scan_mode and scan_en,
-which set the mode. The other ten bound the paths that no clock edge can time,
+four in shift mode. Four of them are case analyses, on scan_mode and scan_en
+in functional mode and on scan_mode and the scan flops' select pins in shift
+mode, which set the mode. The other ten bound the paths that no clock edge can time,
 which are the crossings between clk_fr and clk_core and the reset inputs, and
 release them from hold. The constraints hold no multicycle path, minimum
 delay, disabled arc or clock group, and the hand-off constraints of each mode
@@ -262,8 +298,9 @@ The report fails on a line that cannot be read and on an exception that covers
 no endpoint. It takes about one minute for each mode.
 
 The table below gives each exception with its reason as the constraints write
-it, and the endpoints that it covers on the release 1.1 layout (run 10). Each
-exception belongs to one mode, and the other mode's column holds a dash.
+it, and the endpoints that it covers on the release 1.2 layout (run 12,
+``make exceptions`` on its last stage). Each exception belongs to one mode,
+and the other mode's column holds a dash.
 
 .. list-table:: Timing exceptions and the endpoints that they cover
    :header-rows: 1
@@ -276,17 +313,18 @@ exception belongs to one mode, and the other mode's column holds a dash.
      - shift
    * - func
      - ``set_case_analysis 0 scan_mode``
-     - The clear pins of 30,229 registers, 2,804 data pins that read a reset
-       and 734 enable pins of the 379 clock gates
+     - The clear pins of the registers, the data pins that read a reset and
+       the enable pins of clock gates that read one
      - Both test inputs are held low, so the reset synchronizers drive the
        resets and the scan data pins are deselected
-     - 33,767
+     - 33,820
      - –
    * - func
      - ``set_case_analysis 0 scan_en``
-     - The scan enable pin of every scan flop
+     - The scan enable pin of every scan flop and the test enable of every
+       clock gate
      - As above
-     - 30,263
+     - 31,074
      - –
    * - func
      - ``set_max_delay -from clk_fr -to clk_core``, 7.8125 ns
@@ -348,52 +386,55 @@ exception belongs to one mode, and the other mode's column holds a dash.
    * - shift
      - ``set_case_analysis 1 scan_mode``
      - The same pins as in functional mode
-     - Both test inputs are held high. scan_mode bypasses the reset
-       synchronizers and enables every clock gate, and scan_en selects the
-       scan data pins
+     - scan_mode is held high and bypasses the reset synchronizers
      - –
-     - 33,767
+     - 33,820
    * - shift
-     - ``set_case_analysis 1 scan_en``
+     - ``set_case_analysis 1`` on the select pin of every scan flop
      - The scan enable pin of every scan flop
-     - As above
+     - scan_en is held high at the scan flops alone, so that its tree to the
+       test enables of the clock gates is timed from the port
      - –
      - 30,263
    * - shift
      - ``set_max_delay -from`` the three resets, 40.0 ns
-     - The clear pins of 30,229 registers, 2,811 data pins that read a reset
-       and 355 clock gate enables
+     - The clear pins of the registers, the data pins that read a reset and
+       the clock gate enables that read one
      - The tester holds the resets inactive while it shifts, and they reach
        the registers directly, so each is bounded to one scan period
      - –
-     - 33,395
+     - 33,827
    * - shift
      - ``set_false_path -hold -from`` the three resets
      - The same endpoints
      - The resets change with no relation to the scan clock
      - –
-     - 33,395
+     - 33,827
 
 The large counts come from the resets and the test inputs. In shift mode
 scan_mode high sends each reset port through the bypass multiplexers straight
 to the clear pins of its domain's registers, so the three ports reach every
 register with a clear (rst_core_n alone reaches 29,894 of them), the data pins
 of the registers whose next state reads a reset and the enables of the clock
-gates. Both shift exceptions cover these 33,395 endpoints. scan_mode is the
-select of those same multiplexers in both modes and the test enable of the
-clock gates, so its case analysis covers the same registers. scan_en reaches
-the scan enable pin of all 30,263 scan flops, which its constant removes from
-timing in both modes. In functional mode the constant on scan_mode deselects
+gates that read one. Both shift exceptions cover these 33,827 endpoints.
+scan_mode is the select of those same multiplexers in both modes, so its
+case analysis covers the same registers. scan_en reaches the scan enable pin
+of all 30,263 scan flops and the test enable of the 811 clock gates. Its
+constant removes all of them from timing in functional mode, and in shift
+mode the constant on the flops' select pins removes the flops alone. In functional mode the constant on scan_mode deselects
 the bypass inputs, so each reset port reaches only the first stages of its
 synchronizers and the bypass inputs, which the timer counts as endpoints
 because nothing is timed beyond them. The crossings are small because data
 crosses only through the two asynchronous FIFOs.
 
-The sign-off's 67,228 excepted endpoints equal the sum of the ten path
-exceptions over both modes (438 in functional mode and 66,790 in shift mode).
+The sign-off's 68,092 excepted endpoints of run 12 equal the sum of the ten
+path exceptions over both modes (438 in functional mode and 67,654 in shift
+mode), as its 67,228 of run 10 did on the release 1.1 layout (438 and
+66,790).
 The sign-off therefore counts an endpoint once for each path exception that
 covers it, so every crossing and reset endpoint counts twice (once for its
 bound and once for its hold release), and it leaves the four case analyses
-out, although they are among its 14 exceptions. Counted once in each mode,
-the path exceptions cover 219 endpoints in functional mode and 33,395 in shift
-mode, and all exceptions together cover 64,249 and 64,037.
+out, although they are among its 14 exceptions. Counted once in each mode on
+the release 1.2 layout, the path exceptions cover 219 endpoints in functional
+mode and 33,827 in shift mode, and all exceptions together cover 65,113 and
+64,090.

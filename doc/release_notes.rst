@@ -2,7 +2,7 @@
 MLPPP bundle engine: release notes
 =====================================================
 
-1. Release 1.1
+2. Release 1.1
 ==============
 
 Release 1.1 of ``mlppp`` is commit f5a647a. It corrects the hand-off of
@@ -12,7 +12,7 @@ of release 1.0. ``make signoff`` (at fe9cc45) and ``make release`` (at
 f5a647a), each in a fresh clone with an empty build folder, ended SIGNOFF
 PASS (run 10).
 
-1.1 Changes
+2.1 Changes
 -----------
 
 .. list-table:: Changes of release 1.1
@@ -53,7 +53,7 @@ PASS (run 10).
    * - The bench's delays are constants, and its register checks queue reads
      - The bench runs took about 43 s against the sign-off's 40 s note
 
-1.2 Figures before and after
+2.2 Figures before and after
 ----------------------------
 
 From the sign-off runs of run 10 on the layout of commit 7e29be0, against
@@ -72,11 +72,11 @@ those of release 1.0 (run 09, layout of 3d305df).
      - +0.125 ns, +0.103 ns
      - +0.118 ns, +0.118 ns
    * - Core clock insertion delay and skew, slow corner (clock check)
-     - 1.932 ns, 0.556 ns
-     - 1.976 ns, 0.567 ns
+     - 1.932 ns, 0.556 ns (read without wire parasitics)
+     - 2.990 ns, 0.871 ns (1.976 ns, 0.567 ns as released)
    * - SRAM clock leads
-     - 0.228 to 0.359 ns
-     - 0.216 to 0.366 ns
+     - 0.228 to 0.359 ns (read without wire parasitics)
+     - 0.422 to 0.709 ns (0.216 to 0.366 ns as released)
    * - Throughput each way, transmit buffer read
      - 6,400 Mbps, 4 core cycles
      - 6,400 Mbps, 4 core cycles
@@ -99,11 +99,21 @@ those of release 1.0 (run 09, layout of 3d305df).
      - 41.5 s
      - 43.4 s on a quiet machine; see the open items
 
+The clock check of releases 1.0 and 1.1 gave the timer no wire parasitics.
+The release 1.1 figures of insertion delay, skew and leads above were read
+again by the corrected check on a rebuild of the release 1.1 layout (run 11).
+With the wires counted, the twelve SRAM leads of release 1.1 lie above the
+0.2 to 0.4 ns range and the skew over every sink, SRAM clock pins included,
+is above 0.6 ns, so release 1.1 did not meet these two limits of the
+specification. Its latest register, 2.990 ns, was 10 ps inside the 3.0 ns
+limit. The sign-off's slack of release 1.1 stands, because the sign-off times
+its own extraction. The release 1.0 figures were not read again.
+
 The kit's extra DRC rules were run on the release 1.0 GDS only; release 1.1
 moved cells of the same outline, and its GDS was checked with the main
 rules of the sign-off run.
 
-1.3 Contents
+2.3 Contents
 ------------
 
 The manifest of the release run (commit f5a647a, clean tree, SIGNOFF PASS)
@@ -162,7 +172,7 @@ file of the release commit.
      - 17,170
      - ``3f234882a5291cce8f594a9d1b7bdce35a183bbd81e6c51a6fda68365e5d543f``
 
-1.4 Open items
+2.4 Open items
 --------------
 
 - Mutants 98 and 110 still survive the sign-off's mutant check, and the
@@ -178,7 +188,7 @@ file of the release commit.
   cycles rather than a proof; the equivalence tool proves the synthesis
   netlist equal to the RTL.
 
-2. Release 1.0
+3. Release 1.0
 ==============
 
 Release 1.0 of ``mlppp`` is commit c9e6096. Its ``make release`` run, in a
@@ -217,7 +227,7 @@ run 09 on the layout of commit 3d305df.
    * - Synthesized cells, placed cells, cell area
      - 148,133, 178,180, 3,258,860 um2
 
-2.1 Changes since the RTL freeze
+3.1 Changes since the RTL freeze
 --------------------------------
 
 Each change below follows a report, and none changes the block's function
@@ -240,7 +250,7 @@ or its cell count.
   block's storage is full, as the specification's receive rules
   (section 4.2) make it, and it passes with every seed tried.
 
-2.2 Contents
+3.2 Contents
 ------------
 
 The manifest of the release run lists these files with their SHA-256
@@ -295,7 +305,7 @@ the files that the release run wrote.
      - ``cff44a48647b41d0958e8ef20d984401e59e2c0dda642b9abb1066c2537f400e``
 
 
-2.3 Open items
+3.3 Open items
 --------------
 
 - Mutants 98 (the receive FIFO's read-side handshake stuck, which can only

@@ -41,6 +41,31 @@ extract_by_corner $rules $eco_from
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+
+# The first stages of the synchronizers from clk_fr into clk_core get a delay
+# cell each in the last repair. In shift mode both pins take the scan clock,
+# and the flow's extraction reads these holds more than 0.09 ns above
+# sign-off's, which left them at +0.067 ns at the fast corner.
+if {$eco_to eq "9_eco"} {
+  set crossing_stages {
+    u_tx_fifo.g_rd_gray_sync*.u_sync.meta* u_tx_fifo.u_rd_side_up_sync.meta*
+    u_rx_fifo.g_wr_gray_sync*.u_sync.meta* u_rx_fifo.u_wr_side_up_sync.meta*
+  }
+  set delayed 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [string map {\\ ""} [$inst getName]]
+    foreach pattern $crossing_stages {
+      if {[string match $pattern $name]} {
+        insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins [get_pins $name/D] \
+          -buffer_name crossing_delay -net_name crossing_delay
+        incr delayed
+      }
+    }
+  }
+  if {$delayed != 14} {
+    error "expected 14 synchronizer first stages from clk_fr into clk_core, found $delayed"
+  }
+}
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $stage_dir/reports/${eco_to}_drc.rpt

@@ -70,7 +70,30 @@ The estimate keeps 19.4 mW of margin to the target of 115 mW, so no further
 bank was added. The chunk links gain least for their 256 gates of 8 flops,
 and would break even at a duty of 40%.
 
-3. Not covered
+3. Clock check of the release 1.1 layout
+========================================
+
+The same rebuild of the release 1.1 layout was read by the corrected clock
+check (commit e4d910c), which reads its extraction back into the timer. The
+check as released had given the timer no wire parasitics. The path report on
+the sign-off's extraction of this run gives 2.703 / 2.824 / 2.989 ns (min,
+mean and max over the clk_core registers), and the sign-off's own
+clock_latency_ns is 2.824 ns, the mean.
+
+.. code-block:: text
+
+  insertion delay     pass  2.990 ns at u_tx_buffer.payload_data[0][21]$_DFFE_PN0P_/CLK, limit 3.0 ns
+  skew                FAIL  0.871 ns, from 2.118 ns at u_tx_link_queues.u_ram0.u_macro/A_CLK, limit 0.6 ns
+  lead u_rx_buffer.u_bank0       FAIL  0.422 to 0.631 ns over 64 flops, limits 0.2 to 0.4 ns
+  lead u_tx_link_queues.u_ram0   FAIL  0.604 to 0.709 ns over 29 flops, limits 0.2 to 0.4 ns
+  CLOCK CHECK FAIL (13)
+
+All twelve SRAM leads lie between 0.422 and 0.709 ns. The released figures
+(1.976 ns, 0.567 ns, leads 0.216 to 0.366 ns) were read without wires. The
+sign-off's slack of release 1.1 is not affected, because the sign-off times
+its own extraction.
+
+4. Not covered
 ==============
 
 The estimate holds the rest of the design at its release 1.1 power. Any
