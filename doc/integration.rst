@@ -108,8 +108,10 @@ at every crossing with a pin of the same net.
 The power below was computed by sign-off on the testbench's sustained
 workload (test workload, 832 us of simulated time) in functional mode at the
 slow corner. The activity comes from a simulation without cell delays, so
-glitch power is not included. The figures are those of run 10 (``make
-signoff`` at commit fe9cc45, layout of 7e29be0).
+glitch power is not included. The figures are those of the release 1.2
+layout before its last 14 delay cells (run 12, the sign-off run that recorded
+the release figures, at commit fc275d3), against 153.7 mW for release 1.1.
+The delay cells stand on 14 data nets and add no clock load.
 
 .. list-table:: Power at the slow corner on the workload
    :header-rows: 1
@@ -117,15 +119,18 @@ signoff`` at commit fe9cc45, layout of 7e29be0).
    * - Part
      - Power (mW)
    * - Sequential cells
-     - 93.6
+     - 41.1
    * - Clock tree
-     - 40.3
+     - 27.4
    * - SRAMs
-     - 10.5
+     - 10.6
    * - Combinational cells
-     - 9.3
-   * - Total (internal 122.3, switching 31.2, leakage 0.2)
-     - 153.7
+     - 9.9
+   * - Total (internal 66.3, switching 22.5, leakage 0.2)
+     - 89.0
+
+The static drop below was computed at the power of release 1.1, which is
+above that of release 1.2, so the block's share can only be lower.
 
 The limit on static drop is 3% of the supply on each rail at the slow corner
 (32.4 mV at 1.08 V), and it is shared between the block and the chip's grid,
@@ -161,9 +166,9 @@ The block has a clock tree of its own behind each clock pin. The insertion
 delay below runs from the pin to the clock pins of the block's registers,
 midway between the early and the late arrival of the 5% derates. Clock gates
 are part of the tree, and the SRAM clock pins, which lead on purpose, are not
-counted. The figures were read by ``make paths`` on the layout of commit
-7e29be0, with the sign-off extraction of run 10. Their means equal the clock
-arrivals that sign-off reports to within 1 ps.
+counted. The figures were read by ``make paths`` on the release 1.2 layout
+(run 12), with the sign-off's extraction of that layout. Their means equal
+the clock arrivals that sign-off reports to within 1 ps.
 
 .. list-table:: Insertion delay from the clock pin to the registers (ns)
    :header-rows: 1
@@ -175,19 +180,53 @@ arrivals that sign-off reports to within 1 ps.
      - Fast, min / mean / max
    * - clk_core
      - 27,107
-     - 2.703 / 2.824 / 2.989
-     - 1.763 / 1.841 / 1.943
-     - 1.230 / 1.287 / 1.355
+     - 2.729 / 2.861 / 2.990
+     - 1.767 / 1.862 / 1.947
+     - 1.233 / 1.297 / 1.355
    * - clk_axil
      - 95
-     - 2.792 / 2.801 / 2.812
-     - 1.781 / 1.790 / 1.797
-     - 1.232 / 1.240 / 1.246
+     - 2.888 / 2.902 / 2.911
+     - 1.859 / 1.864 / 1.868
+     - 1.285 / 1.288 / 1.291
    * - clk_fr
      - 3,061
-     - 2.701 / 2.751 / 2.830
-     - 1.711 / 1.743 / 1.806
-     - 1.163 / 1.187 / 1.240
+     - 2.742 / 2.874 / 2.949
+     - 1.773 / 1.847 / 1.916
+     - 1.222 / 1.266 / 1.328
+
+The chip's tree is balanced to the registers that face it. Their mean
+arrival is given below for release 1.2 and, in brackets, for release 1.1
+(run 10 layout, read in the same way in run 11). No mean moved by more than
+0.1 ns but that of the clk_axil registers at the slow corner, which is
+0.102 ns and 0.101 ns later than in release 1.1.
+
+.. list-table:: Mean clock arrival at the registers facing the chip (ns)
+   :header-rows: 1
+
+   * - Registers
+     - Slow
+     - Typical
+     - Fast
+   * - tm_ ports (clk_core, 246)
+     - 2.804 (2.797)
+     - 1.825 (1.824)
+     - 1.276 (1.276)
+   * - fr_ ports (clk_fr, 246)
+     - 2.832 (2.778)
+     - 1.813 (1.759)
+     - 1.246 (1.197)
+   * - axil_ ports (clk_axil, 87)
+     - 2.903 (2.801)
+     - 1.864 (1.790)
+     - 1.288 (1.240)
+   * - clk_core registers on paths with clk_axil (49)
+     - 2.828 (2.836)
+     - 1.831 (1.843)
+     - 1.272 (1.283)
+   * - clk_axil registers on paths with clk_core (36)
+     - 2.896 (2.795)
+     - 1.861 (1.785)
+     - 1.288 (1.236)
 
 The corners are slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C, with the
 SRAMs at fast_1p32V_m55C, and the wire capacitance scaled by 1.12, 1.0 and
@@ -198,7 +237,7 @@ resistance, so the sign-off extraction is the one to balance against.
 The chip's registers that face the block are balanced to the block's
 registers, not to its clock pins. The chip's tree must therefore reach each
 clock pin of the block earlier than those registers by the mean insertion
-delay of that clock at each corner, for example by 2.824 ns for clk_core at
+delay of that clock at each corner, for example by 2.861 ns for clk_core at
 the slow corner. A tree built with the block's clock pin as a sink of zero
 delay leaves the block's registers late by that much, which takes it from
 the hold margin of every path into the block and from the setup margin of
@@ -225,20 +264,20 @@ gives the worst slack of each kind, read as in section 3.1.
      - clk_axil may lag
      - clk_axil may lead
    * - Slow
-     - 3.377 / 0.902
-     - 1.642 / 0.763
-     - 0.902
-     - 0.763
+     - 3.853 / 0.877
+     - 1.923 / 0.962
+     - 0.877
+     - 0.962
    * - Typical
-     - 4.960 / 0.551
-     - 4.167 / 0.398
-     - 0.551
-     - 0.398
+     - 5.187 / 0.519
+     - 4.169 / 0.537
+     - 0.519
+     - 0.537
    * - Fast
-     - 5.827 / 0.340
-     - 5.494 / 0.214
-     - 0.340
-     - 0.214
+     - 5.945 / 0.322
+     - 5.456 / 0.306
+     - 0.322
+     - 0.306
 
 Hold bounds the skew at every corner, and the fast corner most. The rising
 edge of clk_axil must therefore arrive at the block's pin no more than
@@ -259,8 +298,8 @@ side named by the functional clock of their pin: a lag of clk_fr at its pin
 adds to the setup slack of the paths from clk_core registers to clk_fr
 registers and takes from their hold slack, and the other way round on the
 paths back. The table gives the worst slack of each kind in shift mode
-(``make paths`` on the layout of 7e29be0 with the sign-off extraction of
-run 10).
+(``make paths`` on the release 1.2 layout with the sign-off's extraction,
+run 12).
 
 .. list-table:: Paths between clk_core and clk_fr registers in shift mode, worst slack (ns)
    :header-rows: 1
@@ -271,20 +310,20 @@ run 10).
      - clk_fr may lag
      - clk_fr may lead
    * - Slow
-     - 34.432 / 0.639
-     - 35.008 / 0.730
-     - 0.639
-     - 0.730
+     - 34.208 / 0.707
+     - 33.374 / 0.591
+     - 0.707
+     - 0.591
    * - Typical
-     - 36.227 / 0.419
-     - 36.634 / 0.372
-     - 0.419
-     - 0.372
+     - 36.145 / 0.416
+     - 35.766 / 0.303
+     - 0.416
+     - 0.303
    * - Fast
-     - 37.148 / 0.279
-     - 37.500 / 0.161
-     - 0.279
-     - 0.161
+     - 37.145 / 0.256
+     - 37.000 / 0.150
+     - 0.256
+     - 0.150
 
 At the fast corner the worst hold paths are the transmit FIFO's words into
 its read register (clk_core to clk_fr) and its Gray read pointer into the
@@ -311,7 +350,14 @@ fr_tx_sof.
 In functional use scan_en and scan_mode are held low. For scan shift the
 tester holds both high, drives the scan clock at 25 MHz on clk_core,
 clk_axil and clk_fr, and holds the three resets inactive, because scan_mode
-takes the reset synchronizers out of the path. The block has 16 chains from
+takes the reset synchronizers out of the path. scan_en is the test enable of
+every one of the 811 clock gates: while it is high every gate is open, and
+for capture the tester lowers it, so that each gate follows its functional
+enable and the scan test observes the enable logic. scan_en reaches the
+gates through a buffer tree, and in shift mode it is timed from the pin to
+every gate with the same quarter-period budget as the other scan inputs, so
+it may fall at any time up to 10 ns after a shift edge and must be stable
+by the next. The block has 16 chains from
 scan_in to scan_out, each within one clock domain. In shift mode every
 port, functional ports included, has a budget of a quarter of the scan
 period (10 ns) for its external delay.
@@ -362,8 +408,8 @@ scan_out are timed against that clock in functional mode, with a quarter of
 its period as budget; the scan description gives the clock of each chain.
 
 The port registers lie close to the mean of their clock. At the slow corner
-the farthest is 0.095 ns from it on clk_core, 0.011 ns on clk_axil and
-0.079 ns on clk_fr (run 10, make signoff at fe9cc45, layout of 7e29be0). The resets are
+the farthest is 0.108 ns from it on clk_core, 0.014 ns on clk_axil and
+0.077 ns on clk_fr (run 12, the recording sign-off run at fc275d3). The resets are
 bounded inside the block to one period of their own clock from the pin and
 have no hold requirement.
 

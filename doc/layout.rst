@@ -148,8 +148,9 @@ the shift mode's port skew.
 2.5 Clock gates
 ---------------
 
-Release 1.2 clocks 19,016 of the 27,107 clk_core registers through 811 clock
-gates (specification, section 6.1). The tree builder takes each gate's clock
+Release 1.2 clocks 19,016 of the 27,107 clk_core registers and the 2,624
+entry flops of the receive FIFO on clk_fr through 811 clock gates
+(specification, section 6.1). The tree builder takes each gate's clock
 pin as a sink of the tree above and builds a branch of its own below the
 gate's output, so that the gate stands in place of a buffer level. A gate of
 up to eight registers drives them directly. On the release 1.2 layout the

@@ -2,6 +2,56 @@
 MLPPP bundle engine: release notes
 =====================================================
 
+1. Release 1.2
+==============
+
+Release 1.2 of ``mlppp`` recovers power by gating the clock of the register
+banks that hold their value. The function, the ports, the level ``mlppp``,
+the modes ``func`` and ``shift``, the outline and the pin and macro
+placement are those of release 1.1. The testbench of release 1.1 is kept
+unchanged, and the synthesis netlist is proved equal to the RTL of release
+1.1 with both test inputs low.
+
+1.1 Changes
+-----------
+
+.. list-table:: Changes of release 1.2
+   :header-rows: 1
+
+   * - Change
+     - Reason
+   * - 432 clock gates in the RTL, on the FIFO entries, the receive chunk
+       links, the reorder windows and their head state, the transmit packet
+       records and the receive output queue (14,720 flops); 811 gates and
+       21,640 gated flops in all, 19,016 of them on clk_core
+     - Power: the kit has no flop with an enable, so a held bank was
+       clocked every cycle
+   * - The test enable of every gate is scan_en; scan_mode only bypasses the
+       reset synchronizers
+     - With scan_mode the gates were open in capture, so a gate enable stuck
+       low could not be observed by the scan test
+   * - Shift mode holds scan_en at the scan flops' select pins, not at the
+       port
+     - scan_en is timed from the port to every gate in shift mode
+   * - The clock check reads its extraction back into the timer and fails
+       on a clock net without parasitics
+     - It timed the tree without wires, so release 1.1's insertion delay,
+       skew and SRAM leads were misstated (section 2.2)
+   * - The register tree is built of sg13g2_buf_8 and sg13g2_buf_16 only
+     - Fewer, stronger levels make up for the level that the gates add
+   * - The last ECO repairs hold to 0.16 ns and puts a delay cell before
+       each of the 14 synchronizer stages from clk_fr into clk_core
+     - Sign-off read shift-mode hold at the fast corner 0.06 ns or more
+       below the flow on those paths
+   * - New checks: ``make equiv-release`` (against the release 1.1 RTL),
+       ``make scan-capture`` (a closed gate holds, an open one loads),
+       ``make duty`` and ``make power-banks`` (power by unit and bank),
+       ``make exceptions`` (endpoints covered by each exception)
+     - The review of the gating plan (design review, section 2)
+   * - The sign-off configuration holds the power target as a goal,
+       power_mw at most 115
+     - Target of release 1.2
+
 2. Release 1.1
 ==============
 
