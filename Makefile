@@ -800,11 +800,8 @@ MUTANT_DIR   := $(CHECK_DIR)/mutants
 
 # Mutants that leave a register without reset, where the register is loaded
 # before anything reads it. Each patched unit is proved equal to the original
-# from reset. The buffer's link register is read only by the reassembler, so
-# that unit is the pair of the two.
+# from reset.
 mutant-equiv: $(KIT_DIR)/memories.txt
-	$(MUTANT_EQUIV_RUN) rx_read_pair $(MUTANT_CASES)/chunk_next_id.patch $(MUTANT_DIR)/chunk_next_id \
-	  rtl/sram_512x64.sv rtl/rx_buffer.sv rtl/rx_reassembler.sv $(MUTANT_CASES)/rx_read_pair.sv
 	$(MUTANT_EQUIV_RUN) rx_resequencer $(MUTANT_CASES)/search_slot_valid.patch $(MUTANT_DIR)/search_slot_valid \
 	  rtl/clock_gate.sv rtl/sram_512x32.sv rtl/rx_resequencer.sv
 
@@ -813,13 +810,17 @@ mutant-equiv: $(KIT_DIR)/memories.txt
 # reads keeps a posted write apart from the next enqueue. The link-queue
 # memories take their data pin only on a write, so the wrapper in
 # tests/cases holds the pin at zero otherwise. The proof takes 15 to 18
-# minutes, so it runs outside CI.
+# minutes, so it runs outside CI. The buffer's link register is read only by
+# the reassembler, so its unit is the pair of the two; with the clock gates of
+# the chunk links its proof found no answer in 600 s, so it runs here too.
 TX_QUEUE_LOOP := $(MUTANT_CASES)/sram_512x32_write_port.sv rtl/tx_balancer.sv rtl/tx_link_queues.sv \
                  rtl/tx_scheduler.sv $(MUTANT_CASES)/tx_queue_loop.sv
 
 mutant-equiv-long: $(KIT_DIR)/memories.txt
 	$(MUTANT_EQUIV_LONG_RUN) tx_queue_loop $(MUTANT_CASES)/post_length.patch $(MUTANT_DIR)/post_length \
 	  $(TX_QUEUE_LOOP)
+	$(MUTANT_EQUIV_LONG_RUN) rx_read_pair $(MUTANT_CASES)/chunk_next_id.patch $(MUTANT_DIR)/chunk_next_id \
+	  rtl/clock_gate.sv rtl/sram_512x64.sv rtl/rx_buffer.sv rtl/rx_reassembler.sv $(MUTANT_CASES)/rx_read_pair.sv
 
 # The check must find a lost reset that an output shows, and a length bit
 # that a posted write takes from the wrong descriptor bit. Only exit 1, a
@@ -827,7 +828,7 @@ mutant-equiv-long: $(KIT_DIR)/memories.txt
 test-mutant-equiv: $(KIT_DIR)/memories.txt
 	@mkdir -p $(MUTANT_DIR)
 	$(MUTANT_EQUIV_RUN) rx_buffer $(MUTANT_CASES)/free_head.patch $(MUTANT_DIR)/free_head \
-	  rtl/sram_512x64.sv rtl/rx_buffer.sv > $(MUTANT_DIR)/free_head.log 2>&1; \
+	  rtl/clock_gate.sv rtl/sram_512x64.sv rtl/rx_buffer.sv > $(MUTANT_DIR)/free_head.log 2>&1; \
 	  status=$$?; tail -1 $(MUTANT_DIR)/free_head.log; test $$status -eq 1
 	grep -q '^equivalence: designs differ' $(MUTANT_DIR)/free_head.log
 	$(MUTANT_EQUIV_RUN) tx_queue_loop $(MUTANT_CASES)/post_length_wrong.patch $(MUTANT_DIR)/post_length_wrong \

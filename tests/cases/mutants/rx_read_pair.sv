@@ -3,7 +3,7 @@
 // ============================================================================
 
 module rx_read_pair (
-  input  logic clk, rst_n,
+  input  logic clk, rst_n, scan_en,
   input  logic [16*14-1:0] cfg_mrru,
 
   // complete head packets and slot records, from and to the resequencer
