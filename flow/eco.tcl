@@ -65,6 +65,35 @@ if {$eco_to eq "9_eco"} {
   if {$delayed != 14} {
     error "expected 14 synchronizer first stages from clk_fr into clk_core, found $delayed"
   }
+
+  # Repair can take out the buffer that an input port was given at placement
+  # (tm_rx_tready lost its own at the tree stage), so every input that meets
+  # anything but one buffer gets a buffer again.
+  set rebuffered {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {![string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} {
+        lappend loads [[[$iterm getInst] getMaster] getName]
+      }
+    }
+    if {[llength $loads] == 0 ||
+        ([llength $loads] == 1 && [regexp {^sg13g2_(buf|dlygate)} [lindex $loads 0]])} {
+      continue
+    }
+    insert_buffer -net [get_nets [$net getName]] -buffer_cell sg13g2_buf_4 \
+      -buffer_name port_buffer -net_name port_buffer
+    lappend rebuffered [$bterm getName]
+  }
+  puts "Port buffers again: [llength $rebuffered] inputs $rebuffered"
+
+  # Sign-off's extraction read one flop output at 302 fF against its 300 fF
+  # limit after the flow's repair, so the last repair keeps 5% in hand.
+  repair_design -cap_margin 5 -slew_margin 5
 }
 detailed_placement
 global_route -end_incremental
