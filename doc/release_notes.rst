@@ -12,6 +12,12 @@ placement are those of release 1.1. The testbench of release 1.1 is kept
 unchanged, and the synthesis netlist is proved equal to the RTL of release
 1.1 with both test inputs low.
 
+Release 1.2 is not yet signed off. ``make release`` at adcc7f0 ended with the electrical check failed
+(run 12), because its electrical check found the input tm_rx_tready without
+a port buffer and one flop output 2 fF over its capacitance limit. Commit
+07e65df corrects the last ECO for both, and the partial sign-off run of its
+layout passed: electrical 19 of 19 and slack 39 of 39, with setup +0.318 ns at the slow corner and hold +0.142 ns functional, +0.142 ns shift at the fast corner. A whole release run at that commit is still to be made.
+
 1.1 Changes
 -----------
 
@@ -43,6 +49,10 @@ unchanged, and the synthesis netlist is proved equal to the RTL of release
        each of the 14 synchronizer stages from clk_fr into clk_core
      - Sign-off read shift-mode hold at the fast corner 0.06 ns or more
        below the flow on those paths
+   * - The last ECO gives every input that lost its port buffer a buffer
+       again and repairs capacitance and slew with 5% in hand (07e65df)
+     - Repair at the tree stage had taken out the buffer of tm_rx_tready, and
+       one flop output read 302 fF against 300 fF in sign-off
    * - New checks: ``make equiv-release`` (against the release 1.1 RTL),
        ``make scan-capture`` (a closed gate holds, an open one loads),
        ``make duty`` and ``make power-banks`` (power by unit and bank),
@@ -51,6 +61,94 @@ unchanged, and the synthesis netlist is proved equal to the RTL of release
    * - The sign-off configuration holds the power target as a goal,
        power_mw at most 115
      - Target of release 1.2
+
+1.2 Figures before and after
+----------------------------
+
+The release 1.2 figures come from run 12: the sign-off run that recorded
+them at commit fc275d3 (power, cells, area, wire), the path reports and the
+clock check of the release layout, and the release run (slack, drop, decks).
+The release 1.1 figures are those of run 10, with its clock figures as the
+corrected clock check read them (run 11).
+
+.. list-table:: Figures of release 1.2
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - Release 1.2
+   * - Power, slow corner, workload: total
+     - 153.7 mW
+     - 89.0 mW (goal at most 115 mW)
+   * - Sequential, clock tree, SRAMs, combinational
+     - 93.6, 40.3, 10.6, 9.3 mW
+     - 41.1, 27.4, 10.6, 9.9 mW
+   * - Clock gates, clk_core registers behind them
+     - 379 gates, 6,920 of 27,107
+     - 811 gates, 19,016 of 27,107, and 2,624 clk_fr registers
+   * - Setup slack, slow corner, functional mode
+     - +0.400 ns
+     - +0.318 ns
+   * - Hold slack, fast corner, functional and shift mode
+     - +0.118 ns, +0.118 ns
+     - +0.142 ns, +0.142 ns
+   * - clk_core insertion delay, slow corner, min / mean / max
+     - 2.703 / 2.824 / 2.989 ns
+     - 2.729 / 2.861 / 2.990 ns
+   * - Skew over every clk_core sink, SRAM clock pins included (clock check)
+     - 0.871 ns
+     - 0.546 ns
+   * - SRAM clock leads
+     - 0.422 to 0.709 ns
+     - 0.237 to 0.376 ns
+   * - Mean arrival at tm_, fr_ and axil_ port registers, slow corner
+     - 2.797, 2.778, 2.801 ns
+     - 2.804, 2.832, 2.903 ns
+   * - Static drop, VDD and VSS
+     - 0.17%, 0.14%
+     - not reported yet
+   * - Synthesized cells, placed cells, cell area
+     - 148,121, 179,017, 3,266,700 um2
+     - 149,218, 187,976, 3,405,164 um2
+   * - Wire length
+     - 12.17 m
+     - 13.51 m
+   * - Mutants caught (all, control)
+     - 28 of 30, 18 of 20
+     - 27 of 30, 17 of 20
+
+Cells and area grew because every gated flop keeps the hold multiplexer of
+release 1.1 in front of it, as the load logic that the gate's enable
+covers, and because of the 432 gates and the buffers of their branches. The
+estimate of run 11 was 95.6 mW, with 58.2 mW saved in flops and leaf
+buffers. The sign-off measured 64.7 mW less than release 1.1: 52.5 mW in
+the sequential cells and 12.9 mW in the clock tree, against 0.6 mW more in
+combinational cells.
+
+The kit's extra DRC rules: not run on the release 1.2 GDS within this release; they ran on the release 1.0 GDS only.
+
+1.3 Contents
+------------
+
+``make release`` writes the release folder and its manifest only when the
+sign-off run passes, so the release run of adcc7f0 (with the electrical check failed) wrote none. The views
+of section 1 of the integration notes are committed in ``views/``.
+
+
+1.4 Open items
+--------------
+
+- The insertion delay has no more margin than in release 1.1 (2.990 ns
+  against 3.0 ns), because the registers that face the chip fix the tree's
+  latency and the gated transmit FIFO entries are its latest sinks.
+- The clk_axil registers arrive 0.101 to 0.102 ns later than in release 1.1
+  at the slow corner, 1 to 2 ps beyond the 0.1 ns asked.
+- Mutant survivors 7, 13, 92, 99 and 101 are neither caught by the locked
+  testbench nor proved harmless; the bars are met.
+- The static drop of the integration notes is that of release 1.1's power.
+- The open items of release 1.1 that release 1.2 did not change stand:
+  the bench time above the 40 s note, no clock-to-output derate in the
+  timing models, and 14 compare points of the RTL check on random cycles.
 
 2. Release 1.1
 ==============

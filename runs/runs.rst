@@ -108,3 +108,21 @@ the slow corner and hold at the fast corner, in ns. Area is the core area.
      - 0
      - 0 router violations, DRC (main rules) and LVS clean
      - 7.79
+   * - 11 power of release 1.1 by unit and bank, gating estimate
+     - 9cdcdf6 layout rebuilt, e4d910c
+     - Sign-off power, clocks, exceptions and slack of the release 1.1 layout; estimate 95.6 mW
+     - +0.400 in sign-off
+     - 0
+     - +0.118 in sign-off
+     - 
+     - 
+     - 7.79
+   * - 12 clock gating, release 1.2
+     - fc275d3 recorded, adcc7f0 release
+     - Last ECO stage (9_eco), GDS, views, sign-off with the release bars
+     - +0.315 (flow); +0.318 in sign-off
+     - 0
+     - +0.159 (flow); +0.142 func and +0.142 shift in sign-off
+     - 0
+     - 0 router violations; electrical failed; DRC and LVS not reported yet
+     - 7.79
