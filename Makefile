@@ -36,9 +36,11 @@ FLOW_COMMON := flow/settings.tcl flow/setup.tcl $(SDC_FILE) $(SHIFT_SDC) $(KIT_D
 # Each stage runs when the hash of its inputs' content changes, not their
 # dates. The hash file is rewritten only then, so make's date test on it
 # follows content. Settings that come from the command line join the hash.
+# The new hash goes to a file of this shell's own, because CI runs two makes
+# side by side that both test the shared stages.
 HASH = mkdir -p $(@D) && \
-  { sha256sum $(filter-out FORCE,$^) | cut -d' ' -f1; printf '%s\n' $(HASH_EXTRA); } | sha256sum > $@.new && \
-  { if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi; }
+  { sha256sum $(filter-out FORCE,$^) | cut -d' ' -f1; printf '%s\n' $(HASH_EXTRA); } | sha256sum > $@.new.$$$$ && \
+  { if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; fi; }
 
 # Time each stage into its own record.
 TIMED = /usr/bin/time -f '%e s elapsed, %M kB peak' -o $@.time
@@ -429,10 +431,12 @@ feed: $(FEED_DEF)
 	$(FEED_POINTS) --out $(FEED_FILE)
 
 # Fails where the committed feed points no longer match the layout
+FEED_OUT ?= $(CHECK_DIR)/feed.toml
+
 check-feed: $(FEED_DEF)
 	@mkdir -p $(CHECK_DIR)
-	$(FEED_POINTS) --out $(CHECK_DIR)/feed.toml
-	@cmp -s $(FEED_FILE) $(CHECK_DIR)/feed.toml || { diff $(FEED_FILE) $(CHECK_DIR)/feed.toml | head -8; \
+	$(FEED_POINTS) --out $(FEED_OUT)
+	@cmp -s $(FEED_FILE) $(FEED_OUT) || { diff $(FEED_FILE) $(FEED_OUT) | head -8; \
 	  echo "FAIL $(FEED_FILE) is stale: run make feed and commit it"; exit 1; }
 	@echo "PASS $(FEED_FILE) matches $(FEED_DEF)"
 
@@ -479,7 +483,7 @@ test-checks: $(KIT_DIR)/memories.txt
 	  --out $(CHECK_DIR)/short_straps.toml > $(CHECK_DIR)/short_straps.log 2>&1
 	grep -q 'FAIL .*no TopMetal2 strap of VDD crosses' $(CHECK_DIR)/short_straps.log
 	! $(MAKE) --no-print-directory check-feed FEED_DEF=tests/cases/feed/moved_straps.def \
-	  > $(CHECK_DIR)/moved_straps.log 2>&1
+	  FEED_OUT=$(CHECK_DIR)/moved_straps.toml > $(CHECK_DIR)/moved_straps.log 2>&1
 	grep -q 'FAIL $(FEED_FILE) is stale' $(CHECK_DIR)/moved_straps.log
 	@echo "Every check failed on its bad input."
 
@@ -659,20 +663,32 @@ test-power:
 # Continuous integration
 # ==============================================================================
 
-# The function checks read only sources, so they run beside the layout steps.
-# Both streams run to their end, and either one failing fails CI.
-CI_STEPS := test-latency test-holdoff final check check-flow test-checks test-views test-release test-power scan-check \
-            scan-capture xcheck test-scan equiv equiv-layout test-equiv equiv-release test-equiv-release mutant-equiv test-mutant-equiv mutant-reset-rule \
-            test-mutant-reset-rule signoff-early signoff-rebuilt
+# CI runs two streams side by side. The layout stream runs the flow to its
+# last stage, then the checks of that layout, three at a time. The side
+# stream runs the sign-off's function checks, which read only sources, then
+# the steps that read sources, the synthesis netlist or the placed database,
+# CI_JOBS at a time. Kit, synthesis and placement are built first, by one
+# make, so that the two makes that follow find them built and only test
+# their hashes. Every step runs to its end, and any step failing fails CI.
+CI_LAYOUT_STEPS := check check-flow equiv-layout test-equiv signoff-rebuilt
+CI_SIDE_STEPS   := test-latency test-holdoff test-checks test-views test-release test-power xcheck \
+                   equiv equiv-release test-equiv-release mutant-equiv test-mutant-equiv mutant-reset-rule \
+                   test-mutant-reset-rule scan-check scan-capture test-scan signoff-early
+CI_JOBS         ?= 4
 
 ci:
 	@mkdir -p $(BUILD)
-	$(SIGNOFF_FUNCTION) > $(BUILD)/signoff-function.log 2>&1 & function_pid=$$!; \
-	$(MAKE) --no-print-directory $(CI_STEPS); steps=$$?; \
-	wait $$function_pid; function=$$?; \
-	cat $(BUILD)/signoff-function.log; \
-	echo "ci: function checks exit $$function, other steps exit $$steps"; \
-	test $$function -eq 0 && test $$steps -eq 0
+	$(MAKE) --no-print-directory kit synth place
+	@rm -f $(BUILD)/ci-function.rc $(BUILD)/ci-side.rc
+	{ $(SIGNOFF_FUNCTION) > $(BUILD)/signoff-function.log 2>&1; echo $$? > $(BUILD)/ci-function.rc; \
+	  $(MAKE) --no-print-directory -k -j $(CI_JOBS) $(CI_SIDE_STEPS) > $(BUILD)/ci-side.log 2>&1; \
+	  echo $$? > $(BUILD)/ci-side.rc; } & side_pid=$$!; \
+	$(MAKE) --no-print-directory final && $(MAKE) --no-print-directory -k -j 3 $(CI_LAYOUT_STEPS); layout=$$?; \
+	wait $$side_pid; \
+	echo "ci: side stream log follows"; cat $(BUILD)/signoff-function.log $(BUILD)/ci-side.log; \
+	function=$$(cat $(BUILD)/ci-function.rc); side=$$(cat $(BUILD)/ci-side.rc); \
+	echo "ci: function checks exit $$function, side steps exit $$side, layout steps exit $$layout"; \
+	test "$$function" = 0 && test "$$side" = 0 && test $$layout -eq 0
 	@echo "ci: every step passed"
 
 clean:
