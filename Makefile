@@ -784,7 +784,8 @@ xcheck:
 
 # The checks must fail on their bad inputs: a chain cut at one scan input, a
 # flop whose scan enable is tied low, a clock gate whose test enable is tied
-# high with its GATE low, and an output that loses its reset.
+# high with its GATE low, a reset synchronizer whose scan bypass is tied off,
+# and an output that loses its reset.
 test-scan: $(SCAN_DIR)/stitched.v
 	@mkdir -p $(SCAN_CASES)
 	python3 tests/cases/scan/break_chain.py scd $< $(SCAN_CASES)/cut_scd.v
@@ -798,6 +799,11 @@ test-scan: $(SCAN_DIR)/stitched.v
 	  > $(SCAN_CASES)/open_gate.log 2>&1
 	grep -q 'FAIL capture gate .*: GATE 0, SCE 1, its clock passed the edge' $(SCAN_CASES)/open_gate.log
 	grep -q 'FAIL capture 1 of [0-9]* gates did not follow GATE' $(SCAN_CASES)/open_gate.log
+	python3 tests/cases/scan/break_chain.py bypass --instance 'u_core_reset_fr.g_bypass[0].u_bypass' \
+	  $< $(SCAN_CASES)/open_bypass.v
+	! $(SCAN_SHIFT) --netlist $(SCAN_CASES)/open_bypass.v --out $(SCAN_CASES)/open_bypass \
+	  > $(SCAN_CASES)/open_bypass.log 2>&1
+	grep -q 'FAIL shift chain [0-9]*: ' $(SCAN_CASES)/open_bypass.log
 	python3 tests/cases/scan/drop_reset.py rtl/ctrl_axil.sv $(SCAN_CASES)/rtl
 	! $(MAKE) --no-print-directory xcheck XCHECK_DIR=$(SCAN_CASES)/xcheck \
 	  XCHECK_RTL="$(patsubst rtl/ctrl_axil.sv,$(SCAN_CASES)/rtl/ctrl_axil.sv,$(RTL_FILES))" \
