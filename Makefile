@@ -815,7 +815,8 @@ test-scan: $(SCAN_DIR)/stitched.v
 # Mutants without effect
 # ==============================================================================
 
-.PHONY: mutant-equiv test-mutant-equiv mutant-equiv-long mutant-reset-rule test-mutant-reset-rule
+.PHONY: mutant-equiv test-mutant-equiv mutant-equiv-long test-mutant-release mutant-reset-rule \
+        test-mutant-reset-rule
 
 MUTANT_CASES := tests/cases/mutants
 MUTANT_DIR   := $(CHECK_DIR)/mutants
@@ -858,6 +859,30 @@ test-mutant-equiv: $(KIT_DIR)/memories.txt
 	  status=$$?; tail -1 $(MUTANT_DIR)/post_length_wrong.log; test $$status -eq 1
 	grep -q '^equivalence: designs differ' $(MUTANT_DIR)/post_length_wrong.log
 	@echo "The mutant check failed on its bad inputs."
+
+# Record 49 of tx_ingress with the divider's cut term inverted in its clock
+# enable loses the cut mark of a packet sent with no active link, and is
+# never released. The unit's mutant check finds no difference within its
+# budget, because one shows only after 50 packets, so the release check
+# must find it in the whole block, where that gate differs from the load
+# enable of release 1.1 at once. Synthesis and the check took 11 minutes on
+# three cores, so the test runs outside CI.
+MUTANT_RELEASE_DIR := $(MUTANT_DIR)/divider_cut_release
+
+test-mutant-release: $(KIT_DIR)/memories.txt $(RELEASE_RTL)/files.f
+	@rm -rf $(MUTANT_RELEASE_DIR) && mkdir -p $(MUTANT_RELEASE_DIR)/rtl
+	cp rtl/tx_ingress.sv $(MUTANT_RELEASE_DIR)/rtl/
+	cd $(MUTANT_RELEASE_DIR) && patch -p1 --batch --forward --no-backup-if-mismatch \
+	  < $(CURDIR)/$(MUTANT_CASES)/divider_cut_gate.patch > patch.log
+	printf '%s\n' $(patsubst rtl/tx_ingress.sv,$(MUTANT_RELEASE_DIR)/rtl/tx_ingress.sv,$(RTL_FILES)) \
+	  > $(MUTANT_RELEASE_DIR)/files.f
+	$(SYNTH_RUN) $(MUTANT_RELEASE_DIR)/files.f $(MUTANT_RELEASE_DIR)/synth > $(MUTANT_RELEASE_DIR)/synth.log 2>&1 \
+	  || { tail -20 $(MUTANT_RELEASE_DIR)/synth.log; exit 1; }
+	$(EQUIV_RUN) --release $(RELEASE_RTL)/files.f $(KIT_DIR) $(TOP) $(MUTANT_RELEASE_DIR)/synth/synth.v \
+	  $(MUTANT_RELEASE_DIR)/equiv > $(MUTANT_RELEASE_DIR)/equiv.log 2>&1; \
+	  status=$$?; tail -1 $(MUTANT_RELEASE_DIR)/equiv.log; test $$status -eq 1
+	grep -q '^equivalence: netlists differ' $(MUTANT_RELEASE_DIR)/equiv.log
+	@echo "The release check failed on the lost divider cut."
 
 # The receive FIFO with its read-side up flag held at 1 differs from the
 # original, so it is model-checked against the reset rule instead: with
