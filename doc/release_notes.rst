@@ -143,8 +143,10 @@ of section 1 of the integration notes are committed in ``views/``.
   latency and the gated transmit FIFO entries are its latest sinks.
 - The clk_axil registers arrive 0.101 to 0.102 ns later than in release 1.1
   at the slow corner, 1 to 2 ps beyond the 0.1 ns asked.
-- Mutant survivors 7, 13, 92, 99 and 101 are neither caught by the locked
-  testbench nor proved harmless; the bars are met.
+- Mutant survivors 7 and 92 have no test that stands in for the locked
+  testbench (the README gives each survivor's effect). Survivor 13 is
+  caught by the scan shift check and 99 by the release equivalence check,
+  both on bad inputs made from the mutant. The bars are met.
 - The static drop of the integration notes is that of release 1.1's power.
 - The open items of release 1.1 that release 1.2 did not change stand:
   the bench time above the 40 s note, no clock-to-output derate in the

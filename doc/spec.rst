@@ -687,6 +687,10 @@ the load condition that is the enable of each gate.
      - 576
      - Fragment ready on that link
 
+Every gate added in release 1.2 clocks at least 8 flops. The counters' low
+parts keep their release 1.1 gates of 5 or 6 flops each (176 gates), because
+each low part is a counter of its own that steps on its own events.
+
 Every gate's enable is true in every cycle in which the bank loads, and also
 while the bank's reset is asserted, so that a simulation that starts in reset
 clears the bank at a clock edge. The next-state logic of each register is
