@@ -129,27 +129,27 @@ The delay cells stand on 14 data nets and add no clock load.
    * - Total (internal 66.3, switching 22.5, leakage 0.2)
      - 89.0
 
-The static drop below was computed at the power of release 1.1, which is
-above that of release 1.2, so the block's share can only be lower.
-
 The limit on static drop is 3% of the supply on each rail at the slow corner
 (32.4 mV at 1.08 V), and it is shared between the block and the chip's grid,
 because their drops add. The block's own drop was computed with the chip's
 grid modelled as in the specification, section 7, and every crossing held at
 the supply. The chip's share is the rest of the limit, as the table shows.
+The drop of release 1.2 is slightly above that of release 1.1 (1.89 mV and
+1.55 mV) although its power is lower. The worst point of both rails lies
+near (2,600, 1,950) um, beside a buffer of the clk_core trunk.
 
-.. list-table:: Static drop at the slow corner (run 10, make signoff at fe9cc45, layout of 7e29be0)
+.. list-table:: Static drop at the slow corner (run 12, make release at 6590978)
    :header-rows: 1
 
    * - Rail
      - Block
      - Left to the chip
    * - VDD
-     - 1.89 mV (0.17%)
-     - 30.5 mV (2.83%)
+     - 2.02 mV (0.19%)
+     - 30.4 mV (2.81%)
    * - VSS
-     - 1.55 mV (0.14%)
-     - 30.8 mV (2.86%)
+     - 1.86 mV (0.17%)
+     - 30.5 mV (2.83%)
 
 The chip must therefore lose at most 30 mV on either rail between its supply
 and the crossings over the block. A strap of the model fed at both the east

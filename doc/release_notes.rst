@@ -12,11 +12,13 @@ placement are those of release 1.1. The testbench of release 1.1 is kept
 unchanged, and the synthesis netlist is proved equal to the RTL of release
 1.1 with both test inputs low.
 
-Release 1.2 is not yet signed off. ``make release`` at adcc7f0 ended with the electrical check failed
-(run 12), because its electrical check found the input tm_rx_tready without
-a port buffer and one flop output 2 fF over its capacitance limit. Commit
-07e65df corrects the last ECO for both, and the partial sign-off run of its
-layout passed: electrical 19 of 19 and slack 39 of 39, with setup +0.318 ns at the slow corner and hold +0.142 ns functional, +0.142 ns shift at the fast corner. A whole release run at that commit is still to be made.
+Release 1.2 is commit 6590978. ``make release`` at that commit, in a fresh
+clone with an empty build folder, ended SIGNOFF PASS (31 checks passed;
+frozen, levels and faults not applicable) and wrote the release folder
+(run 12). An earlier release run at adcc7f0 had failed the electrical
+check, because the input tm_rx_tready had lost its port buffer and one
+flop output was 2 fF over its capacitance limit; commit 07e65df corrected
+the last ECO for both.
 
 1.1 Changes
 -----------
@@ -65,9 +67,9 @@ layout passed: electrical 19 of 19 and slack 39 of 39, with setup +0.318 ns at t
 1.2 Figures before and after
 ----------------------------
 
-The release 1.2 figures come from run 12: the sign-off run that recorded
-them at commit fc275d3 (power, cells, area, wire), the path reports and the
-clock check of the release layout, and the release run (slack, drop, decks).
+The release 1.2 figures come from run 12: the release run at 6590978
+(power, cells, area, wire, slack, drop), and the path reports and the clock
+check of the same layout.
 The release 1.1 figures are those of run 10, with its clock figures as the
 corrected clock check read them (run 11).
 
@@ -106,10 +108,10 @@ corrected clock check read them (run 11).
      - 2.804, 2.832, 2.903 ns
    * - Static drop, VDD and VSS
      - 0.17%, 0.14%
-     - not reported yet
+     - 0.19%, 0.17%
    * - Synthesized cells, placed cells, cell area
      - 148,121, 179,017, 3,266,700 um2
-     - 149,218, 187,976, 3,405,164 um2
+     - 149,218, 188,004, 3,405,562 um2
    * - Wire length
      - 12.17 m
      - 13.51 m
@@ -125,15 +127,52 @@ buffers. The sign-off measured 64.7 mW less than release 1.1: 52.5 mW in
 the sequential cells and 12.9 mW in the clock tree, against 0.6 mW more in
 combinational cells.
 
-The kit's extra DRC rules: not run on the release 1.2 GDS within this release; they ran on the release 1.0 GDS only.
+The kit's extra DRC rules ran once on the GDS of the release folder, outside
+the release run. It was still running when these notes were written.
 
 1.3 Contents
 ------------
 
-``make release`` writes the release folder and its manifest only when the
-sign-off run passes, so the release run of adcc7f0 (with the electrical check failed) wrote none. The views
-of section 1 of the integration notes are committed in ``views/``.
+The release folder of 6590978 holds the files below; ``manifest.txt`` gives
+the commit, a clean tree, the verdict and these checksums.
 
+.. list-table:: Release folder of release 1.2
+   :header-rows: 1
+
+   * - File
+     - Bytes
+     - SHA-256, first 16 digits
+   * - mlppp.gds
+     - 262,358,208
+     - 4fa6282f40f45a34
+   * - mlppp.v
+     - 26,236,472
+     - 7c277bd975f3de8f
+   * - mlppp_slow.spef, mlppp_typical.spef, mlppp_fast.spef
+     - 339,631,298, 339,631,295, 339,631,298
+     - 73cce536bd4d390b, d99b8e65817be0ae, d94bdb57df971866
+   * - mlppp.lef
+     - 284,127
+     - 9c7100ac460c60ca
+   * - mlppp_slow.lib, mlppp_typical.lib, mlppp_fast.lib
+     - 1,530,167, 1,533,828, 1,531,292
+     - 6e59d09415f01cf9, 7e39f06265a041c5, 717a88478c914a90
+   * - func.sdc, shift.sdc
+     - 204,427, 2,699,420
+     - dbf20b6176769179, eb6e0d36d2d3f7e4
+   * - mlppp_scan.txt
+     - 2,262
+     - f54f4b3484146536
+   * - integration.rst
+     - 18,982
+     - 1143d4b375cb4076
+
+The integration notes in the folder give the static drop of release 1.1
+and say that the drop of release 1.2 can only be lower. The release run
+found it slightly higher (0.19% on VDD, 0.17% on VSS). The integration
+notes in ``doc/`` after 6590978 give the release 1.2 drop and supersede
+section 2 of the copy in the folder; the chip keeps more than 30 mV on
+either rail.
 
 1.4 Open items
 --------------
@@ -147,7 +186,11 @@ of section 1 of the integration notes are committed in ``views/``.
   testbench (the README gives each survivor's effect). Survivor 13 is
   caught by the scan shift check and 99 by the release equivalence check,
   both on bad inputs made from the mutant. The bars are met.
-- The static drop of the integration notes is that of release 1.1's power.
+- The integration notes in the release folder misstate the static drop,
+  as section 1.3 says.
+- CI took 52 minutes in a clean clone, against about 30 minutes aimed at.
+  The layout flow sets the time, and the two clock checks that set the SRAM
+  clock leads take 18 minutes of it.
 - The open items of release 1.1 that release 1.2 did not change stand:
   the bench time above the 40 s note, no clock-to-output derate in the
   timing models, and 14 compare points of the RTL check on random cycles.

@@ -13,14 +13,15 @@ delay cell before each of the 14 synchronizer stages from clk_fr into
 clk_core (41881cf), and the views were written again from that layout. The
 sign-off's function checks (lock, design, bench, coverage, mutants, gate
 simulation) ran at fc275d3. ``make release`` then ran in a fresh clone at
-adcc7f0 with an empty build folder. It ended with the electrical check failed on the electrical check.
-Commit 07e65df corrects the last ECO, and ``signoff run --only
-electrical,slack`` on the layout that it builds passed: electrical 19 of 19 and slack 39 of 39, with setup +0.318 ns at the slow corner and hold +0.142 ns functional, +0.142 ns shift at the fast corner. A trial with trunk
-buffers 800 um apart (aa5a91b) was built to the last stage and not kept.
+adcc7f0 with an empty build folder and failed the electrical check. Commit
+07e65df corrects the last ECO, and ``make release`` at 6590978, again in a
+fresh clone with an empty build folder, ended SIGNOFF PASS and wrote the
+release folder. A trial with trunk buffers 800 um apart (aa5a91b) was built
+to the last stage and not kept.
 
 .. figure:: 12-routed.png
 
-   Routed layout of the last stage, release 1.2.
+   Routed layout of the last stage, release run at 6590978.
 
 1. Changes and their causes
 ===========================
@@ -50,10 +51,11 @@ buffers 800 um apart (aa5a91b) was built to the last stage and not kept.
 ==========
 
 The table compares release 1.1 (the rebuild of run 11, the same layout as
-run 10) with release 1.2: power, cells, area and wire from the recording run
-at fc275d3, setup and hold from the partial run at 07e65df, and insertion
-and arrival from the path reports on the sign-off's extraction of the
-41881cf layout, the layout of the release run.
+run 10) with release 1.2: power, cells, area, wire, setup, hold and drop
+from the release run at 6590978, and insertion and arrival from the path
+reports on the sign-off's extraction of the 41881cf layout, which differs
+from the release layout only by the port buffer and capacitance repair of
+07e65df.
 
 .. list-table:: Release 1.1 and release 1.2
    :header-rows: 1
@@ -78,10 +80,10 @@ and arrival from the path reports on the sign-off's extraction of the
      - 9.9 mW
    * - Synthesized cells, placed cells
      - 148,121, 179,017
-     - 149,218, 187,976
+     - 149,218, 188,004
    * - Cell area
      - 3,266,700 um2
-     - 3,405,200 um2
+     - 3,405,562 um2
    * - Clock gates, gated registers
      - 379, 6,920
      - 811, 21,640 (19,016 clk_core, 2,624 clk_fr)
@@ -150,7 +152,7 @@ and arrival from the path reports on the sign-off's extraction of the
      - 1.272 / 1.288 ns
    * - Static drop, VDD / VSS
      - 0.17% / 0.14%
-     - not reported yet
+     - 0.19% / 0.17%
    * - Wire length
      - 12.17 m
      - 13.51 m
@@ -167,57 +169,52 @@ The clock check of the release layout, at the slow corner:
   ungated registers    info  8091, latency 2.729 to 2.913 ns
   CLOCK CHECK PASS
 
-The release run at adcc7f0, as far as it had reported when this record was
-written:
+The release run at adcc7f0 failed:
 
 .. code-block:: text
 
-  N/A   frozen       the configuration freezes nothing
-  PASS  lock         3 of 3 items passed, 0 s
-  PASS  rebuilt      7 of 7 items passed, 3 s
-  PASS  design       14 of 14 items passed, 6 s
-  PASS  size         2 of 2 items passed, 61 s
-  PASS  structure    7 of 7 items passed, 204 s
-  PASS  placement    3 of 3 items passed, 376 s
-  PASS  bench        16 of 16 items passed, 424 s
-  PASS  grid         7 of 7 items passed, 561 s
-  PASS  coverage     3 of 3 items passed, 654 s
-  PASS  antenna      1 of 1 items passed, 670 s
-  PASS  equiv        6 of 6 items passed, 718 s
-  PASS  crossings    6 of 6 items passed, 1433 s
-  PASS  macros       11 of 11 items passed, 2234 s
   FAIL  electrical   16 of 19 items passed, 2620 s
           fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_rx_fifo.storage[4][20]$_DFFE_PN0P_/Q 302.2 fF (at most 300)
-          fail capacitance/shift/slow_1p08V_125C: 1 pins over; worst u_rx_fifo.storage[4][20]$_DFFE_PN0P_/Q 302.2 fF (at most 300)
           fail port_buffers: 1 ports meet logic with no buffer or pad between: tm_rx_tready
-  PASS  parasitics   3 of 3 items passed, 2623 s
-  PASS  corners      12 of 12 items passed, 3238 s
-  PASS  slack        39 of 39 items passed, 3245 s
-  PASS  gatesim      22 of 22 items passed, 4225 s
-  PASS  exceptions   3 of 3 items passed, 4260 s
-  PASS  clocks       16 of 16 items passed, 4281 s
-  PASS  constrained  19 of 19 items passed, 4283 s
-  PASS  sdc          22 of 22 items passed, 4299 s
-  PASS  power        5 of 5 items passed, 4940 s
-  PASS  routing      6 of 6 items passed, 5237 s
 
+The release run at 6590978 (sign-off part, 6,700 s on 8 threads):
+
+.. code-block:: text
+
+  PASS  electrical   19 of 19 items passed, 2533 s
+  PASS  slack        39 of 39 items passed, 3072 s
+  PASS  power        5 of 5 items passed, 4405 s
+  PASS  routing      6 of 6 items passed, 4523 s
+  PASS  drc          3 of 3 items passed, 5470 s
+          note: the kit's extra rules were not run: this is a release of over 10,000 cells
+  PASS  ir           2 of 2 items passed, 5535 s
+  PASS  mutants      2 of 2 items passed, 5577 s
+  PASS  lvs          11 of 11 items passed, 5824 s
+  PASS  rtl          7 of 7 items passed, 6629 s
+  PASS  goals        5 of 5 items passed, 0 s
+  PASS  record       22 of 22 items passed, 0 s
+  SIGNOFF PASS mlppp: 31 passed; not applicable: frozen, levels, faults
+  PASS 13 files in build/release, SIGNOFF PASS mlppp: 31 passed; not applicable: frozen, levels, faults
+
+  drop/VDD   pass  0.18713 % (at most 3), 2.02 mV at rebuffer14736 (2594.99, 1950.81)
+  drop/VSS   pass  0.17222 % (at most 3), 1.86 mV at clkbuf_9_63_0_clk_core_trunk_7_net (2647.92, 1953.87)
+  power_mw   pass  88.998 (at most 115)
+
+The kit's extra DRC rules on the GDS of the release folder
+(``signoff run signoff/mlppp-extra.toml --only drc``):
+
+.. code-block:: text
+
+  (still running when this record was written)
 
 3. Not done or not met
 ======================
 
-- The release run failed the electrical check: tm_rx_tready met an AND and
-  an inverter with no buffer, because repair at the tree stage had removed
-  its port buffer, and u_rx_fifo.storage[4][20] drove 302.2 fF against
-  300 fF at the slow corner. No check of the project's flow looked at port
-  buffers after placement, and the recording run left the electrical check
-  out. The fix (07e65df) was checked only by the partial run above; a whole
-  release run at that commit was not made.
-
 - The insertion delay gained no margin over release 1.1 (2.990 ns).
 - The clk_axil registers arrive 0.101 to 0.102 ns later than in release 1.1
   at the slow corner.
-- The recorded figures are those of the layout before the 14 delay cells;
-  the release run's figures lie within the record check's 2%.
-- The kit's extra DRC rules: not run within the release; see the README
-- Mutant survivors 7, 13, 92, 99 and 101 are not caught by the locked
-  testbench and not proved harmless.
+- The integration notes in the release folder say that the static drop of
+  release 1.2 can only be lower than release 1.1's; it is slightly higher.
+  The release notes, section 1.3, correct it.
+- Mutant survivors 7 and 92 have no check that stands in for the locked
+  testbench; 92 is harmless by reading, but its proof gave no answer.

@@ -118,11 +118,11 @@ the slow corner and hold at the fast corner, in ns. Area is the core area.
      - 
      - 7.79
    * - 12 clock gating, release 1.2
-     - fc275d3 recorded, adcc7f0 release
+     - fc275d3 recorded, adcc7f0 release failed, 6590978 release passed
      - Last ECO stage (9_eco), GDS, views, sign-off with the release bars
      - +0.315 (flow); +0.318 in sign-off
      - 0
      - +0.159 (flow); +0.142 func and +0.142 shift in sign-off
      - 0
-     - 0 router violations; electrical failed; DRC and LVS not reported yet
+     - 0 router violations, DRC (main rules) and LVS clean at 6590978; extra rules were still running when this was written
      - 7.79
