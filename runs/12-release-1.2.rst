@@ -218,3 +218,5 @@ The kit's extra DRC rules on the GDS of the release folder
   The release notes, section 1.3, correct it.
 - Mutant survivors 7 and 92 have no check that stands in for the locked
   testbench; 92 is harmless by reading, but its proof gave no answer.
+- A clean-clone CI run at b6abde4 took 3,116 s, against about 30 minutes
+  aimed at. The layout flow sets the time (README, section 2).
