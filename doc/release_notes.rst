@@ -127,8 +127,9 @@ buffers. The sign-off measured 64.7 mW less than release 1.1: 52.5 mW in
 the sequential cells and 12.9 mW in the clock tree, against 0.6 mW more in
 combinational cells.
 
-The kit's extra DRC rules ran once on the GDS of the release folder, outside
-the release run. It was still running when these notes were written.
+The kit's extra DRC rules were started on the GDS of the release folder,
+outside the release run, and had not finished after 3 hours 8 minutes, so
+no result is recorded.
 
 1.3 Contents
 ------------

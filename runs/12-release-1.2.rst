@@ -205,7 +205,7 @@ The kit's extra DRC rules on the GDS of the release folder
 
 .. code-block:: text
 
-  (still running when this record was written)
+  (not finished after 3 hours 8 minutes, two decks still running; no result)
 
 3. Not done or not met
 ======================
@@ -220,3 +220,5 @@ The kit's extra DRC rules on the GDS of the release folder
   testbench; 92 is harmless by reading, but its proof gave no answer.
 - A clean-clone CI run at b6abde4 took 3,116 s, against about 30 minutes
   aimed at. The layout flow sets the time (README, section 2).
+- The kit's extra DRC rules on the release GDS did not finish (started
+  after the release run, stopped unfinished with the session).

@@ -124,5 +124,5 @@ the slow corner and hold at the fast corner, in ns. Area is the core area.
      - 0
      - +0.159 (flow); +0.142 func and +0.142 shift in sign-off
      - 0
-     - 0 router violations, DRC (main rules) and LVS clean at 6590978; extra rules were still running when this was written
+     - 0 router violations, DRC (main rules) and LVS clean at 6590978; extra rules not finished
      - 7.79
