@@ -84,7 +84,8 @@
       "+test=tx_drops",
       "+test=tx_balance",
       "+test=config",
-      "+test=counterexamples"
+      "+test=counterexamples",
+      "+test=reset_ports"
     ]
   },
   "spec": "doc/spec.rst",

@@ -231,4 +231,18 @@ module async_fifo #(
     end
   end
 
+  // ==========================================================================
+  // Assertions
+  // ==========================================================================
+
+  // An entry changes only when it is written. One cleared while the read
+  // side is open can be taken by a pop in the middle of the clear.
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry_held
+    entry_held : assert property (
+      @(posedge wr_clk)
+      $past(rd_open) === 1'b1 && $past(push && wr_bin[ADDR_BITS-1:0] == ADDR_BITS'(entry)) !== 1'b1
+      |-> storage[entry] === $past(storage[entry]) && written[entry] === $past(written[entry])
+    ) else $error("FIFO entry %0d changed under the open read side", entry);
+  end
+
 endmodule

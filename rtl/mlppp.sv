@@ -897,4 +897,29 @@ module mlppp #(
   // Chains are stitched in the layout flow, which rewires these outputs
   assign scan_out = '0;
 
+  // --------------------------------------------------------------------------
+  // Assertions
+  // --------------------------------------------------------------------------
+
+  // No port takes a transfer from the edge at which the core domain enters
+  // reset until it has left it. clk_axil rises with clk_core, so on these
+  // two clocks a reset that falls at this very edge counts as well.
+  core_port_closed : assert property (
+    @(posedge clk_core) disable iff (scan_mode !== 1'b0)
+    core_rst_n[RESET_REGS] !== 1'b1 || u_core_reset.stable !== 1'b1
+    |-> !(tm_tx_tvalid === 1'b1 && tm_tx_tready === 1'b1)
+  ) else $error("tm_tx_ transfer while the core domain enters or is in reset");
+
+  axil_port_closed : assert property (
+    @(posedge clk_axil) disable iff (scan_mode !== 1'b0)
+    core_rst_n[RESET_REGS] !== 1'b1 || u_core_reset.stable !== 1'b1
+    |-> !(axil_awvalid === 1'b1 && axil_awready === 1'b1) && !(axil_wvalid === 1'b1 && axil_wready === 1'b1)
+        && !(axil_arvalid === 1'b1 && axil_arready === 1'b1)
+  ) else $error("AXI4-Lite transfer while the core domain enters or is in reset");
+
+  fr_port_closed : assert property (
+    @(posedge clk_fr) disable iff (scan_mode !== 1'b0)
+    core_rst_n[RESET_REGS] !== 1'b1 |-> !(fr_rx_valid === 1'b1 && fr_rx_ready === 1'b1)
+  ) else $error("fr_rx_ transfer while the core domain is in reset");
+
 endmodule

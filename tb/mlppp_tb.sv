@@ -1453,7 +1453,8 @@ module mlppp_tb;
     read_link_count();
 
     if (!(test_name inside {"workload", "registers", "reset_core", "reset_axil", "reset_fr", "rx_loss",
-                            "rx_pool", "tx_drops", "tx_balance", "config", "counterexamples"})) begin
+                            "rx_pool", "tx_drops", "tx_balance", "config", "counterexamples",
+                            "reset_ports"})) begin
       fail($sformatf("unknown test %s", test_name));
       test_done = 1'b1;
     end
@@ -1484,6 +1485,7 @@ module mlppp_tb;
   initial begin @(test_start); if (test_name == "tx_balance")      begin test_tx_balance();      test_done = 1'b1; end end
   initial begin @(test_start); if (test_name == "config")          begin test_config();          test_done = 1'b1; end end
   initial begin @(test_start); if (test_name == "counterexamples") begin test_counterexamples(); test_done = 1'b1; end end
+  initial begin @(test_start); if (test_name == "reset_ports")     begin test_reset_ports();     test_done = 1'b1; end end
 
   initial begin
     longint limit_us;

@@ -539,6 +539,76 @@
   endtask
 
   // ==========================================================================
+  // Ports across core resets
+  // ==========================================================================
+
+  // fr_rx_valid is held high through fragments of 1,500 bytes and AXI4-Lite
+  // writes and reads go back to back while rst_core_n is pulsed for 70 to
+  // 400 ns at a random phase. The block's own assertions flag a transfer
+  // that a port takes from the edge at which the core domain enters reset
+  // until it has left it.
+  task automatic test_reset_ports();
+    bit          axil_stop;
+    bit          axil_running;
+    logic [31:0] bundle_reset_value;
+
+    bundle_reset_value = {7'h0, 9'(CHUNK_LIMIT_RESET), 2'h0, 14'(MRRU_RESET)};
+    for (int round = 0; round < 8; round++) begin
+      standard_map();
+      for (int k = 0; k < 3; k++)
+        far_send(round % 4, 1500, 1500);
+
+      // BUNDLE_CFG of bundle 15 rewritten with its reset value, read back at once
+      axil_stop = 1'b0;
+      axil_running = 1'b1;
+      fork
+        begin
+          logic [31:0] value;
+          while (!axil_stop)
+            write_read_together(bundle_address(15), bundle_reset_value, value);
+          axil_running = 1'b0;
+        end
+      join_none
+
+      // pulse at a random phase of both clocks
+      core_cycles(random_range(40, 90));
+      repeat (random_range(0, 63))
+        #(250ps);
+      rst_core_n = 1'b0;
+      forget_state();
+      for (int b = 0; b < BUNDLES; b++) begin
+        tm_rx_packets[b] = 0;
+        far_packets_sent[b] = 0;
+      end
+      far_links_from_shadow();
+      for (int b = 0; b < BUNDLES; b++)
+        far_links[b].delete();
+      for (int l = 0; l < link_count; l++)
+        far_links[l / 4].push_back(l);
+      repeat (random_range(280, 1600))
+        #(250ps);
+      rst_core_n = 1'b1;
+
+      axil_stop = 1'b1;
+      wait (!axil_running);
+      far_queue.delete();
+      wait (!far_busy);
+      core_cycles(200);
+    end
+
+    // traffic again
+    standard_map();
+    generator_sizes(64, 900, 64, 900, 128);
+    traffic_on(4);
+    start_generators();
+    core_cycles(2000);
+    stop_generators();
+    drain_all("core resets at random phases");
+    check_counters("core resets at random phases", 1'b0, 1'b0);
+    check_idle_state("core resets at random phases");
+  endtask
+
+  // ==========================================================================
   // AXI4-Lite reset alone
   // ==========================================================================
 
