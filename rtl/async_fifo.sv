@@ -27,7 +27,6 @@ module async_fifo #(
   localparam int FREE_BITS = $clog2(DEPTH + 1);
 
   logic [WIDTH-1:0]     storage [DEPTH];
-  logic [DEPTH-1:0]     written;
   logic                 wr_side_up;
   logic                 rd_side_up_sync;
   logic                 wr_open;
@@ -119,11 +118,11 @@ module async_fifo #(
     end
   end
 
-  // storage
-  logic wr_in_reset;
-
-  assign wr_in_reset = ~wr_rst_n;
-
+  // The storage has no reset. Either side's reset reaches the other side
+  // only through a synchronizer, so the read side can still pop for two or
+  // three of its edges after the write side has been reset, and it must
+  // then find the words intact. The read side never pops an entry that has
+  // not been written since both sides left reset.
   for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
     logic entry_write;
     logic entry_clk;
@@ -132,28 +131,15 @@ module async_fifo #(
 
     clock_gate u_gate (
       .clk         (wr_clk),
-      .enable      (entry_write | wr_in_reset),
+      .enable      (entry_write),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
 
-    always_ff @(posedge entry_clk or negedge wr_rst_n) begin
-      if (!wr_rst_n) begin
-        storage[entry] <= '0;
-      end else if (push && wr_bin[ADDR_BITS-1:0] == ADDR_BITS'(entry)) begin
+    always_ff @(posedge entry_clk) begin
+      if (entry_write) begin
         storage[entry] <= wr_data;
       end
-    end
-  end
-
-  // A write-side reset clears the storage two or three read cycles before the
-  // read side can know it. Each entry therefore carries a written flag, and a
-  // cleared entry is popped without being presented.
-  always_ff @(posedge wr_clk or negedge wr_rst_n) begin
-    if (!wr_rst_n) begin
-      written <= '0;
-    end else if (push) begin
-      written[wr_bin[ADDR_BITS-1:0]] <= 1'b1;
     end
   end
 
@@ -216,7 +202,7 @@ module async_fifo #(
       rd_bin  <= rd_bin_next;
       rd_gray <= rd_bin_next ^ (rd_bin_next >> 1);
       if (pop) begin
-        out_valid <= written[rd_bin[ADDR_BITS-1:0]];
+        out_valid <= 1'b1;
       end else if (rd_valid & rd_ready) begin
         out_valid <= 1'b0;
       end
@@ -241,7 +227,7 @@ module async_fifo #(
     entry_held : assert property (
       @(posedge wr_clk)
       $past(rd_open) === 1'b1 && $past(push && wr_bin[ADDR_BITS-1:0] == ADDR_BITS'(entry)) !== 1'b1
-      |-> storage[entry] === $past(storage[entry]) && written[entry] === $past(written[entry])
+      |-> storage[entry] === $past(storage[entry])
     ) else $error("FIFO entry %0d changed under the open read side", entry);
   end
 

@@ -6,6 +6,8 @@ module ctrl_axil (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        core_ready,
+  input  logic        core_open,
+  output logic        core_open_axil,
 
   input  logic [11:0] axil_awaddr,
   input  logic        axil_awvalid,
@@ -49,6 +51,9 @@ module ctrl_axil (
   logic        ar_full_next;
   logic        issue_write;
   logic        issue_read;
+  logic        aw_ready;
+  logic        w_ready;
+  logic        ar_ready;
 
   // No register has a field in write data bits 31:25 and 15:14, so only the
   // other bits are stored.
@@ -77,18 +82,30 @@ module ctrl_axil (
       aw_full      <= 1'b0;
       w_full       <= 1'b0;
       ar_full      <= 1'b0;
-      axil_awready <= 1'b0;
-      axil_wready  <= 1'b0;
-      axil_arready <= 1'b0;
+      aw_ready     <= 1'b0;
+      w_ready      <= 1'b0;
+      ar_ready     <= 1'b0;
     end else begin
       aw_full      <= aw_full_next;
       w_full       <= w_full_next;
       ar_full      <= ar_full_next;
-      axil_awready <= core_ready & ~aw_full_next;
-      axil_wready  <= core_ready & ~w_full_next;
-      axil_arready <= core_ready & ~ar_full_next;
+      aw_ready     <= core_ready & ~aw_full_next;
+      w_ready      <= core_ready & ~w_full_next;
+      ar_ready     <= core_ready & ~ar_full_next;
     end
   end
+
+  // core_open falls when the core domain sees its reset pin. The core domain
+  // enters reset only after core_open_axil has fallen, so no request is
+  // taken from the edge at which it does. The flop has no reset, so that an
+  // AXI4-Lite reset does not reach the core domain through it.
+  always_ff @(posedge clk) begin
+    core_open_axil <= core_open;
+  end
+
+  assign axil_awready = aw_ready & core_open_axil;
+  assign axil_wready  = w_ready & core_open_axil;
+  assign axil_arready = ar_ready & core_open_axil;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -108,14 +108,31 @@ module mlppp #(
   logic fifo_fr_rst_n;
   logic core_ready_axil;
   logic axil_ready_core;
+  logic core_ports_open;
+  logic core_open_fr;
+  logic core_open_axil;
 
-  // Own domain
+  // Own domain. The core reset waits until fr_rx_ready and the AXI4-Lite
+  // ready signals have closed, so that no port takes a transfer at or after
+  // the edge at which the domain is reset. core_open_axil is a timed path
+  // from clk_axil; core_open_fr crosses from clk_fr through two flops.
+  logic core_fr_meta;
+  logic core_fr_open;
+
+  always_ff @(posedge clk_core) begin
+    core_fr_meta <= core_open_fr;
+    core_fr_open <= core_fr_meta;
+  end
+
   reset_sync #(
-    .COPIES (CORE_RESETS)
+    .COPIES (CORE_RESETS),
+    .EARLY  (1'b1)
   ) u_core_reset (
     .clk       (clk_core),
     .rst_in_n  (rst_core_n),
     .scan_mode (scan_mode),
+    .hold      (core_fr_open | core_open_axil),
+    .early_n   (core_ports_open),
     .rst_out_n (core_rst_n)
   );
 
@@ -123,6 +140,8 @@ module mlppp #(
     .clk       (clk_axil),
     .rst_in_n  (rst_axil_n),
     .scan_mode (scan_mode),
+    .hold      (1'b0),
+    .early_n   (),
     .rst_out_n (axil_rst_n)
   );
 
@@ -130,6 +149,8 @@ module mlppp #(
     .clk       (clk_fr),
     .rst_in_n  (rst_fr_n),
     .scan_mode (scan_mode),
+    .hold      (1'b0),
+    .early_n   (),
     .rst_out_n (fr_rst_n)
   );
 
@@ -138,13 +159,19 @@ module mlppp #(
     .clk       (clk_core),
     .rst_in_n  (rst_fr_n),
     .scan_mode (scan_mode),
+    .hold      (1'b0),
+    .early_n   (),
     .rst_out_n (fr_seen_core_n)
   );
 
-  reset_sync u_core_reset_fr (
+  reset_sync #(
+    .EARLY (1'b1)
+  ) u_core_reset_fr (
     .clk       (clk_fr),
     .rst_in_n  (rst_core_n),
     .scan_mode (scan_mode),
+    .hold      (1'b0),
+    .early_n   (core_open_fr),
     .rst_out_n (core_seen_fr_n)
   );
 
@@ -152,6 +179,8 @@ module mlppp #(
     .clk       (clk_axil),
     .rst_in_n  (rst_core_n),
     .scan_mode (scan_mode),
+    .hold      (1'b0),
+    .early_n   (),
     .rst_out_n (core_ready_axil)
   );
 
@@ -159,6 +188,8 @@ module mlppp #(
     .clk       (clk_core),
     .rst_in_n  (rst_axil_n),
     .scan_mode (scan_mode),
+    .hold      (1'b0),
+    .early_n   (),
     .rst_out_n (axil_ready_core)
   );
 
@@ -225,6 +256,8 @@ module mlppp #(
     .clk            (clk_axil),
     .rst_n          (axil_rst_n),
     .core_ready     (core_ready_axil),
+    .core_open      (core_ports_open),
+    .core_open_axil (core_open_axil),
     .axil_awaddr    (axil_awaddr),
     .axil_awvalid   (axil_awvalid),
     .axil_awready   (axil_awready),
@@ -394,6 +427,7 @@ module mlppp #(
     .clk                       (clk_core),
     .rst_n                     (core_rst_n[RESET_TX_INGRESS]),
     .scan_en                   (scan_en),
+    .port_open                 (core_ports_open),
     .tm_tx_tdata               (tm_tx_tdata),
     .tm_tx_tkeep               (tm_tx_tkeep),
     .tm_tx_tlast               (tm_tx_tlast),
@@ -683,6 +717,7 @@ module mlppp #(
   rx_ingress u_rx_ingress (
     .clk           (clk_fr),
     .rst_n         (fr_rst_n),
+    .port_open     (core_open_fr),
     .fr_rx_data    (fr_rx_data),
     .fr_rx_keep    (fr_rx_keep),
     .fr_rx_sof     (fr_rx_sof),
@@ -906,13 +941,13 @@ module mlppp #(
   // two clocks a reset that falls at this very edge counts as well.
   core_port_closed : assert property (
     @(posedge clk_core) disable iff (scan_mode !== 1'b0)
-    core_rst_n[RESET_REGS] !== 1'b1 || u_core_reset.stable !== 1'b1
+    core_rst_n[RESET_REGS] !== 1'b1 || (core_ports_open | core_fr_open | core_open_axil) !== 1'b1
     |-> !(tm_tx_tvalid === 1'b1 && tm_tx_tready === 1'b1)
   ) else $error("tm_tx_ transfer while the core domain enters or is in reset");
 
   axil_port_closed : assert property (
     @(posedge clk_axil) disable iff (scan_mode !== 1'b0)
-    core_rst_n[RESET_REGS] !== 1'b1 || u_core_reset.stable !== 1'b1
+    core_rst_n[RESET_REGS] !== 1'b1 || (core_ports_open | core_fr_open | core_open_axil) !== 1'b1
     |-> !(axil_awvalid === 1'b1 && axil_awready === 1'b1) && !(axil_wvalid === 1'b1 && axil_wready === 1'b1)
         && !(axil_arvalid === 1'b1 && axil_arready === 1'b1)
   ) else $error("AXI4-Lite transfer while the core domain enters or is in reset");

@@ -3,11 +3,14 @@
 // ============================================================================
 
 module reset_sync #(
-  parameter int COPIES = 1
+  parameter int COPIES = 1,
+  parameter bit EARLY  = 1'b0
 ) (
   input  logic              clk,
   input  logic              rst_in_n,
   input  logic              scan_mode,
+  input  logic              hold,
+  output logic              early_n,
   output logic [COPIES-1:0] rst_out_n
 );
 
@@ -25,8 +28,10 @@ module reset_sync #(
 
   // One copy for each group of loads, placed beside it, so that the recovery
   // path from this stage is short. The copies all change at the same edge.
+  // While hold is high they do not fall, so that the ports in front of the
+  // domain can close first. Release does not wait for it.
   always_ff @(posedge clk) begin
-    copy <= {COPIES{stable}};
+    copy <= {COPIES{stable | hold}};
   end
 
   // The bypass is one kit multiplexer for each copy, so that synthesis can't
@@ -41,6 +46,19 @@ module reset_sync #(
       .S  (scan_mode),
       .X  (rst_out_n[i])
     );
+  end
+
+  // The second stage leads the copies by at least one edge. A port closes
+  // on it, so that it is closed before the logic behind it is reset.
+  if (EARLY) begin : g_early
+    sg13g2_mux2_1 u_bypass (
+      .A0 (stable),
+      .A1 (rst_in_n),
+      .S  (scan_mode),
+      .X  (early_n)
+    );
+  end else begin : g_no_early
+    assign early_n = 1'b1;
   end
 
 endmodule

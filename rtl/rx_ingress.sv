@@ -5,6 +5,7 @@
 module rx_ingress (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        port_open,
 
   input  logic [63:0] fr_rx_data,
   input  logic [7:0]  fr_rx_keep,
@@ -26,6 +27,7 @@ module rx_ingress (
   localparam logic [5:0] READY_FREE = 6'd4;
 
   logic        accept;
+  logic        free_ready;
   logic        beat_valid;
   logic [63:0] beat_data;
   logic [7:0]  beat_keep;
@@ -38,11 +40,15 @@ module rx_ingress (
   // ready from the free entries
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      fr_rx_ready <= 1'b0;
+      free_ready <= 1'b0;
     end else begin
-      fr_rx_ready <= fifo_wr_free >= READY_FREE;
+      free_ready <= fifo_wr_free >= READY_FREE;
     end
   end
+
+  // port_open is the core reset seen in this domain, one edge ahead of the
+  // FIFO reset. The core domain waits for it before it enters reset.
+  assign fr_rx_ready = free_ready & port_open;
 
   // port register
   always_ff @(posedge clk or negedge rst_n) begin

@@ -6,6 +6,7 @@ module tx_ingress (
   input  logic          clk,
   input  logic          rst_n,
   input  logic          scan_en,
+  input  logic          port_open,
 
   input  logic [63:0]   tm_tx_tdata,
   input  logic [7:0]    tm_tx_tkeep,
@@ -66,10 +67,14 @@ module tx_ingress (
   logic        spare_last;
   logic [3:0]  spare_user;
   logic        beat_take;
+  logic        ready;
+
+  // port_open falls at least one edge before the domain enters reset
+  assign tm_tx_tready = ready & port_open;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      tm_tx_tready <= 1'b0;
+      ready <= 1'b0;
       beat_valid <= 1'b0;
       beat_data <= '0;
       beat_keep <= '0;
@@ -88,7 +93,7 @@ module tx_ingress (
         beat_last <= spare_last;
         beat_user <= spare_user;
         spare_valid <= 1'b0;
-        tm_tx_tready <= 1'b1;
+        ready <= 1'b1;
       end
     end else if (beat_valid && !beat_take) begin
       // beat held, so a beat arriving now waits in the spare register
@@ -97,14 +102,14 @@ module tx_ingress (
       spare_keep <= tm_tx_tkeep;
       spare_last <= tm_tx_tlast;
       spare_user <= tm_tx_tuser;
-      tm_tx_tready <= ~(tm_tx_tvalid & tm_tx_tready);
+      ready <= ~(tm_tx_tvalid & tm_tx_tready);
     end else begin
       beat_valid <= tm_tx_tvalid & tm_tx_tready;
       beat_data <= tm_tx_tdata;
       beat_keep <= tm_tx_tkeep;
       beat_last <= tm_tx_tlast;
       beat_user <= tm_tx_tuser;
-      tm_tx_tready <= 1'b1;
+      ready <= 1'b1;
     end
   end
 

@@ -21,7 +21,7 @@ mkdir -p "$out_dir"
 # ------------------------------------------------------------------------------
 
 cp rtl/sync_bit.sv rtl/reset_sync.sv rtl/clock_gate.sv rtl/async_fifo.sv rtl/rx_ingress.sv "$out_dir/"
-cp $cases/mux_cell.sv $cases/gate_cell.sv $cases/rx_fifo_reset.sv $cases/rx_fifo_reset.sby "$out_dir/"
+cp $cases/mux_cell.sv $cases/gate_cell.sv $cases/reset_wrappers.sv $cases/rx_fifo_reset.sv $cases/rx_fifo_reset.sby "$out_dir/"
 mkdir -p "$out_dir/mutated/rtl"
 cp rtl/async_fifo.sv "$out_dir/mutated/rtl/"
 (cd "$out_dir/mutated" && patch -p1 --batch --forward --no-backup-if-mismatch < "$OLDPWD/$cases/rd_side_up.patch") \

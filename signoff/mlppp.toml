@@ -84,9 +84,14 @@ from = ["u_tx_fifo.wr_gray", "u_tx_fifo.rd_gray", "u_tx_fifo.wr_side_up", "u_tx_
 reason = "Gray pointers and side-up flags of the two asynchronous FIFOs, each bit into a two-flop synchronizer"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_core_reset_fr.stable"]
+reason = "core reset seen in the framer domain, into the two-flop synchronizer core_fr_meta and core_fr_open, which holds the core reset until fr_rx_ready has closed"
+
+[[crossing]]
 scheme = "qualified"
-from = ["u_tx_fifo.storage*", "u_tx_fifo.written*", "u_rx_fifo.storage*", "u_rx_fifo.written*"]
-reason = "FIFO words and their written flags, read only behind the synchronized write pointer"
+from = ["u_tx_fifo.storage*", "u_rx_fifo.storage*"]
+reason = "FIFO words, which no reset clears, written only ahead of the synchronized read pointer and read only behind the synchronized write pointer"
 
 [[crossing]]
 scheme = "reset"

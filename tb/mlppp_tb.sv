@@ -289,7 +289,7 @@ module mlppp_tb;
   logic axil_reset_at_axil;
   logic fr_reset_at_fr;
 
-  reset_window u_core_at_core (.clk(clk_core), .rst_n(rst_core_n), .enable(checks_on), .in_reset(core_reset_at_core));
+  reset_window #(.FALL_EDGES(8)) u_core_at_core (.clk(clk_core), .rst_n(rst_core_n), .enable(checks_on), .in_reset(core_reset_at_core));
   reset_window u_core_at_axil (.clk(clk_axil), .rst_n(rst_core_n), .enable(checks_on), .in_reset(core_reset_at_axil));
   reset_window u_core_at_fr   (.clk(clk_fr),   .rst_n(rst_core_n), .enable(checks_on), .in_reset(core_reset_at_fr));
   reset_window u_axil_at_axil (.clk(clk_axil), .rst_n(rst_axil_n), .enable(checks_on), .in_reset(axil_reset_at_axil));
@@ -1120,9 +1120,10 @@ module mlppp_tb;
 
   // The pins are pulsed high once before the reset proper, so that every
   // reset synchronizer output falls again even in a simulator that starts
-  // at zero instead of unknown.
+  // at zero instead of unknown. Each pin is first held low for longer than
+  // the shortest pulse that the specification allows.
   task automatic reset_all();
-    core_cycles(4);
+    core_cycles(10);
     #(1.1ns);
     rst_core_n = 1'b1;
     rst_axil_n = 1'b1;

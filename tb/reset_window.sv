@@ -2,9 +2,10 @@
 // reset_window.sv : clock edges at which a domain is surely in reset
 // ============================================================================
 
-// The design takes a reset three edges after the pin falls and leaves it
+// A domain takes a reset three edges after the pin falls and leaves it
 // three edges after the pin rises. A ready output whose flop follows the
 // FIFO's free count falls one edge later, so the fall allows one extra edge.
+// The core domain waits for fr_rx_ready to close and is given eight edges.
 module reset_window #(
   parameter int FALL_EDGES = 4,
   parameter int RISE_EDGES = 3

@@ -110,13 +110,24 @@ module rx_fifo_reset #(
 
   wire fr_rst_n;
   wire core_seen_fr_n;
+  wire core_open_fr;
   wire core_rst_n;
   wire fr_seen_core_n;
 
-  reset_sync u_fr_reset      (.clk (clk_fr),   .rst_in_n (rst_fr_n),   .scan_mode (1'b0), .rst_out_n (fr_rst_n));
-  reset_sync u_core_reset_fr (.clk (clk_fr),   .rst_in_n (rst_core_n), .scan_mode (1'b0), .rst_out_n (core_seen_fr_n));
-  reset_sync u_core_reset    (.clk (clk_core), .rst_in_n (rst_core_n), .scan_mode (1'b0), .rst_out_n (core_rst_n));
-  reset_sync u_fr_reset_core (.clk (clk_core), .rst_in_n (rst_fr_n),   .scan_mode (1'b0), .rst_out_n (fr_seen_core_n));
+  plain_reset_sync u_fr_reset (.clk (clk_fr), .rst_in_n (rst_fr_n), .rst_out_n (fr_rst_n));
+  early_reset_sync u_core_reset_fr (
+    .clk (clk_fr), .rst_in_n (rst_core_n), .early_n (core_open_fr), .rst_out_n (core_seen_fr_n)
+  );
+  reg core_fr_meta;
+  reg core_fr_open;
+
+  always @(posedge clk_core) begin
+    core_fr_meta <= core_open_fr;
+    core_fr_open <= core_fr_meta;
+  end
+
+  held_reset_sync u_core_reset (.clk (clk_core), .rst_in_n (rst_core_n), .hold (core_fr_open), .rst_out_n (core_rst_n));
+  plain_reset_sync u_fr_reset_core (.clk (clk_core), .rst_in_n (rst_fr_n), .rst_out_n (fr_seen_core_n));
 
   wire fifo_fr_rst_n   = fr_rst_n & core_seen_fr_n;
   wire fifo_core_rst_n = core_rst_n & fr_seen_core_n;
@@ -131,8 +142,10 @@ module rx_fifo_reset #(
   wire [5:0]  wr_free;
   wire        fr_rx_ready;
 
+  // The receive ports leave out their gate on the core reset (port_open),
+  // which would hide the FIFO handshake that this check is about.
   rx_ingress u_rx_ingress (
-    .clk (clk_fr), .rst_n (fr_rst_n),
+    .clk (clk_fr), .rst_n (fr_rst_n), .port_open (1'b1),
     .fr_rx_data (fr_rx_data), .fr_rx_keep (fr_rx_keep), .fr_rx_sof (fr_rx_sof), .fr_rx_eof (fr_rx_eof),
     .fr_rx_link (fr_rx_link), .fr_rx_valid (fr_rx_valid), .fr_rx_ready (fr_rx_ready),
     .fifo_wr_valid (wr_valid), .fifo_wr_ready (wr_ready), .fifo_wr_data (wr_data), .fifo_wr_free (wr_free)
@@ -152,7 +165,7 @@ module rx_fifo_reset #(
   wire        mutant_fr_rx_ready;
 
   rx_ingress u_mutant_ingress (
-    .clk (clk_fr), .rst_n (fr_rst_n),
+    .clk (clk_fr), .rst_n (fr_rst_n), .port_open (1'b1),
     .fr_rx_data (fr_rx_data), .fr_rx_keep (fr_rx_keep), .fr_rx_sof (fr_rx_sof), .fr_rx_eof (fr_rx_eof),
     .fr_rx_link (fr_rx_link), .fr_rx_valid (fr_rx_valid), .fr_rx_ready (mutant_fr_rx_ready),
     .fifo_wr_valid (mutant_wr_valid), .fifo_wr_ready (mutant_wr_ready), .fifo_wr_data (mutant_wr_data),
