@@ -85,7 +85,8 @@
       "+test=tx_balance",
       "+test=config",
       "+test=counterexamples",
-      "+test=reset_ports"
+      "+test=reset_ports",
+      "+test=rx_hunting"
     ]
   },
   "spec": "doc/spec.rst",

@@ -1827,3 +1827,76 @@
     for (int b = 0; b < BUNDLES; b++)
       check_rx_counters("every slot", b);
   endtask
+
+  // ==========================================================================
+  // Hunting bundle under the overflow and pool rules
+  // ==========================================================================
+
+  // Sequence 481 of bundle 0 is lost, 482 is a whole packet, and 483 on the
+  // second link lets the minimum rule step from 481 onto 482 at the bundle's
+  // next turn. A fragment that then needs a loss step on bundle 0 must wait
+  // while 482 is made running and sent. Its arrival after 483 is swept over
+  // 64 framer cycles, more than a 64-cycle turn of the core. Each case starts
+  // on a multiple of 32 core cycles, where the core and framer clocks line
+  // up, so that every case repeats the same timing but for the delay.
+  localparam int HUNT_HEAD  = 481;
+  localparam int HUNT_SWEEP = 64;
+
+  task automatic hunting_start();
+    while (core_cycle % 32 != 0)
+      @(posedge clk_core);
+    fresh_start();
+    map_links(0, 1, 2, 0);
+    set_bundle(0, 16383, 256);
+    run_at(0, HUNT_HEAD);
+  endtask
+
+  task automatic wait_far_sent();
+    while (far_queue.size() > 0 || far_busy)
+      @(posedge clk_fr);
+  endtask
+
+  task automatic test_rx_hunting();
+    string name;
+
+    // overflow rule: fragment 546 lies beyond the window until H passes 482
+    for (int delay = 0; delay < HUNT_SWEEP; delay++) begin
+      name = $sformatf("overflow, delay %0d", delay);
+      hunting_start();
+      far_one(0, HUNT_HEAD + 1, 1'b1, 1'b1, 64);
+      far_one(1, HUNT_HEAD + 2, 1'b1, 1'b1, 64);
+      wait_far_sent();
+      fr_cycles(delay);
+      far_one(1, HUNT_HEAD + 1 + WINDOW, 1'b1, 1'b1, 8);
+      wait_far_empty();
+      expect_model(name, 0, 3, 1, 0, 0);
+      finish_case(name, 0);
+    end
+
+    // Pool rule: one-byte fragments fill the pool, 63 chunks in bundle 0,
+    // which makes it the largest, and 193 in bundles 2 to 5. A fragment of
+    // bundle 1 then finds the pool empty.
+    for (int delay = 0; delay < HUNT_SWEEP; delay++) begin
+      name = $sformatf("pool, delay %0d", delay);
+      hunting_start();
+      set_link(6, 1'b1, 1, 0);
+      for (int b = 2; b < 6; b++) begin
+        set_link(b, 1'b1, b, 0);
+        for (int s = 0; s < (b == 5 ? 7 : 62); s++)
+          far_one(b, 100 * b + s, s == 0, 1'b0, 1);
+      end
+      far_one(0, HUNT_HEAD + 1, 1'b1, 1'b1, 1);
+      for (int s = HUNT_HEAD + 3; s < HUNT_HEAD + WINDOW; s++)
+        far_one(0, s, 1'b0, 1'b0, 1);
+      far_one(1, HUNT_HEAD + 2, 1'b1, 1'b1, 1);
+      wait_far_sent();
+      fr_cycles(delay);
+      far_one(6, 0, 1'b1, 1'b1, 8);
+      wait_far_empty();
+      expect_model(name, 0, 3, 1, 0, 0);
+      expect_model(name, 1, 1, 0, 0, 0);
+      finish_case(name, 0);
+      for (int b = 1; b < 6; b++)
+        check_rx_counters(name, b);
+    end
+  endtask
