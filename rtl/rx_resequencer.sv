@@ -298,9 +298,13 @@ module rx_resequencer #(
   logic [BUNDLES-1:0] busy;
   logic               any_busy;
 
+  // A hunting bundle with a fragment at H stays busy until the hunting step
+  // has taken it. That step ranks below the decisions, and a B fragment at H
+  // may start a complete head packet that a loss step must not discard.
   always_comb begin
     for (int bundle = 0; bundle < BUNDLES; bundle++) begin
-      busy[bundle] = complete_q[bundle] | pending[bundle] != 7'd0 | ~fresh[bundle];
+      busy[bundle] = complete_q[bundle] | pending[bundle] != 7'd0 | ~fresh[bundle]
+                   | (state[bundle] == HUNTING & head_valid_q[bundle]);
     end
   end
 
