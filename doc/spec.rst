@@ -456,7 +456,10 @@ buffer, and a hunting discard takes only such fragments.
 
 rx_resequencer applies at most one change to a bundle's window in a cycle, by
 fixed priority: the reassembler's head advance or discard first, then the
-parser's decision, then a loss step from the minimum rule. A parser decision
+parser's decision, then a loss step from the minimum rule. The hunting change
+comes last. Until it is made, rules 5 and 6 treat a bundle that is hunting with
+a fragment at H as one whose head packet is complete, and the minimum rule
+takes no step on it. A parser decision
 whose window state changed in the cycle it was read is made again from the new
 state, and a minimum loss step that loses its cycle is taken again as soon as G is
 confirmed unchanged. The link-by-link test of the minimum rule serves one
