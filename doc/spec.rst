@@ -124,16 +124,19 @@ bundle, start word, length) to tx_divider. There are 64 packet records. Each
 holds the bundle, the start word, the length, the number of its fragments that
 are queued but not yet read, and a flag that the packet has been cut.
 
-A packet whose length exceeds the bundle's MRRU, or the 14,336 bytes of the
-payload area, is discarded. Its beats are accepted up to tlast and the write
+A packet whose length exceeds the MRRU that its bundle has at the packet's
+first beat, or the 14,336 bytes of the payload area, is discarded. Its beats
+are accepted up to tlast and the write
 pointer returns to the packet's start. TX_DROP_SIZE counts it.
 
 Payload space returns in record order. A record is finished when it has been
 cut and its count of unread fragments is zero. The oldest record, once
 finished, returns its words to the ring and frees the record. tm_tx_tready is
 low while the ring has no free word, while no record is free at the last beat,
-and while the core domain is in reset. The ring's free words are readable in
-TX_PAYLOAD_FREE.
+and while the core domain is in reset. It is registered, so it falls up to two
+beats late, and those beats wait intact in the input registers (a beat register
+and a spare) until a word or a record is free. The ring's free words are
+readable in TX_PAYLOAD_FREE.
 
 Note that a slow link holds back the space of every newer packet until its own
 fragment has been read. This is the cost of in-order release, which keeps the
@@ -358,10 +361,13 @@ in TX_READ_LATENCY.
 ----------------------------
 
 The egress FIFO's core side is held in reset while rst_fr_n or rst_core_n is
-asserted. While it is, tx_fragmenter abandons the fragment in flight: it lets
-the reads already issued return, discards their data, and reports the fragment
-done so that its backlog, slot and record count are released. TX_DROP_RESET
-counts it. It then takes no new descriptor until the FIFO is out of reset.
+asserted. While it is, tx_fragmenter abandons the one or two fragments that it
+has not finished writing into the FIFO: it lets the reads already issued
+return, discards their data, and reports each fragment done so that its
+backlog, slot and record count are released. TX_DROP_RESET counts these
+fragments. Fragments already whole in the FIFO, which can include the one
+leaving on fr_tx_, are lost with it and stay counted in TX_FRAGMENTS only.
+tx_fragmenter then takes no new descriptor until the FIFO is out of reset.
 Descriptors remain queued and are sent after the reset, with their original
 sequence numbers.
 
@@ -383,9 +389,12 @@ the parser waits for a free chunk in mid-fragment, the pool rule applies.
 
 A fragment is dropped, with no other effect, when
 bytes 0 to 3 are not FF 03 00 3D, when its payload is empty or longer than
-2,047 bytes, or when a beat without sof arrives outside a fragment (RX_BAD_HEADER
-counts each). A fragment on a link that is not enabled is dropped and counted in
-RX_NO_LINK. Otherwise the link's bundle b is read from the link table and the
+2,047 bytes, or when a beat without sof arrives outside a fragment. RX_BAD_HEADER
+counts each such fragment, and a run of beats without sof outside a fragment
+once, up to its first beat with eof or the next beat with sof. A fragment on a
+link that is not enabled is dropped and counted in RX_NO_LINK, or in
+RX_BAD_HEADER alone if its format is bad as well.
+Otherwise the link's bundle b is read from the link table and the
 fragment goes to the window rules of section 4.2. RX_FRAGMENTS of b counts it.
 
 4.2 Window rules
@@ -412,7 +421,8 @@ For a fragment on link l of bundle b, with sequence s:
    is synchronized and the fragment is not late (rule 3), or if this fragment
    synchronizes b. A late fragment leaves the bit as it was. A late fragment therefore never makes its link look ahead.
 2. Unsynchronized: with B, H becomes s, the state becomes running, and the
-   fragment is stored. Without B, it is dropped (RX_DROP_ARRIVAL).
+   fragment is stored whatever CHUNK_LIMIT (rule 4 does not apply). Without B,
+   it is dropped (RX_DROP_ARRIVAL).
 3. Hunting or running, with ``d = (s - H) mod 2**24``:
 
    - d at or above 2**23 (late): dropped (RX_DROP_ARRIVAL).
@@ -430,18 +440,26 @@ For a fragment on link l of bundle b, with sequence s:
    number among equals) takes one loss step and the fragment is evaluated again.
 
 A waiting fragment stalls rx_parser. The receive FIFO then fills and
-fr_rx_ready falls, which is the only way the receive path pushes back on the
-framer.
+fr_rx_ready falls. rx_parser hands the resequencer one fragment at a time, at
+most one every three core cycles, and each decision that is made again (below)
+adds two cycles. Back-to-back fragments of 1 to 8 payload bytes (two beats, one
+every 2.56 core cycles at the full framer rate) therefore push back as well, and
+so does the discard that follows a bundle's first link (section 4.4).
 
 A loss step on b discards the fragment in slot H, if there is one (its chunks
 return to the pool and RX_DISCARD counts it), or else counts sequence H in
 RX_LOST. H then moves on by one and the state becomes hunting. In the hunting
 state, a fragment at H without B is discarded and H moves on, and a fragment at H
-with B makes the state running.
+with B makes the state running. A hunting bundle discards at most one fragment
+every five core cycles, because each discard waits for a new search of its
+window, and discarded fragments of all bundles return their chunks at most one
+every six core cycles.
 
 The bundle minimum M is the serial minimum of the latest sequences of b's
-enabled links. It is defined only when b is hunting or running and every enabled
-link of b has its valid bit set. A link's valid bit is cleared whenever H passes
+enabled links. It is defined only when b is hunting or running, has at least one
+enabled link, and every enabled link of b has its valid bit set, so a bundle
+with no enabled link takes no loss step by this rule.
+A link's valid bit is cleared whenever H passes
 its latest sequence, so that a silent link's old value can never wrap round and
 appear to lead. Let G be the first empty slot at or after H. While G precedes M, and b's head
 packet is neither complete nor being sent, b takes loss steps: every link has passed G, so that fragment can no longer arrive, and
@@ -481,7 +499,13 @@ bundle of the last packet taken, in the order b + 1, b + 2, ..., 15, 0, ..., b,
 that has a complete packet waiting. While a bundle's packet is still being
 read, the bundle's next packet may be passed over even if it is complete. After
 a core reset the round starts at bundle 0. Packets leave tm_rx_ in the order in
-which they are taken. rx_reassembler adds up the fragments' lengths of each
+which they are taken. rx_reassembler goes on taking packets while tm_rx_tready
+is low, until its queues are full, so it can take up to 23 packets ahead of
+tm_rx_: 16 in the port register and the output queue, 4 in the queue of
+fragment records, 2 waiting for their records and 1 being summed. The bound is
+reached with packets of one fragment of up to 8 bytes. While the queues have
+room, packets are taken as they complete, so the round robin orders only the
+packets not yet taken. rx_reassembler adds up the fragments' lengths of each
 packet first. If the total exceeds the bundle's MRRU, the packet is discarded
 and RX_DROP_MRRU counts it. Otherwise the packet is sent on tm_rx_ with
 tm_rx_tuser set to the bundle, its fragments' bytes concatenated with no gap by
@@ -505,7 +529,14 @@ and state, and the minimum rule waits until the new link has a valid latest
 sequence, so fragments in transit on a slower link are not declared lost. If the
 link is b's first, b becomes unsynchronized and every fragment that it still
 holds is discarded (RX_DISCARD), after any packet of b being sent on tm_rx_ has
-ended. When a link leaves b (disabled, or moved away), its valid bit is cleared
+ended. The discard clears the 64 slots of b one at a time, in two core cycles
+each, so it takes 128 core cycles (1 us), and longer when b holds many
+fragments. Bundles whose first link is added are cleared one after another.
+Their fragments wait meanwhile, and the receive FIFO fills behind them. During
+a clear, decisions for other bundles are taken only in alternate cycles, at
+most one fragment every four core cycles. Sixteen first links written back to
+back can hold the receive path for 16 us or more. When a link leaves b
+(disabled, or moved away), its valid bit is cleared
 and b keeps its state.
 
 A core reset makes every bundle unsynchronized, clears every valid bit and
@@ -519,7 +550,15 @@ chunks, and k is at most 64 because the window holds 64 fragments. Software
 sets CHUNK_LIMIT of a bundle to at least ``ceil(MRRU / 64) + k - 1`` for the
 largest fragment count that it must accept. For peers whose fragments, but the
 last, carry at least 64 bytes, k is at most ``ceil(MRRU / 64)``, so
-``2 * ceil(MRRU / 64) - 1`` is enough (47 for an MRRU of 1,500). A packet that needs more than
+``2 * ceil(MRRU / 64) - 1`` is enough for one packet (47 for an MRRU of 1,500).
+While the slowest link lags, the bundle also holds the fragments of the
+packets that the faster links deliver meanwhile, and the limit must hold their
+chunks too. For links that lag by up to j packets,
+``(j + 1) * (ceil(MRRU / 64) + k - 1)`` is enough, which is
+``(j + 1) * (2 * ceil(MRRU / 64) - 1)`` for the peers above (94 for an MRRU of
+1,500 and j = 1). The reset value of 64 therefore covers one packet at the
+reset MRRU of 1,500 for those peers, and a lag of one packet when k is at most
+9 (fragments, but the last, of at least 167 bytes). A packet that needs more than
 the limit is lost by the overflow rule. The sum of the limits may exceed 256,
 because the pool rule keeps the pool from locking up.
 
@@ -612,12 +651,19 @@ The resets act as follows.
        that it holds, so the framer can see a fragment end without fr_tx_eof,
        and must drop a fragment whose fr_tx_eof does not come before the next
        fr_tx_sof.
+       AXI4-Stream has no start marker, so a core reset ends a packet on tm_rx_
+       without tm_rx_tlast, and tx_ingress takes the rest of a tm_tx_ packet as a
+       new packet. The traffic manager must therefore be reset with rst_core_n,
+       or abandon the packet in progress on both tm_ ports at a core reset and
+       start tm_tx_ again at a packet boundary.
    * - rst_axil_n
      - Clears ctrl_axil. A request in progress is abandoned before the core
        domain acts on it, or completes whole. No register is written in part.
    * - rst_fr_n
      - Clears tx_egress and rx_ingress and resets both FIFOs on both sides. The
-       fragment being sent is dropped and counted (section 3.7). Fragments in
+       fragments that tx_fragmenter has not finished writing into the egress FIFO
+       are dropped and counted in TX_DROP_RESET, and those already whole in it
+       are lost (section 3.7). Fragments in
        the receive FIFO are lost, and the resequencer treats them as lost
        fragments. fr_tx_valid and fr_rx_ready are low until both sides of each
        FIFO are out of reset.
