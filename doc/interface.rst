@@ -152,8 +152,8 @@ zero.
      - 6:0 LINKS, 12:8 bundles (16)
    * - 0x008
      - TX_READ_LATENCY
-     - RO, write clears
-     - 7:0 largest transmit buffer read latency in core cycles since reset or the last write
+     - RO, a write with wstrb[0] set clears
+     - 7:0 largest transmit buffer read latency in core cycles since reset or the last clearing write
    * - 0x00C
      - TX_PAYLOAD_FREE
      - RO
@@ -198,7 +198,7 @@ a core reset.
      - Counts
    * - 0
      - TX_PACKETS
-     - Packets accepted whole on tm_tx_
+     - Packets accepted whole on tm_tx_ and given a record (those of TX_DROP_NOLINK included, those of TX_DROP_SIZE not)
    * - 1
      - TX_FRAGMENTS
      - Fragments written whole into the egress FIFO
@@ -210,7 +210,7 @@ a core reset.
      - Packets dropped for want of an active link
    * - 4
      - TX_DROP_RESET
-     - Fragments dropped by a framer reset
+     - Fragments that a framer reset cuts short before they are whole in the egress FIFO
    * - 5
      - RX_FRAGMENTS
      - Fragments with a good header on an enabled link
@@ -231,7 +231,8 @@ a core reset.
      - Packets over the MRRU on receive
 
 CHUNK_LIMIT values above 256 are written as 256. MRRU values below 64 are
-written as 64.
+written as 64. The clamps apply to each field after the strobed bytes are
+merged with the register's value.
 
 3. Order where requests meet
 ============================
@@ -244,7 +245,7 @@ written as 64.
    * - AXI4-Lite write and read pending together
      - The write is performed first, so a read of the same address returns the new value
    * - AW before W, or W before AW
-     - Either order; the write is performed once both have arrived
+     - Either order. The write is pending once both have arrived, so a read that arrives between them is served first and returns the old value
    * - Counter event and counter read in the same cycle
      - The read returns the value before the event, and every read taken in a later cycle includes it
    * - Two events on one counter in one cycle
