@@ -142,10 +142,8 @@ module rx_fifo_reset #(
   wire [5:0]  wr_free;
   wire        fr_rx_ready;
 
-  // The receive ports leave out their gate on the core reset (port_open),
-  // which would hide the FIFO handshake that this check is about.
   rx_ingress u_rx_ingress (
-    .clk (clk_fr), .rst_n (fr_rst_n), .port_open (1'b1),
+    .clk (clk_fr), .rst_n (fr_rst_n), .port_open (core_open_fr),
     .fr_rx_data (fr_rx_data), .fr_rx_keep (fr_rx_keep), .fr_rx_sof (fr_rx_sof), .fr_rx_eof (fr_rx_eof),
     .fr_rx_link (fr_rx_link), .fr_rx_valid (fr_rx_valid), .fr_rx_ready (fr_rx_ready),
     .fifo_wr_valid (wr_valid), .fifo_wr_ready (wr_ready), .fifo_wr_data (wr_data), .fifo_wr_free (wr_free)
@@ -165,7 +163,7 @@ module rx_fifo_reset #(
   wire        mutant_fr_rx_ready;
 
   rx_ingress u_mutant_ingress (
-    .clk (clk_fr), .rst_n (fr_rst_n), .port_open (1'b1),
+    .clk (clk_fr), .rst_n (fr_rst_n), .port_open (core_open_fr),
     .fr_rx_data (fr_rx_data), .fr_rx_keep (fr_rx_keep), .fr_rx_sof (fr_rx_sof), .fr_rx_eof (fr_rx_eof),
     .fr_rx_link (fr_rx_link), .fr_rx_valid (fr_rx_valid), .fr_rx_ready (mutant_fr_rx_ready),
     .fifo_wr_valid (mutant_wr_valid), .fifo_wr_ready (mutant_wr_ready), .fifo_wr_data (mutant_wr_data),
