@@ -276,18 +276,21 @@ equiv: $(EQUIV_PROOF)
 # The hand-off netlist against the synthesis netlist
 equiv-layout: $(EQUIV_LAYOUT_PROOF)
 
-# The synthesis netlist against the RTL of release 1.1, with both test inputs
-# low. The clock gates of release 1.2 stand for the load enables of release
-# 1.1, so this proves that gating kept the function.
+# The synthesis netlist against the RTL of release 1.1 with the repairs of
+# release 1.3 applied, both test inputs low. The clock gates stand for the
+# load enables of release 1.1, so this proves that gating kept the function
+# and that the repairs are the only other change.
 RELEASE_BASE      := f5a647a
+RELEASE_REPAIRS   := tests/cases/equiv/repairs_on_1.1.patch
 RELEASE_RTL       := $(CHECK_DIR)/release_rtl
 EQUIV_RELEASE_DIR := $(CHECK_DIR)/equiv_release
 
 equiv-release: $(EQUIV_RELEASE_DIR)/proved
 
-$(RELEASE_RTL)/files.f: $(DESIGN_JSON)
+$(RELEASE_RTL)/files.f: $(DESIGN_JSON) $(RELEASE_REPAIRS)
 	@rm -rf $(RELEASE_RTL) && mkdir -p $(RELEASE_RTL)
 	git archive $(RELEASE_BASE) rtl | tar -x -C $(RELEASE_RTL)
+	cd $(RELEASE_RTL) && patch -p1 --batch --forward --no-backup-if-mismatch < $(CURDIR)/$(RELEASE_REPAIRS) > patch.log
 	for file in $(RTL_FILES); do test -s $(RELEASE_RTL)/$$file || exit 1; echo $(abspath $(RELEASE_RTL))/$$file; done > $@
 
 $(EQUIV_RELEASE_DIR)/proved: $(SYNTH_DIR)/synth.v $(RELEASE_RTL)/files.f $(RTL_FILES) tools/equiv.sh tools/equiv_release.yaml.in
@@ -297,7 +300,7 @@ $(EQUIV_RELEASE_DIR)/proved: $(SYNTH_DIR)/synth.v $(RELEASE_RTL)/files.f $(RTL_F
 	@cat $@.time
 	touch $@
 
-# The release check must find an operator of the release 1.1 RTL changed.
+# The release check must find an operator of its reference RTL changed.
 test-equiv-release: $(SYNTH_DIR)/synth.v $(RELEASE_RTL)/files.f
 	@mkdir -p $(EQUIV_CASES)
 	python3 tests/cases/equiv/swap_operator.py --file $(abspath $(RELEASE_RTL))/rtl/tx_egress.sv $(RELEASE_RTL)/files.f $(EQUIV_CASES)/release
