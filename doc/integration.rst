@@ -339,10 +339,14 @@ least 0.05 ns of the smallest hold slack in reserve.
 Each reset pin (rst_core_n, rst_axil_n, rst_fr_n) may be asserted and
 released with no relation to any clock, because it is synchronized into
 every domain that it clears. The clock of a domain must run while its reset
-is asserted. Each reset pin must stay low for at least four cycles of the
-slowest clock that it reaches, 62.5 ns for rst_core_n and rst_axil_n and
-40 ns for rst_fr_n. The reset of a domain takes effect three cycles of its
-clock after the pin falls and ends three cycles after the pin rises. A core
+is asserted, and clk_axil and clk_fr must also run while rst_core_n is low.
+Each reset pin must stay low for at least four cycles of the slowest clock
+that it reaches, 62.5 ns for rst_core_n and rst_axil_n and 40 ns for
+rst_fr_n. The reset of a domain takes effect three cycles of its clock after
+the pin falls and ends three cycles after the pin rises, but the core domain
+enters reset only after tm_tx_tready, the AXI4-Lite ready signals and
+fr_rx_ready have fallen, four to eight core cycles (at most 61.3 ns) after
+the pin falls. A core
 reset alone can cut the fragment that is leaving on ``fr_tx_``, so the framer
 must drop a fragment whose fr_tx_eof does not come before the next
 fr_tx_sof.

@@ -626,13 +626,26 @@ Each of rst_core_n, rst_axil_n and rst_fr_n is synchronized into every domain
 whose flops it clears, for assertion as well as release, by ``reset_sync``. Every
 flop of a domain is therefore cleared at one clock edge, which static timing
 checks, and a reset never clears a flop while the logic that samples it is
-running in another domain. The reset of a domain takes effect three cycles of its
-clock after the pin falls, and ends three cycles after the pin rises. The third
-stage of the core reset synchronizer is a set of copies, one beside each unit,
-that all change at the same edge, so that the recovery and removal paths to the
-unit's flops stay short. The clock of
-a domain must run while its reset is asserted, and each reset pin must stay low
-for at least four cycles of the slowest clock that it reaches (62.5 ns for
+running in another domain. The words of the two FIFOs have no reset for this
+reason, because the other side can pop them for two or three of its edges after
+the writing side is reset. The reset of a domain takes effect three cycles of
+its clock after the pin falls, and ends three cycles after the pin rises. The
+third stage of the core reset synchronizer is a set of copies, one beside each
+unit, that all change at the same edge, so that the recovery and removal paths
+to the unit's flops stay short.
+
+The core domain enters reset only once its ports have closed, so that no port
+takes a transfer at or after that edge. tm_tx_tready falls at the second core
+edge after the pin falls, the AXI4-Lite ready signals at the next clk_axil edge,
+and fr_rx_ready at the second clk_fr edge. The copies of the core reset fall at
+the first core edge that finds both of the last two closed, the framer side
+through a two-flop synchronizer. The core domain therefore enters reset four to
+eight core cycles after the pin falls (at most 61.3 ns). It leaves reset three
+cycles after the pin rises, as the other domains do.
+
+The clock of a domain must run while its reset is asserted, and clk_axil and
+clk_fr must also run while rst_core_n is low. Each reset pin must stay low for
+at least four cycles of the slowest clock that it reaches (62.5 ns for
 rst_core_n and rst_axil_n, 40 ns for rst_fr_n). A shorter pulse can be seen by
 one side of a FIFO and missed by the other.
 
@@ -646,8 +659,8 @@ The resets act as follows.
    * - rst_core_n
      - Clears every core register, the link table, the counters and both
        buffers' state. Both FIFOs are reset on both sides. tm_tx_tready,
-       fr_rx_ready and the AXI4-Lite ready signals are low until the core
-       domain is out of reset. tx_egress still passes the one or two beats
+       fr_rx_ready and the AXI4-Lite ready signals fall before the core domain
+       enters reset and stay low until it is out of reset. tx_egress still passes the one or two beats
        that it holds, so the framer can see a fragment end without fr_tx_eof,
        and must drop a fragment whose fr_tx_eof does not come before the next
        fr_tx_sof.
