@@ -85,7 +85,6 @@
       "+test=tx_balance",
       "+test=config",
       "+test=counterexamples",
-      "+test=reset_ports",
       "+test=rx_hunting"
     ]
   },

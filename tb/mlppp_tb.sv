@@ -1477,7 +1477,7 @@ module mlppp_tb;
   // takes minutes to compile.
   initial begin @(test_start); if (test_name == "workload")        begin test_workload();        test_done = 1'b1; end end
   initial begin @(test_start); if (test_name == "registers")       begin test_registers();       test_done = 1'b1; end end
-  initial begin @(test_start); if (test_name == "reset_core")      begin test_reset_core();      test_done = 1'b1; end end
+  initial begin @(test_start); if (test_name == "reset_core")      begin test_reset_core(); test_reset_ports(); test_done = 1'b1; end end
   initial begin @(test_start); if (test_name == "reset_axil")      begin test_reset_axil();      test_done = 1'b1; end end
   initial begin @(test_start); if (test_name == "reset_fr")        begin test_reset_fr();        test_done = 1'b1; end end
   initial begin @(test_start); if (test_name == "rx_loss")         begin test_rx_loss();         test_done = 1'b1; end end

@@ -546,10 +546,13 @@
   // writes and reads go back to back while rst_core_n is pulsed for 70 to
   // 400 ns at a random phase. The block's own assertions flag a transfer
   // that a port takes from the edge at which the core domain enters reset
-  // until it has left it.
+  // until it has left it. The reset_core run goes on with these rounds.
+  // Module-level, because a wait on a local of an automatic task is not
+  // kept by every simulator.
+  bit ports_axil_stop;
+  bit ports_axil_running;
+
   task automatic test_reset_ports();
-    bit          axil_stop;
-    bit          axil_running;
     logic [31:0] bundle_reset_value;
 
     bundle_reset_value = {7'h0, 9'(CHUNK_LIMIT_RESET), 2'h0, 14'(MRRU_RESET)};
@@ -559,14 +562,14 @@
         far_send(round % 4, 1500, 1500);
 
       // BUNDLE_CFG of bundle 15 rewritten with its reset value, read back at once
-      axil_stop = 1'b0;
-      axil_running = 1'b1;
+      ports_axil_stop = 1'b0;
+      ports_axil_running = 1'b1;
       fork
         begin
           logic [31:0] value;
-          while (!axil_stop)
+          while (!ports_axil_stop)
             write_read_together(bundle_address(15), bundle_reset_value, value);
-          axil_running = 1'b0;
+          ports_axil_running = 1'b0;
         end
       join_none
 
@@ -589,8 +592,8 @@
         #(250ps);
       rst_core_n = 1'b1;
 
-      axil_stop = 1'b1;
-      wait (!axil_running);
+      ports_axil_stop = 1'b1;
+      wait (!ports_axil_running);
       far_queue.delete();
       wait (!far_busy);
       core_cycles(200);
