@@ -315,7 +315,18 @@ if {[info exists ::env(LEADS_FILE)] && $::env(LEADS_FILE) ne "" && [info exists 
   set plan {}
   dict for {macro flops} $groups {
     set highest [tcl::mathfunc::max {*}[dict values $flops]]
-    set target [expr {max($earliest_pin, $highest - $most + 2 * $tolerance)}]
+    set lowest [tcl::mathfunc::min {*}[dict values $flops]]
+
+    # Where the flops' spread leaves a window for the pin, it goes to the
+    # window's middle, which keeps a margin at both ends of the range
+    # without pads. Otherwise it leads the latest flop by the top of the
+    # range less two tolerances, and the early flops get pads.
+    if {$lowest - $least > $highest - $most} {
+      set target [expr {($lowest - $least + $highest - $most) / 2.0}]
+    } else {
+      set target [expr {$highest - $most + 2 * $tolerance}]
+    }
+    set target [expr {max($earliest_pin, $target)}]
     set floor [expr {$target + $least + $::cts(leaf_pad_margin)}]
     set ceiling [expr {$target + $most - $::cts(leaf_pad_margin)}]
     dict for {pin time} $flops {
