@@ -886,6 +886,16 @@
     wait_far_empty();
     wait_rx_drained(50000, "format drops");
     tm_rx_ready_percent = 100;
+
+    // One packet of 8 bytes at a time, with nothing behind it, through each
+    // entry of the tm_rx_ output queue. An entry that waits for more words
+    // than the packet has would hold it for good.
+    for (int k = 0; k < 16; k++) begin
+      far_pieces(1, '{8}, -1);
+      wait_far_empty();
+      wait_rx_drained(640, $sformatf("packet of 8 bytes alone, %0d of 16", k + 1));
+    end
+
     core_cycles(200);
     check_counters("receive loss", 1'b0, 1'b0);
     check_idle_state("receive loss");
