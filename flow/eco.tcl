@@ -35,6 +35,15 @@ set setup_margin 0.3
 # 0.09 ns.
 set hold_margin [expr {$eco_to eq "9_eco" ? 0.16 : $::cts(hold_margin)}]
 
+# Sign-off's extraction reads the clk_core registers later than the flow's,
+# which left the hold of the paths from clk_axil into clk_core at 0.134 ns at
+# the fast corner on the layout of the repaired RTL. The last repair gives
+# them 0.1 ns more, so that clk_axil may lead clk_core by 0.1 ns at the pins
+# with 0.05 ns of hold slack in reserve.
+if {$eco_to eq "9_eco"} {
+  set_clock_uncertainty -hold 0.15 -from [get_clocks clk_axil] -to [get_clocks clk_core]
+}
+
 # Fillers make way for the new cells and come back after the reroute.
 remove_fillers
 extract_by_corner $rules $eco_from
@@ -45,7 +54,10 @@ repair_timing -hold -hold_margin $hold_margin
 # The first stages of the synchronizers from clk_fr into clk_core get a delay
 # cell each in the last repair. In shift mode both pins take the scan clock,
 # and the flow's extraction reads these holds more than 0.09 ns above
-# sign-off's, which left them at +0.067 ns at the fast corner.
+# sign-off's, which left them at +0.067 ns at the fast corner. The smallest
+# delay cell left +0.133 ns on the layout of the repaired RTL, short of the
+# 0.15 ns that a 0.1 ns lead of clk_fr with 0.05 ns in reserve needs, so the
+# cell is the next larger one.
 if {$eco_to eq "9_eco"} {
   set crossing_stages {
     u_tx_fifo.g_rd_gray_sync*.u_sync.meta* u_tx_fifo.u_rd_side_up_sync.meta*
@@ -56,7 +68,7 @@ if {$eco_to eq "9_eco"} {
     set name [string map {\\ ""} [$inst getName]]
     foreach pattern $crossing_stages {
       if {[string match $pattern $name]} {
-        insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins [get_pins $name/D] \
+        insert_buffer -buffer_cell sg13g2_dlygate4sd2_1 -load_pins [get_pins $name/D] \
           -buffer_name crossing_delay -net_name crossing_delay
         incr delayed
       }
