@@ -130,15 +130,18 @@ the flow run that covers the finding.
      - With tm_rx_ held back, a fragment beyond the window declared a
        complete head packet lost.
      - The overflow rule waits while the head packet is complete or being
-       sent, and fr_rx_ready falls instead.
-     - rx_pool, counterexamples (RC-b), receive models
+       sent, and fr_rx_ready falls instead. Rules 5 and 6 also wait on a
+       hunting bundle with a fragment at H until the hunting change is made.
+     - rx_pool, rx_hunting, counterexamples (RC-b), receive models
    * - S3
      - medium
      - An asynchronous reset assertion cleared flops in mid-capture by
        another domain.
      - Reset assertion is synchronized too, in every domain that a reset
-       reaches.
-     - reset_axil, reset_fr
+       reaches. The FIFO words have no reset, and the core domain enters
+       reset only after its ports have closed.
+     - reset_core, reset_axil, reset_fr, with the block's assertions on
+       FIFO entries and on port transfers
    * - S4
      - medium
      - Links not yet heard from were left out of the minimum, so a fragment

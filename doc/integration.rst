@@ -108,10 +108,11 @@ at every crossing with a pin of the same net.
 The power below was computed by sign-off on the testbench's sustained
 workload (test workload, 832 us of simulated time) in functional mode at the
 slow corner. The activity comes from a simulation without cell delays, so
-glitch power is not included. The figures are those of the release 1.2
-layout before its last 14 delay cells (run 12, the sign-off run that recorded
-the release figures, at commit fc275d3), against 153.7 mW for release 1.1.
-The delay cells stand on 14 data nets and add no clock load.
+glitch power is not included. The figures are those of the release 1.3
+layout (run 13, the sign-off run that recorded the release figures, at
+commit efa183c), split by cell from its power of each instance (the clock
+tree holds the clock buffers, the clock gates and the delay pads of the
+SRAM clocks). Release 1.2 drew 89.0 mW and release 1.1 153.7 mW.
 
 .. list-table:: Power at the slow corner on the workload
    :header-rows: 1
@@ -119,37 +120,36 @@ The delay cells stand on 14 data nets and add no clock load.
    * - Part
      - Power (mW)
    * - Sequential cells
-     - 41.1
+     - 40.9
    * - Clock tree
-     - 27.4
+     - 27.8
    * - SRAMs
      - 10.6
    * - Combinational cells
-     - 9.9
-   * - Total (internal 66.3, switching 22.5, leakage 0.2)
-     - 89.0
+     - 10.4
+   * - Total (internal 66.2, switching 23.1, leakage 0.2)
+     - 89.6
 
 The limit on static drop is 3% of the supply on each rail at the slow corner
 (32.4 mV at 1.08 V), and it is shared between the block and the chip's grid,
 because their drops add. The block's own drop was computed with the chip's
 grid modelled as in the specification, section 7, and every crossing held at
 the supply. The chip's share is the rest of the limit, as the table shows.
-The drop of release 1.2 is slightly above that of release 1.1 (1.89 mV and
-1.55 mV) although its power is lower. The worst point of both rails lies
-near (2,600, 1,950) um, beside a buffer of the clk_core trunk.
+The worst point of both rails lies near (2,600, 1,630) um, in the clk_core
+tree beside the SRAM columns.
 
-.. list-table:: Static drop at the slow corner (run 12, make release at 6590978)
+.. list-table:: Static drop at the slow corner (run 13, at commit efa183c)
    :header-rows: 1
 
    * - Rail
      - Block
      - Left to the chip
    * - VDD
-     - 2.02 mV (0.19%)
-     - 30.4 mV (2.81%)
+     - 1.68 mV (0.16%)
+     - 30.7 mV (2.84%)
    * - VSS
-     - 1.86 mV (0.17%)
-     - 30.5 mV (2.83%)
+     - 1.83 mV (0.17%)
+     - 30.6 mV (2.83%)
 
 The chip must therefore lose at most 30 mV on either rail between its supply
 and the crossings over the block. A strap of the model fed at both the east
@@ -166,8 +166,8 @@ The block has a clock tree of its own behind each clock pin. The insertion
 delay below runs from the pin to the clock pins of the block's registers,
 midway between the early and the late arrival of the 5% derates. Clock gates
 are part of the tree, and the SRAM clock pins, which lead on purpose, are not
-counted. The figures were read by ``make paths`` on the release 1.2 layout
-(run 12), with the sign-off's extraction of that layout. Their means equal
+counted. The figures were read by ``make paths`` on the release 1.3 layout
+(run 13), with the sign-off's extraction of that layout. Their means equal
 the clock arrivals that sign-off reports to within 1 ps.
 
 .. list-table:: Insertion delay from the clock pin to the registers (ns)
@@ -179,26 +179,26 @@ the clock arrivals that sign-off reports to within 1 ps.
      - Typical, min / mean / max
      - Fast, min / mean / max
    * - clk_core
-     - 27,107
-     - 2.729 / 2.861 / 2.990
-     - 1.767 / 1.862 / 1.947
-     - 1.233 / 1.297 / 1.355
+     - 27,077
+     - 2.653 / 2.815 / 2.925
+     - 1.734 / 1.838 / 1.908
+     - 1.213 / 1.282 / 1.332
    * - clk_axil
-     - 95
-     - 2.888 / 2.902 / 2.911
-     - 1.859 / 1.864 / 1.868
-     - 1.285 / 1.288 / 1.291
+     - 96
+     - 2.767 / 2.772 / 2.777
+     - 1.768 / 1.773 / 1.777
+     - 1.226 / 1.231 / 1.234
    * - clk_fr
-     - 3,061
-     - 2.742 / 2.874 / 2.949
-     - 1.773 / 1.847 / 1.916
-     - 1.222 / 1.266 / 1.328
+     - 3,029
+     - 2.647 / 2.776 / 2.883
+     - 1.695 / 1.773 / 1.856
+     - 1.164 / 1.209 / 1.273
 
 The chip's tree is balanced to the registers that face it. Their mean
-arrival is given below for release 1.2 and, in brackets, for release 1.1
+arrival is given below for release 1.3 and, in brackets, for release 1.1
 (run 10 layout, read in the same way in run 11). No mean moved by more than
-0.1 ns but that of the clk_axil registers at the slow corner, which is
-0.102 ns and 0.101 ns later than in release 1.1.
+0.1 ns. The largest move is that of the fr_ port registers at the slow
+corner, 0.075 ns earlier than in release 1.1.
 
 .. list-table:: Mean clock arrival at the registers facing the chip (ns)
    :header-rows: 1
@@ -207,26 +207,26 @@ arrival is given below for release 1.2 and, in brackets, for release 1.1
      - Slow
      - Typical
      - Fast
-   * - tm_ ports (clk_core, 246)
-     - 2.804 (2.797)
-     - 1.825 (1.824)
-     - 1.276 (1.276)
-   * - fr_ ports (clk_fr, 246)
-     - 2.832 (2.778)
-     - 1.813 (1.759)
-     - 1.246 (1.197)
-   * - axil_ ports (clk_axil, 87)
-     - 2.903 (2.801)
-     - 1.864 (1.790)
-     - 1.288 (1.240)
-   * - clk_core registers on paths with clk_axil (49)
-     - 2.828 (2.836)
-     - 1.831 (1.843)
-     - 1.272 (1.283)
-   * - clk_axil registers on paths with clk_core (36)
-     - 2.896 (2.795)
-     - 1.861 (1.785)
-     - 1.288 (1.236)
+   * - tm_ ports (clk_core, 247)
+     - 2.800 (2.797)
+     - 1.814 (1.824)
+     - 1.259 (1.276)
+   * - fr_ ports (clk_fr, 247)
+     - 2.703 (2.778)
+     - 1.732 (1.759)
+     - 1.191 (1.197)
+   * - axil_ ports (clk_axil, 88)
+     - 2.772 (2.801)
+     - 1.773 (1.790)
+     - 1.231 (1.240)
+   * - clk_core registers on paths with clk_axil (64)
+     - 2.806 (2.836)
+     - 1.829 (1.843)
+     - 1.275 (1.283)
+   * - clk_axil registers on paths with clk_core (37)
+     - 2.774 (2.795)
+     - 1.774 (1.785)
+     - 1.232 (1.236)
 
 The corners are slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C, with the
 SRAMs at fast_1p32V_m55C, and the wire capacitance scaled by 1.12, 1.0 and
@@ -237,7 +237,7 @@ resistance, so the sign-off extraction is the one to balance against.
 The chip's registers that face the block are balanced to the block's
 registers, not to its clock pins. The chip's tree must therefore reach each
 clock pin of the block earlier than those registers by the mean insertion
-delay of that clock at each corner, for example by 2.861 ns for clk_core at
+delay of that clock at each corner, for example by 2.815 ns for clk_core at
 the slow corner. A tree built with the block's clock pin as a sink of zero
 delay leaves the block's registers late by that much, which takes it from
 the hold margin of every path into the block and from the setup margin of
@@ -264,20 +264,20 @@ gives the worst slack of each kind, read as in section 3.1.
      - clk_axil may lag
      - clk_axil may lead
    * - Slow
-     - 3.853 / 0.877
-     - 1.923 / 0.962
-     - 0.877
-     - 0.962
+     - 4.100 / 0.866
+     - 2.861 / 0.614
+     - 0.866
+     - 0.614
    * - Typical
-     - 5.187 / 0.519
-     - 4.169 / 0.537
-     - 0.519
-     - 0.537
+     - 5.319 / 0.535
+     - 4.756 / 0.314
+     - 0.535
+     - 0.314
    * - Fast
-     - 5.945 / 0.322
-     - 5.456 / 0.306
-     - 0.322
-     - 0.306
+     - 6.032 / 0.327
+     - 5.792 / 0.171
+     - 0.327
+     - 0.171
 
 Hold bounds the skew at every corner, and the fast corner most. The rising
 edge of clk_axil must therefore arrive at the block's pin no more than
@@ -298,8 +298,8 @@ side named by the functional clock of their pin: a lag of clk_fr at its pin
 adds to the setup slack of the paths from clk_core registers to clk_fr
 registers and takes from their hold slack, and the other way round on the
 paths back. The table gives the worst slack of each kind in shift mode
-(``make paths`` on the release 1.2 layout with the sign-off's extraction,
-run 12).
+(``make paths`` on the release 1.3 layout with the sign-off's extraction,
+run 13).
 
 .. list-table:: Paths between clk_core and clk_fr registers in shift mode, worst slack (ns)
    :header-rows: 1
@@ -310,28 +310,28 @@ run 12).
      - clk_fr may lag
      - clk_fr may lead
    * - Slow
-     - 34.208 / 0.707
-     - 33.374 / 0.591
-     - 0.707
-     - 0.591
+     - 33.285 / 0.709
+     - 33.615 / 0.605
+     - 0.709
+     - 0.605
    * - Typical
-     - 36.145 / 0.416
-     - 35.766 / 0.303
-     - 0.416
-     - 0.303
+     - 35.640 / 0.462
+     - 35.881 / 0.302
+     - 0.462
+     - 0.302
    * - Fast
-     - 37.145 / 0.256
-     - 37.000 / 0.150
-     - 0.256
-     - 0.150
+     - 36.843 / 0.312
+     - 37.062 / 0.133
+     - 0.312
+     - 0.133
 
-At the fast corner the worst hold paths are the transmit FIFO's words into
-its read register (clk_core to clk_fr) and its Gray read pointer into the
-first synchronizer stage (clk_fr to clk_core). Hold bounds the skew at every
-corner, and the fast corner most. In shift mode the rising edge of clk_fr
-must therefore arrive at the block's pin no more than 0.2 ns after that of
-clk_core and no more than 0.1 ns before it, at every corner, which keeps at
-least 0.05 ns of the smallest hold slack in reserve.
+At the fast corner the worst hold paths are the FIFOs' words into their
+read registers, the transmit FIFO's from clk_core to clk_fr and the receive
+FIFO's from clk_fr to clk_core. Hold bounds the skew at every corner, and
+the fast corner most. In shift mode the rising edge of clk_fr must
+therefore arrive at the block's pin no more than 0.2 ns after that of
+clk_core and no more than 0.08 ns before it, at every corner, which keeps
+at least 0.05 ns of the smallest hold slack in reserve.
 
 4. Resets and scan
 ==================
@@ -412,8 +412,8 @@ scan_out are timed against that clock in functional mode, with a quarter of
 its period as budget; the scan description gives the clock of each chain.
 
 The port registers lie close to the mean of their clock. At the slow corner
-the farthest is 0.108 ns from it on clk_core, 0.014 ns on clk_axil and
-0.077 ns on clk_fr (run 12, the recording sign-off run at fc275d3). The resets are
+the farthest is 0.068 ns from it on clk_core, 0.005 ns on clk_axil and
+0.129 ns on clk_fr (run 13, ``make paths`` with the sign-off's extraction). The resets are
 bounded inside the block to one period of their own clock from the pin and
 have no hold requirement.
 
@@ -422,8 +422,8 @@ have no hold requirement.
 
 The testbench measures throughput, the transmit buffer read and the latency
 from port to port in its sustained workload. The figures below are those of
-run 10 (the sign-off's bench check with ``--record`` at commit 64326ee),
-on the released RTL and testbench. The workload maps 24 links to six bundles of four, sends 256-byte
+run 13 (the sign-off's bench check with ``--record`` at commit efa183c),
+on the RTL and testbench of release 1.3. The workload maps 24 links to six bundles of four, sends 256-byte
 packets each way (64-byte shares), and keeps fr_tx_ready high. Throughput is
 counted in member-link bytes over a window of 78,125 framer cycles after a
 warm-up of 1,500 core cycles, with the clocks at 7.8125, 15.625 and 10 ns.
@@ -446,7 +446,7 @@ warm-up of 1,500 core cycles, with the clocks at 7.8125, 15.625 and 10 ns.
      - Largest TX_READ_LATENCY over the run, from the request register in
        tx_fragmenter to the data in its input register
    * - Transmit latency, most and mean (bench_tx_latency_max_cycles, bench_tx_latency_mean_cycles)
-     - 2,614.9 and 1,356.4 core cycles
+     - 2,672.3 and 1,346.8 core cycles
      - From the ``tm_tx_`` beat with tlast to the header beat of the packet's
        first fragment on ``fr_tx_``
    * - Receive latency, most and mean (bench_rx_latency_max_cycles, bench_rx_latency_mean_cycles)
@@ -455,7 +455,7 @@ warm-up of 1,500 core cycles, with the clocks at 7.8125, 15.625 and 10 ns.
        arrive to the packet's first beat on ``tm_rx_``
 
 The latency figures are counted over the same window as the throughput, on
-2,197 transmit and 2,166 receive packets. Both paths carry traffic at once, received packets arrive as four
+2,196 transmit and 2,166 receive packets. Both paths carry traffic at once, received packets arrive as four
 64-byte fragments sent back to back, and fr_tx_ready and tm_rx_tready are
 held high. The traffic manager offers transmit packets back to back, faster
 than the member links carry them, so the transmit figures include the wait
@@ -463,7 +463,9 @@ in the payload ring behind earlier packets and are not the latency of an
 idle block. The transmit figures differ by about 2% between the two
 simulators, and moved by as much when the bench's delays became constants
 in release 1.1 (2,665 and 1,368 cycles before), because the bench's traffic
-generator is scheduled differently in each case.
+generator is scheduled differently in each case. Release 1.3, which changed
+the bench's reset sequence and the logic behind tm_tx_tready, moved them
+from 2,614.9 and 1,356.4 cycles.
 
 7. Release
 ==========
