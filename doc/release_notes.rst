@@ -2,7 +2,148 @@
 MLPPP bundle engine: release notes
 =====================================================
 
-1. Release 1.2
+1. Release 1.3, not cut
+=======================
+
+Release 1.3 of ``mlppp`` repairs three faults of release 1.2 in the RTL and
+lays the block out again with the same flow. The ports, the level
+``mlppp``, the modes ``func`` and ``shift``, the outline and the pin and
+macro placement are those of release 1.2. The function differs only at the
+repairs, and the synthesis netlist is proved equal to the RTL of release
+1.1 with the same repairs applied, both test inputs low.
+
+``make release`` at 67c260b, in a fresh clone with an empty build folder,
+ended SIGNOFF FAIL with 30 checks passed and one failed (run 13). The
+sign-off's RTL check cannot read the FIFO word arrays, which its memory
+mapping leaves as memory cells without a Liberty view, so it stops before
+it compares. No release folder was written, and release 1.2 stays the last
+release. The item is listed as a 'tool:' row in ``signoff/pending``, where
+``make equiv`` and ``make equiv-layout`` stand in for it.
+
+1.1 Changes
+-----------
+
+.. list-table:: Changes of release 1.3
+   :header-rows: 1
+
+   * - Change
+     - Reason
+   * - A hunting bundle whose slot H holds a fragment counts as busy for
+       the overflow and pool rules (rules 5 and 6) until the hunting change
+       is made
+     - A decision in the cycle after a search could take a loss step on a
+       complete head packet and discard it (bench run rx_hunting)
+   * - The words of both FIFOs have no reset, and the written flags are gone
+     - A reset of the writing side cleared words that the reading side could
+       still pop for two or three of its edges, so a beat could be built from
+       a word in the middle of its clear
+   * - The core domain enters reset only after tm_tx_tready, the AXI4-Lite
+       ready signals and fr_rx_ready have fallen, four to eight core cycles
+       after rst_core_n falls (three before)
+     - fr_rx_ready and the AXI4-Lite ready signals took transfers for one
+       or two of their clock cycles after the core domain had entered reset
+   * - Testbench: reset_core goes on with eight core resets at random
+       phases under traffic on every port, rx_hunting sweeps the arrival of
+       a far fragment around the step onto a complete packet, and rx_loss
+       sends short packets alone through every output queue entry. The
+       block asserts that no FIFO entry changes under an open read side and
+       that no port takes a transfer in core reset.
+     - Each repair has a test that failed on the RTL of release 1.2
+   * - The SRAM clock lead plan centres each pin in its window where the
+       flops' spread leaves one
+     - One tx_buffer bank's lead ended 0.009 ns below the range
+   * - The last repair keeps 0.1 ns more hold on the paths from clk_axil
+       into clk_core, and the 14 synchronizer first stages from clk_fr get
+       the next larger delay cell
+     - Sign-off's extraction read the clk_axil to clk_core hold at
+       0.134 ns at the fast corner, which would have narrowed the skew that
+       the chip may allow
+   * - ``make equiv-release`` compares with the release 1.1 RTL with the
+       repairs applied
+     - The repairs change the function on purpose
+
+1.2 Figures before and after
+----------------------------
+
+The release 1.3 figures come from run 13: the release run at 67c260b (power,
+cells, area, wire, slack, drop) and the path reports and the clock check of
+the same layout. The release 1.2 figures are those of run 12.
+
+.. list-table:: Figures of release 1.3
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2
+     - Release 1.3
+   * - Power, slow corner, workload: total
+     - 89.0 mW
+     - 89.6 mW
+   * - Setup slack, slow corner, functional mode
+     - +0.318 ns
+     - +0.222 ns
+   * - Hold slack, fast corner, functional and shift mode
+     - +0.142 ns, +0.142 ns
+     - +0.143 ns, +0.133 ns
+   * - clk_core insertion delay, slow corner, min / mean / max
+     - 2.729 / 2.861 / 2.990 ns
+     - 2.653 / 2.815 / 2.925 ns
+   * - Skew over every clk_core sink, SRAM clock pins included (clock check)
+     - 0.546 ns
+     - 0.543 ns
+   * - SRAM clock leads
+     - 0.237 to 0.376 ns
+     - 0.226 to 0.393 ns
+   * - Mean arrival at tm_, fr_ and axil_ port registers, slow corner
+     - 2.804, 2.832, 2.903 ns
+     - 2.800, 2.703, 2.772 ns
+   * - clk_axil may lead / lag clk_core at the pins
+     - 0.1 / 0.25 ns
+     - 0.1 / 0.25 ns
+   * - clk_fr may lead / lag clk_core at the pins in shift mode
+     - 0.1 / 0.2 ns
+     - 0.08 / 0.2 ns
+   * - Static drop, VDD and VSS
+     - 0.19%, 0.17%
+     - 0.16%, 0.17%
+   * - Synthesized cells, placed cells, cell area
+     - 149,218, 188,004, 3,405,562 um2
+     - 149,029, 188,837, 3,416,655 um2
+   * - Wire length
+     - 13.51 m
+     - 13.77 m
+   * - Mutants caught (all, control)
+     - 27 of 30, 17 of 20
+     - 26 of 30, 16 of 20
+
+The mutants are drawn from the RTL's text, so the repaired RTL has a draw
+of its own.
+
+1.3 Contents
+------------
+
+No release folder was written (section 1).
+
+1.4 Open items
+--------------
+
+- The release is not cut: the sign-off's RTL check is open (section 1).
+  Writing the FIFO words as packed arrays lets the check read them (the
+  read step was tried alone), and needs the layout and the release run
+  again.
+- clk_fr may lead clk_core at the pins by 0.08 ns in shift mode, not
+  0.1 ns as in release 1.2 (integration notes, section 3.3).
+- The insertion delay keeps 0.074 ns of margin, and two SRAM leads are
+  within 0.01 ns of the 0.4 ns limit.
+- Mutant survivors 91 and 92 have no check that stands in for a test, and
+  2 and 19 rest on reading the mutated netlist (the README gives each
+  survivor's effect). The bars are met.
+- The kit's extra DRC rules have not been run on the release 1.3 GDS.
+- The open items of release 1.2 that release 1.3 did not change stand:
+  the bench time above the 40 s note, no clock-to-output derate in the
+  timing models, 14 compare points of the RTL check on random cycles, and
+  CI above the 30 minutes aimed at.
+
+2. Release 1.2
 ==============
 
 Release 1.2 of ``mlppp`` recovers power by gating the clock of the register
@@ -20,7 +161,7 @@ check, because the input tm_rx_tready had lost its port buffer and one
 flop output was 2 fF over its capacitance limit; commit 07e65df corrected
 the last ECO for both.
 
-1.1 Changes
+2.1 Changes
 -----------
 
 .. list-table:: Changes of release 1.2
@@ -44,7 +185,7 @@ the last ECO for both.
    * - The clock check reads its extraction back into the timer and fails
        on a clock net without parasitics
      - It timed the tree without wires, so release 1.1's insertion delay,
-       skew and SRAM leads were misstated (section 2.2)
+       skew and SRAM leads were misstated (section 3.2)
    * - The register tree is built of sg13g2_buf_8 and sg13g2_buf_16 only
      - Fewer, stronger levels make up for the level that the gates add
    * - The last ECO repairs hold to 0.16 ns and puts a delay cell before
@@ -64,7 +205,7 @@ the last ECO for both.
        power_mw at most 115
      - Target of release 1.2
 
-1.2 Figures before and after
+2.2 Figures before and after
 ----------------------------
 
 The release 1.2 figures come from run 12: the release run at 6590978
@@ -131,7 +272,7 @@ The kit's extra DRC rules were started on the GDS of the release folder,
 outside the release run, and had not finished after 3 hours 8 minutes, so
 no result is recorded.
 
-1.3 Contents
+2.3 Contents
 ------------
 
 The release folder of 6590978 holds the files below; ``manifest.txt`` gives
@@ -175,7 +316,7 @@ notes in ``doc/`` after 6590978 give the release 1.2 drop and supersede
 section 2 of the copy in the folder; the chip keeps more than 30 mV on
 either rail.
 
-1.4 Open items
+2.4 Open items
 --------------
 
 - The insertion delay has no more margin than in release 1.1 (2.990 ns
@@ -188,7 +329,7 @@ either rail.
   caught by the scan shift check and 99 by the release equivalence check,
   both on bad inputs made from the mutant. The bars are met.
 - The integration notes in the release folder misstate the static drop,
-  as section 1.3 says.
+  as section 2.3 says.
 - CI took 52 minutes in a clean clone, against about 30 minutes aimed at.
   The layout flow sets the time, and the two clock checks that set the SRAM
   clock leads take 18 minutes of it.
@@ -196,7 +337,7 @@ either rail.
   the bench time above the 40 s note, no clock-to-output derate in the
   timing models, and 14 compare points of the RTL check on random cycles.
 
-2. Release 1.1
+3. Release 1.1
 ==============
 
 Release 1.1 of ``mlppp`` is commit f5a647a. It corrects the hand-off of
@@ -206,7 +347,7 @@ of release 1.0. ``make signoff`` (at fe9cc45) and ``make release`` (at
 f5a647a), each in a fresh clone with an empty build folder, ended SIGNOFF
 PASS (run 10).
 
-2.1 Changes
+3.1 Changes
 -----------
 
 .. list-table:: Changes of release 1.1
@@ -247,7 +388,7 @@ PASS (run 10).
    * - The bench's delays are constants, and its register checks queue reads
      - The bench runs took about 43 s against the sign-off's 40 s note
 
-2.2 Figures before and after
+3.2 Figures before and after
 ----------------------------
 
 From the sign-off runs of run 10 on the layout of commit 7e29be0, against
@@ -307,7 +448,7 @@ The kit's extra DRC rules were run on the release 1.0 GDS only; release 1.1
 moved cells of the same outline, and its GDS was checked with the main
 rules of the sign-off run.
 
-2.3 Contents
+3.3 Contents
 ------------
 
 The manifest of the release run (commit f5a647a, clean tree, SIGNOFF PASS)
@@ -366,7 +507,7 @@ file of the release commit.
      - 17,170
      - ``3f234882a5291cce8f594a9d1b7bdce35a183bbd81e6c51a6fda68365e5d543f``
 
-2.4 Open items
+3.4 Open items
 --------------
 
 - Mutants 98 and 110 still survive the sign-off's mutant check, and the
@@ -382,7 +523,7 @@ file of the release commit.
   cycles rather than a proof; the equivalence tool proves the synthesis
   netlist equal to the RTL.
 
-3. Release 1.0
+4. Release 1.0
 ==============
 
 Release 1.0 of ``mlppp`` is commit c9e6096. Its ``make release`` run, in a
@@ -421,7 +562,7 @@ run 09 on the layout of commit 3d305df.
    * - Synthesized cells, placed cells, cell area
      - 148,133, 178,180, 3,258,860 um2
 
-3.1 Changes since the RTL freeze
+4.1 Changes since the RTL freeze
 --------------------------------
 
 Each change below follows a report, and none changes the block's function
@@ -444,7 +585,7 @@ or its cell count.
   block's storage is full, as the specification's receive rules
   (section 4.2) make it, and it passes with every seed tried.
 
-3.2 Contents
+4.2 Contents
 ------------
 
 The manifest of the release run lists these files with their SHA-256
@@ -499,7 +640,7 @@ the files that the release run wrote.
      - ``cff44a48647b41d0958e8ef20d984401e59e2c0dda642b9abb1066c2537f400e``
 
 
-3.3 Open items
+4.3 Open items
 --------------
 
 - Mutants 98 (the receive FIFO's read-side handshake stuck, which can only

@@ -215,7 +215,7 @@ The kit's extra DRC rules on the GDS of the release folder
   at the slow corner.
 - The integration notes in the release folder say that the static drop of
   release 1.2 can only be lower than release 1.1's; it is slightly higher.
-  The release notes, section 1.3, correct it.
+  The release notes, section 2.3, correct it.
 - Mutant survivors 7 and 92 have no check that stands in for the locked
   testbench; 92 is harmless by reading, but its proof gave no answer.
 - A clean-clone CI run at b6abde4 took 3,116 s, against about 30 minutes

@@ -126,3 +126,12 @@ the slow corner and hold at the fast corner, in ns. Area is the core area.
      - 0
      - 0 router violations, DRC (main rules) and LVS clean at 6590978; extra rules not finished
      - 7.79
+   * - 13 repairs, release 1.3
+     - efa183c recorded, 67c260b release run
+     - Last ECO stage (9_eco), GDS, views, sign-off with the release bars
+     - +0.381 (flow); +0.222 in sign-off
+     - 0
+     - +0.155 (flow); +0.143 func and +0.133 shift in sign-off
+     - 0
+     - 0 router violations, DRC (main rules) and LVS clean; RTL check open (tool), release not cut
+     - 7.79
