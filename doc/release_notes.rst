@@ -140,8 +140,8 @@ No release folder was written (section 1).
 - The kit's extra DRC rules have not been run on the release 1.3 GDS.
 - The open items of release 1.2 that release 1.3 did not change stand:
   the bench time above the 40 s note, no clock-to-output derate in the
-  timing models, 14 compare points of the RTL check on random cycles, and
-  CI above the 30 minutes aimed at.
+  timing models and 14 compare points of the RTL check on random cycles.
+  A clean-clone CI run took 28 minutes, within the 30 aimed at.
 
 2. Release 1.2
 ==============

@@ -184,4 +184,6 @@ reset pin on the words), not on a failing transfer.
 - Two SRAM leads end within 0.01 ns of the upper limit.
 - The kit's extra DRC rules were not run on the release GDS.
 - Mutant survivors 91 and 92 have no check that stands in for a test.
-- CI was not timed at these commits.
+
+A clean-clone ``.ci/run`` at 9ba1f54 passed in 1,704 s (28 minutes), with
+nothing else running.
