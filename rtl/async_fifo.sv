@@ -14,6 +14,7 @@ module async_fifo #(
   output logic                       wr_ready,
   input  logic [WIDTH-1:0]           wr_data,
   output logic [$clog2(DEPTH+1)-1:0] wr_free,
+  output logic                       wr_open,
 
   input  logic                       rd_clk,
   input  logic                       rd_rst_n,
@@ -26,10 +27,10 @@ module async_fifo #(
   localparam int PTR_BITS  = ADDR_BITS + 1;
   localparam int FREE_BITS = $clog2(DEPTH + 1);
 
-  logic [WIDTH-1:0]     storage [DEPTH];
+  // Packed, one word per entry, so that each entry is a plain register
+  logic [DEPTH-1:0][WIDTH-1:0] storage;
   logic                 wr_side_up;
   logic                 rd_side_up_sync;
-  logic                 wr_open;
   logic                 push;
   logic [PTR_BITS-1:0]  wr_bin;
   logic [PTR_BITS-1:0]  wr_bin_next;
@@ -98,7 +99,8 @@ module async_fifo #(
     end
   end
 
-  // handshake and free entries
+  // handshake and free entries. wr_open is low while either side is in
+  // reset or has not yet seen the other leave it.
   assign wr_open      = wr_side_up & rd_side_up_sync;
   assign wr_ready     = wr_open & (wr_free != '0);
   assign push         = wr_valid & wr_ready;

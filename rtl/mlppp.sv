@@ -418,6 +418,7 @@ module mlppp #(
   logic                     tx_fifo_wr_ready;
   logic [TX_FIFO_WIDTH-1:0] tx_fifo_wr_data;
   logic [5:0]               tx_fifo_wr_free;
+  logic                     tx_fifo_wr_open;
   // egress FIFO, framer side
   logic                     tx_fifo_rd_valid;
   logic                     tx_fifo_rd_ready;
@@ -571,6 +572,7 @@ module mlppp #(
     .fifo_wr_ready        (tx_fifo_wr_ready),
     .fifo_wr_data         (tx_fifo_wr_data),
     .fifo_wr_free         (tx_fifo_wr_free),
+    .fifo_wr_open         (tx_fifo_wr_open),
     .fragment_done_valid  (fragment_done_valid),
     .fragment_done_link   (fragment_done_link),
     .fragment_done_bundle (fragment_done_bundle),
@@ -614,6 +616,7 @@ module mlppp #(
     .wr_ready (tx_fifo_wr_ready),
     .wr_data  (tx_fifo_wr_data),
     .wr_free  (tx_fifo_wr_free),
+    .wr_open  (tx_fifo_wr_open),
     .rd_clk   (clk_fr),
     .rd_rst_n (fifo_fr_rst_n),
     .rd_valid (tx_fifo_rd_valid),
@@ -742,6 +745,7 @@ module mlppp #(
     .wr_ready (rx_fifo_wr_ready),
     .wr_data  (rx_fifo_wr_data),
     .wr_free  (rx_fifo_wr_free),
+    .wr_open  (),
     .rd_clk   (clk_core),
     .rd_rst_n (rx_fifo_core_rst_n),
     .rd_valid (rx_fifo_rd_valid),

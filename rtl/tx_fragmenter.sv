@@ -22,6 +22,7 @@ module tx_fragmenter (
   input  logic        fifo_wr_ready,
   output logic [79:0] fifo_wr_data,
   input  logic [5:0]  fifo_wr_free,
+  input  logic        fifo_wr_open,
 
   output logic        fragment_done_valid,
   output logic [5:0]  fragment_done_link,
@@ -65,8 +66,11 @@ module tx_fragmenter (
   logic        read_last;
   logic        input_valid;
 
-  // A read is issued only when its beat will find room in the FIFO
-  assign stopped          = ~fifo_rst_n | dropping;
+  // A read is issued only when its beat will find room in the FIFO. The
+  // FIFO counts as reset while its write side is closed: when the core reset
+  // waits for the ports, the framer side can be reset and the write side
+  // closed a cycle before this unit is reset.
+  assign stopped          = ~fifo_rst_n | ~fifo_wr_open | dropping;
   assign room             = fifo_wr_free > {3'b000, in_flight};
   assign issue_payload    = ~stopped & room & (words_left != 7'd0);
   assign descriptor_ready = ~stopped & room & (words_left == 7'd0);
@@ -206,9 +210,8 @@ module tx_fragmenter (
   assign beat_data   = input_header ? line_header : input_data;
   assign beat_keep = (input_last && head_bytes[2:0] != 3'd0) ? ~(8'hFF << head_bytes[2:0]) : 8'hFF;
 
-  // Beats are discarded while stopped. The write side of the FIFO is reset
-  // before its read side can close it, so with the credit a beat is never
-  // refused.
+  // Beats are discarded while stopped. The write side is open otherwise,
+  // so with the credit a beat is never refused.
   assign fifo_wr_valid = input_valid & ~stopped;
   assign fifo_wr_data  = {head_link, input_last, input_header, beat_keep, beat_data};
 
@@ -250,7 +253,7 @@ module tx_fragmenter (
     if (!rst_n) begin
       dropping <= 1'b0;
     end else begin
-      dropping <= ~fifo_rst_n | (dropping & (fragment_count != 3'd0));
+      dropping <= ~fifo_rst_n | ~fifo_wr_open | (dropping & (fragment_count != 3'd0));
     end
   end
 
@@ -291,8 +294,11 @@ module tx_fragmenter (
   a_read_latency : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     read_data_valid == $past(read_valid, 3));
 
-  a_beat_accepted : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    fifo_wr_valid |-> fifo_wr_ready);
+  // Sampled before the edge, so the edge at which the unit enters reset is
+  // checked as well
+  a_beat_accepted : assert property (@(posedge clk)
+    rst_n === 1'b1 && fifo_wr_valid === 1'b1 |-> fifo_wr_ready === 1'b1)
+    else $error("egress FIFO refused a beat while tx_fragmenter is out of reset");
 
   a_cut_alone : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     cut_finish |-> fragment_count == 3'd1);

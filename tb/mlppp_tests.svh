@@ -542,24 +542,65 @@
   // Ports across core resets
   // ==========================================================================
 
-  // fr_rx_valid is held high through fragments of 1,500 bytes and AXI4-Lite
-  // writes and reads go back to back while rst_core_n is pulsed for 70 to
-  // 400 ns at a random phase. The block's own assertions flag a transfer
-  // that a port takes from the edge at which the core domain enters reset
-  // until it has left it. The reset_core run goes on with these rounds.
+  // fr_rx_valid is held high through fragments of 1,500 bytes, AXI4-Lite
+  // writes and reads go back to back and packets of 200 to 900 bytes go in
+  // on tm_tx_ while rst_core_n is pulsed for 70 to 400 ns. The block's own
+  // assertions flag a transfer that a port takes from the edge at which the
+  // core domain enters reset until it has left it, and a beat that the
+  // egress FIFO refuses while tx_fragmenter is out of reset, that edge
+  // included. The first eight pulses fall at a random phase of the three
+  // clocks. The last four fall, with transmit traffic at full rate, at a
+  // phase where the third clk_fr edge comes before the third core edge and
+  // the second core edge is a clk_axil edge: the AXI4-Lite side then holds
+  // the core domain out of reset until the fifth core edge, and the egress
+  // FIFO's write side sees its read side close a cycle before that edge.
+  // The reset_core run goes on with these rounds.
   // Module-level, because a wait on a local of an automatic task is not
   // kept by every simulator.
   bit ports_axil_stop;
   bit ports_axil_running;
 
+  // Called 250 ps after a core edge: the number of 250 ps steps after that
+  // edge at which a falling rst_core_n meets the late phase, or 0 if none
+  // does before the next core edge. The clocks' edges are computed from the
+  // periods that the bench gives them (the core half period rounds to
+  // 3.906 ns at the bench's 1 ps precision; clk_fr rises at 2.7 ns + 10 ns
+  // k). Each edge is kept 0.2 ns away from the pin's fall, and the third
+  // clk_fr edge at least 0.3 ns before the third core edge.
+  function automatic int late_phase_steps();
+    real edge_ns;
+    real fall_ns;
+    real fr_first_ns;
+    real core_period_ns;
+    core_period_ns = 7.812;
+    edge_ns = $realtime - 0.25;
+    // the edge just passed rose clk_axil, so the second edge after the fall
+    // does too
+    if (clk_axil !== 1'b1)
+      return 0;
+    for (int step = 1; step < 31; step++) begin
+      fall_ns = edge_ns + 0.25 * step;
+      if (fall_ns > edge_ns + core_period_ns - 0.2)
+        return 0;
+      fr_first_ns = 2.7 + 10.0 * $ceil((fall_ns - 2.7) / 10.0);
+      if (fall_ns - edge_ns >= 0.2 && fr_first_ns - fall_ns >= 0.2
+          && fr_first_ns + 20.0 < edge_ns + 3.0 * core_period_ns - 0.3)
+        return step;
+    end
+    return 0;
+  endfunction
+
   task automatic test_reset_ports();
     logic [31:0] bundle_reset_value;
+    int steps;
 
     bundle_reset_value = {7'h0, 9'(CHUNK_LIMIT_RESET), 2'h0, 14'(MRRU_RESET)};
-    for (int round = 0; round < 8; round++) begin
+    for (int round = 0; round < 12; round++) begin
       standard_map();
       for (int k = 0; k < 3; k++)
         far_send(round % 4, 1500, 1500);
+      for (int k = 0; k < (round < 8 ? 6 : 16); k++)
+        tm_send(round % 4, random_range(200, 900));
 
       // BUNDLE_CFG of bundle 15 rewritten with its reset value, read back at once
       ports_axil_stop = 1'b0;
@@ -573,11 +614,22 @@
         end
       join_none
 
-      // pulse at a random phase of both clocks
-      core_cycles(random_range(40, 90));
-      repeat (random_range(0, 63))
-        #(250ps);
+      if (round < 8) begin
+        core_cycles(random_range(40, 90));
+        repeat (random_range(0, 63))
+          #(250ps);
+      end else begin
+        core_cycles(random_range(200, 300));
+        do begin
+          core_cycles(1);
+          #(250ps);
+          steps = late_phase_steps();
+        end while (steps == 0);
+        repeat (steps - 1)
+          #(250ps);
+      end
       rst_core_n = 1'b0;
+      tm_tx_queue.delete();
       forget_state();
       for (int b = 0; b < BUNDLES; b++) begin
         tm_rx_packets[b] = 0;
@@ -596,6 +648,7 @@
       wait (!ports_axil_running);
       far_queue.delete();
       wait (!far_busy);
+      wait (!tm_tx_busy);
       core_cycles(200);
     end
 
