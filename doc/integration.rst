@@ -461,11 +461,8 @@ held high. The traffic manager offers transmit packets back to back, faster
 than the member links carry them, so the transmit figures include the wait
 in the payload ring behind earlier packets and are not the latency of an
 idle block. The transmit figures differ by about 2% between the two
-simulators, and moved by as much when the bench's delays became constants
-in release 1.1 (2,665 and 1,368 cycles before), because the bench's traffic
-generator is scheduled differently in each case. Release 1.3, which changed
-the bench's reset sequence and the logic behind tm_tx_tready, moved them
-from 2,614.9 and 1,356.4 cycles.
+simulators, because the bench's traffic generator is scheduled differently
+in each.
 
 7. Release
 ==========

@@ -628,9 +628,10 @@ flop of a domain is therefore cleared at one clock edge, which static timing
 checks, and a reset never clears a flop while the logic that samples it is
 running in another domain. The words of the two FIFOs have no reset for this
 reason, because the other side can pop them for two or three of its edges after
-the writing side is reset. The reset of a domain takes effect three cycles of
-its clock after the pin falls, and ends three cycles after the pin rises. The
-third stage of the core reset synchronizer is a set of copies, one beside each
+the writing side is reset. The reset of the AXI4-Lite and framer domains takes
+effect three cycles of their clock after the pin falls; the core domain enters
+reset as the next paragraph states. Every domain leaves reset three cycles of
+its clock after the pin rises. The third stage of the core reset synchronizer is a set of copies, one beside each
 unit, that all change at the same edge, so that the recovery and removal paths
 to the unit's flops stay short.
 

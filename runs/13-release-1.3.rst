@@ -41,6 +41,10 @@ the renewed figures. The run took 92 minutes on 8 threads.
   in shift mode instead of 0.1 ns.
 - The first layout's flow check read setup +0.343 ns; after the repair
   change +0.381 ns. The sign-off reads +0.222 ns.
+- The bench's new reset sequence and the logic behind tm_tx_tready moved the
+  workload's transmit latency, most and mean, from 2,614.9 and 1,356.4 core
+  cycles (run 10) to 2,672.3 and 1,346.8 (the sign-off's bench check in the
+  recording run).
 
 .. code-block:: text
 
