@@ -361,7 +361,11 @@ in TX_READ_LATENCY.
 ----------------------------
 
 The egress FIFO's core side is held in reset while rst_fr_n or rst_core_n is
-asserted. While it is, tx_fragmenter abandons the one or two fragments that it
+asserted, and is closed while its framer side is in reset or has not yet been
+seen to leave it. At a core reset the framer side is reset at the third clk_fr
+edge after the pin falls, which can be a core cycle or more before the core
+domain enters reset (section 6). While the core side is in reset or closed,
+tx_fragmenter offers the FIFO no beat and abandons the one or two fragments that it
 has not finished writing into the FIFO: it lets the reads already issued
 return, discards their data, and reports each fragment done so that its
 backlog, slot and record count are released. TX_DROP_RESET counts these
@@ -659,7 +663,9 @@ The resets act as follows.
      - Effect
    * - rst_core_n
      - Clears every core register, the link table, the counters and both
-       buffers' state. Both FIFOs are reset on both sides. tm_tx_tready,
+       buffers' state. Both FIFOs are reset on both sides, the framer sides at
+       the third clk_fr edge, which can come before the core domain's entry.
+       tm_tx_tready,
        fr_rx_ready and the AXI4-Lite ready signals fall before the core domain
        enters reset and stay low until it is out of reset. tx_egress still passes the one or two beats
        that it holds, so the framer can see a fragment end without fr_tx_eof,
