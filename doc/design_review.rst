@@ -139,9 +139,11 @@ the flow run that covers the finding.
        another domain.
      - Reset assertion is synchronized too, in every domain that a reset
        reaches. The FIFO words have no reset, and the core domain enters
-       reset only after its ports have closed.
+       reset only after its ports have closed. tx_fragmenter offers no beat
+       while the egress FIFO's write side is closed.
      - reset_core, reset_axil, reset_fr, with the block's assertions on
-       FIFO entries and on port transfers
+       FIFO entries, on port transfers and on beats that the egress FIFO
+       refuses
    * - S4
      - medium
      - Links not yet heard from were left out of the minimum, so a fragment
