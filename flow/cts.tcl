@@ -72,9 +72,13 @@ foreach inst [concat [dict get $core_trunk cells] [dict get $axil_trunk cells] $
 }
 set_cts_config -skip_nets $kept_nets
 
+# The slew aim of 250 ps at the registers replaces the libraries' 84 ps,
+# which made the tree deep: with it the latest register of the core clock
+# came 3.03 ns after the pin on the extracted layout, over the 3.0 ns limit,
+# and 2.81 ns with 250 ps, well within the kit's limits on clock pins.
 set_wire_rc -clock -layer Metal4
 clock_tree_synthesis -root_buf $::cts(trunk_buffer) -buf_list $::cts(tree_buffers) \
-  -sink_clustering_size 8 -max_skew $::cts(tree_skew)
+  -sink_clustering_size 8 -max_skew $::cts(tree_skew) -max_slew 0.25
 
 # ==============================================================================
 # SRAM leads and clk_axil balance
