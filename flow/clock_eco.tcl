@@ -38,7 +38,10 @@ close $channel
 # inside its window, nearest the middle. Resizing the
 # leaf buffer was tried too: the router's estimate gave it up to 0.16 ns and
 # the extraction next to nothing, while an inserted cell reads alike in both.
-set ::cts(leaf_pad_cells) {sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1 sg13g2_dlygate4sd1_1}
+# The stronger buffers come first for windows narrower than a sg13g2_buf_4's
+# delay, as under a leaf whose read flops spread over nearly the whole
+# lead range.
+set ::cts(leaf_pad_cells) {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1 sg13g2_dlygate4sd1_1}
 
 # Distance of an added delay from the window, and inside it from its middle,
 # so that any delay inside the window beats every one outside it. Falling

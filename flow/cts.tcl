@@ -81,8 +81,28 @@ clock_tree_synthesis -root_buf $::cts(trunk_buffer) -buf_list $::cts(tree_buffer
   -sink_clustering_size 8 -max_skew $::cts(tree_skew) -max_slew 0.25
 
 # ==============================================================================
-# SRAM leads and clk_axil balance
+# Root delay, SRAM leads and clk_axil balance
 # ==============================================================================
+
+# The chip's tree is balanced to the arrival at the block's port and crossing
+# registers that release 1.1 published, and the architecture keeps each
+# within 0.1 ns of it. The tree above is 0.15 to 0.2 ns faster than release
+# 1.1's, so the core tree gets one more buffer at its root, behind the taps
+# of the SRAM branches; clk_axil and clk_fr follow through their balance
+# below. On the extracted layout a sg13g2_buf_8 there adds about 0.15 ns
+# (a sg13g2_buf_4 0.2 ns, the smallest delay cell 0.35 ns), which keeps the
+# latest register about 0.05 ns inside the insertion limit.
+set ::cts(core_root_buffer) sg13g2_buf_8
+set core_root [get_cells [[lindex [dict get $core_trunk cells] end] getName]]
+unset_dont_touch $core_root
+set root_buffer [insert_buffer -buffer_cell $::cts(core_root_buffer) \
+  -load_pins [get_pins [dict get $core_trunk feed_pin]] -buffer_name clock_root]
+set_dont_touch $root_buffer
+set_dont_touch $core_root
+estimate_parasitics -placement
+puts [format "Clock root: %s in front of %s, clk_core registers at %.3f ns" \
+  $::cts(core_root_buffer) [get_full_name $core_root] \
+  [mean_arrival [crossing_registers clk_core clk_axil] slow]]
 
 foreach branch $sram_branches pins [list $south_pins $north_pins] {
   foreach iterm $pins {
@@ -101,10 +121,18 @@ balance_trunk [dict get $axil_trunk feed_pin] \
 # its root until its FIFO registers are clocked with the core registers
 # across the FIFOs. Left early, its registers missed hold into the core's
 # synchronizers by 1 ns and its ports broke the shift mode's port skew.
+# The aim is 0.12 ns past the core registers, within 0.025 ns: the fr_ port
+# registers come earlier in the clk_fr tree than its FIFO registers. With
+# the balance aimed at the core registers, which it passed by 0.04 ns, they
+# came about 0.12 ns earlier than in release 1.1, against the 0.1 ns that
+# the architecture allows.
+set ::cts(fr_offset) 0.12
+set ::cts(fr_tolerance) 0.025
 set fr_root_pins [get_pins -of_objects [get_nets -of_objects [get_ports clk_fr]] -filter "direction == input"]
+set fr_target [expr {[mean_arrival [crossing_registers clk_core clk_fr] slow] + $::cts(fr_offset)}]
 lassign [pad_clock $fr_root_pins [crossing_registers clk_fr clk_core] \
-  [mean_arrival [crossing_registers clk_core clk_fr] slow] $::cts(fr_balance) slow] reached added
-puts [format "Clock balance: clk_fr at %.3f ns, %d delay cells" $reached [llength $added]]
+  $fr_target $::cts(fr_tolerance) slow] reached added
+puts [format "Clock balance: clk_fr at %.3f ns, aimed at %.3f ns, %d delay cells" $reached $fr_target [llength $added]]
 
 detailed_placement
 check_placement
