@@ -109,8 +109,8 @@ The power below was computed by sign-off on the testbench's sustained
 workload (test workload, 832 us of simulated time) in functional mode at the
 slow corner. The activity comes from a simulation without cell delays, so
 glitch power is not included. The figures are those of the release 1.3
-layout (run 13, the sign-off run that recorded the release figures, at
-commit efa183c), split by cell from its power of each instance (the clock
+layout (run 14, the sign-off run that recorded the release figures, at
+commit ecdaa1a), split by cell from its power of each instance (the clock
 tree holds the clock buffers, the clock gates and the delay pads of the
 SRAM clocks). Release 1.2 drew 89.0 mW and release 1.1 153.7 mW.
 
@@ -120,36 +120,37 @@ SRAM clocks). Release 1.2 drew 89.0 mW and release 1.1 153.7 mW.
    * - Part
      - Power (mW)
    * - Sequential cells
-     - 40.9
+     - 40.8
    * - Clock tree
-     - 27.8
+     - 25.8
    * - SRAMs
      - 10.6
    * - Combinational cells
-     - 10.4
-   * - Total (internal 66.2, switching 23.1, leakage 0.2)
-     - 89.6
+     - 9.8
+   * - Total (internal 64.7, switching 22.1, leakage 0.2)
+     - 87.0
 
 The limit on static drop is 3% of the supply on each rail at the slow corner
 (32.4 mV at 1.08 V), and it is shared between the block and the chip's grid,
 because their drops add. The block's own drop was computed with the chip's
 grid modelled as in the specification, section 7, and every crossing held at
 the supply. The chip's share is the rest of the limit, as the table shows.
-The worst point of both rails lies near (2,600, 1,630) um, in the clk_core
-tree beside the SRAM columns.
+The worst point of VDD lies near (2,648, 666) um, at the southern SRAM
+clock branch, and that of VSS near (2,648, 1,379) um, in the clk_fr tree,
+both beside the SRAM columns.
 
-.. list-table:: Static drop at the slow corner (run 13, at commit efa183c)
+.. list-table:: Static drop at the slow corner (run 14, at commit ecdaa1a)
    :header-rows: 1
 
    * - Rail
      - Block
      - Left to the chip
    * - VDD
-     - 1.68 mV (0.16%)
-     - 30.7 mV (2.84%)
+     - 1.55 mV (0.14%)
+     - 30.9 mV (2.86%)
    * - VSS
-     - 1.83 mV (0.17%)
-     - 30.6 mV (2.83%)
+     - 1.69 mV (0.16%)
+     - 30.7 mV (2.84%)
 
 The chip must therefore lose at most 30 mV on either rail between its supply
 and the crossings over the block. A strap of the model fed at both the east
@@ -167,7 +168,7 @@ delay below runs from the pin to the clock pins of the block's registers,
 midway between the early and the late arrival of the 5% derates. Clock gates
 are part of the tree, and the SRAM clock pins, which lead on purpose, are not
 counted. The figures were read by ``make paths`` on the release 1.3 layout
-(run 13), with the sign-off's extraction of that layout. Their means equal
+(run 14), with the sign-off's extraction of that layout. Their means equal
 the clock arrivals that sign-off reports to within 1 ps.
 
 .. list-table:: Insertion delay from the clock pin to the registers (ns)
@@ -180,25 +181,26 @@ the clock arrivals that sign-off reports to within 1 ps.
      - Fast, min / mean / max
    * - clk_core
      - 27,077
-     - 2.653 / 2.815 / 2.925
-     - 1.734 / 1.838 / 1.908
-     - 1.213 / 1.282 / 1.332
+     - 2.586 / 2.799 / 2.943
+     - 1.735 / 1.844 / 1.943
+     - 1.242 / 1.299 / 1.383
    * - clk_axil
      - 96
-     - 2.767 / 2.772 / 2.777
-     - 1.768 / 1.773 / 1.777
-     - 1.226 / 1.231 / 1.234
+     - 2.771 / 2.782 / 2.805
+     - 1.779 / 1.787 / 1.800
+     - 1.237 / 1.244 / 1.253
    * - clk_fr
      - 3,029
-     - 2.647 / 2.776 / 2.883
-     - 1.695 / 1.773 / 1.856
-     - 1.164 / 1.209 / 1.273
+     - 2.548 / 2.843 / 2.936
+     - 1.644 / 1.844 / 1.910
+     - 1.146 / 1.287 / 1.340
 
 The chip's tree is balanced to the registers that face it. Their mean
 arrival is given below for release 1.3 and, in brackets, for release 1.1
 (run 10 layout, read in the same way in run 11). No mean moved by more than
-0.1 ns. The largest move is that of the fr_ port registers at the slow
-corner, 0.075 ns earlier than in release 1.1.
+0.1 ns. The largest moves are those of the clk_core registers on paths with
+clk_axil at the slow corner, 0.060 ns earlier, and of the fr_ port registers
+at the fast corner, 0.059 ns later than in release 1.1.
 
 .. list-table:: Mean clock arrival at the registers facing the chip (ns)
    :header-rows: 1
@@ -208,36 +210,36 @@ corner, 0.075 ns earlier than in release 1.1.
      - Typical
      - Fast
    * - tm_ ports (clk_core, 247)
-     - 2.800 (2.797)
-     - 1.814 (1.824)
-     - 1.259 (1.276)
+     - 2.776 (2.797)
+     - 1.820 (1.824)
+     - 1.283 (1.276)
    * - fr_ ports (clk_fr, 247)
-     - 2.703 (2.778)
-     - 1.732 (1.759)
-     - 1.191 (1.197)
+     - 2.755 (2.778)
+     - 1.790 (1.759)
+     - 1.256 (1.197)
    * - axil_ ports (clk_axil, 88)
-     - 2.772 (2.801)
-     - 1.773 (1.790)
-     - 1.231 (1.240)
+     - 2.783 (2.801)
+     - 1.788 (1.790)
+     - 1.244 (1.240)
    * - clk_core registers on paths with clk_axil (64)
-     - 2.806 (2.836)
-     - 1.829 (1.843)
+     - 2.776 (2.836)
+     - 1.816 (1.843)
      - 1.275 (1.283)
    * - clk_axil registers on paths with clk_core (37)
-     - 2.774 (2.795)
-     - 1.774 (1.785)
-     - 1.232 (1.236)
+     - 2.793 (2.795)
+     - 1.795 (1.785)
+     - 1.249 (1.236)
 
 The corners are slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C, with the
 SRAMs at fast_1p32V_m55C, and the wire capacitance scaled by 1.12, 1.0 and
-0.88. The layout flow's own extraction reads the clk_core registers 0.12 ns
-(slow) to 0.17 ns (fast) earlier, because it gives the clock trunk less
+0.88. The layout flow's own extraction reads the clk_core registers 0.15 ns
+(slow) to 0.20 ns (fast) earlier, because it gives the clock trunk less
 resistance, so the sign-off extraction is the one to balance against.
 
 The chip's registers that face the block are balanced to the block's
 registers, not to its clock pins. The chip's tree must therefore reach each
 clock pin of the block earlier than those registers by the mean insertion
-delay of that clock at each corner, for example by 2.815 ns for clk_core at
+delay of that clock at each corner, for example by 2.799 ns for clk_core at
 the slow corner. A tree built with the block's clock pin as a sink of zero
 delay leaves the block's registers late by that much, which takes it from
 the hold margin of every path into the block and from the setup margin of
@@ -264,24 +266,24 @@ gives the worst slack of each kind, read as in section 3.1.
      - clk_axil may lag
      - clk_axil may lead
    * - Slow
-     - 4.100 / 0.866
-     - 2.861 / 0.614
-     - 0.866
-     - 0.614
+     - 3.389 / 0.840
+     - 3.322 / 0.592
+     - 0.840
+     - 0.592
    * - Typical
-     - 5.319 / 0.535
-     - 4.756 / 0.314
-     - 0.535
-     - 0.314
+     - 4.910 / 0.524
+     - 5.126 / 0.296
+     - 0.524
+     - 0.296
    * - Fast
-     - 6.032 / 0.327
-     - 5.792 / 0.171
-     - 0.327
-     - 0.171
+     - 5.752 / 0.346
+     - 6.048 / 0.147
+     - 0.346
+     - 0.147
 
 Hold bounds the skew at every corner, and the fast corner most. The rising
 edge of clk_axil must therefore arrive at the block's pin no more than
-0.25 ns after that of clk_core and no more than 0.1 ns before it, at every
+0.25 ns after that of clk_core and no more than 0.09 ns before it, at every
 corner, which keeps at least 0.05 ns of the smallest hold slack in reserve.
 
 3.3 clk_fr and the scan clock
@@ -299,7 +301,7 @@ adds to the setup slack of the paths from clk_core registers to clk_fr
 registers and takes from their hold slack, and the other way round on the
 paths back. The table gives the worst slack of each kind in shift mode
 (``make paths`` on the release 1.3 layout with the sign-off's extraction,
-run 13).
+run 14).
 
 .. list-table:: Paths between clk_core and clk_fr registers in shift mode, worst slack (ns)
    :header-rows: 1
@@ -310,27 +312,27 @@ run 13).
      - clk_fr may lag
      - clk_fr may lead
    * - Slow
-     - 33.285 / 0.709
-     - 33.615 / 0.605
-     - 0.709
-     - 0.605
+     - 33.945 / 0.797
+     - 32.702 / 0.617
+     - 0.797
+     - 0.617
    * - Typical
-     - 35.640 / 0.462
-     - 35.881 / 0.302
-     - 0.462
-     - 0.302
+     - 35.950 / 0.493
+     - 35.430 / 0.336
+     - 0.493
+     - 0.336
    * - Fast
-     - 36.843 / 0.312
-     - 37.062 / 0.133
-     - 0.312
-     - 0.133
+     - 37.032 / 0.276
+     - 36.822 / 0.163
+     - 0.276
+     - 0.163
 
-At the fast corner the worst hold paths are the FIFOs' words into their
-read registers, the transmit FIFO's from clk_core to clk_fr and the receive
-FIFO's from clk_fr to clk_core. Hold bounds the skew at every corner, and
+At the fast corner the worst hold paths are the receive FIFO's read
+pointer into its clk_fr synchronizer (clk_core to clk_fr) and the receive
+FIFO's words into its read register (clk_fr to clk_core). Hold bounds the skew at every corner, and
 the fast corner most. In shift mode the rising edge of clk_fr must
 therefore arrive at the block's pin no more than 0.2 ns after that of
-clk_core and no more than 0.08 ns before it, at every corner, which keeps
+clk_core and no more than 0.1 ns before it, at every corner, which keeps
 at least 0.05 ns of the smallest hold slack in reserve.
 
 4. Resets and scan
@@ -411,9 +413,12 @@ Each scan chain holds the registers of one clock, and its scan_in and
 scan_out are timed against that clock in functional mode, with a quarter of
 its period as budget; the scan description gives the clock of each chain.
 
-The port registers lie close to the mean of their clock. At the slow corner
-the farthest is 0.068 ns from it on clk_core, 0.005 ns on clk_axil and
-0.129 ns on clk_fr (run 13, ``make paths`` with the sign-off's extraction). The resets are
+At the slow corner the port register farthest from the mean insertion
+delay of its clock is 0.104 ns from it on clk_core, 0.023 ns on clk_axil
+and 0.295 ns on clk_fr, the earliest fr_ port register (run 14, ``make
+paths`` with the sign-off's extraction). The sign-off's port budgets count
+from the mean arrival at the port registers, and its slack check passed
+on them. The resets are
 bounded inside the block to one period of their own clock from the pin and
 have no hold requirement.
 
@@ -422,7 +427,7 @@ have no hold requirement.
 
 The testbench measures throughput, the transmit buffer read and the latency
 from port to port in its sustained workload. The figures below are those of
-run 13 (the sign-off's bench check with ``--record`` at commit efa183c),
+run 14 (the sign-off's bench check with ``--record`` at commit ecdaa1a),
 on the RTL and testbench of release 1.3. The workload maps 24 links to six bundles of four, sends 256-byte
 packets each way (64-byte shares), and keeps fr_tx_ready high. Throughput is
 counted in member-link bytes over a window of 78,125 framer cycles after a

@@ -86,8 +86,15 @@ skew of its own of at most 0.25 ns and with at most eight sinks on each net,
 as the kit's fanout limit asks. It builds the tree of sg13g2_buf_8 and
 sg13g2_buf_16 only: with sg13g2_buf_4 among its cells the tree had more and
 slower levels, and its latest register came 0.25 ns later on the release 1.1
-placement. clk_fr gets its own tree from its pin
-on the east edge, delayed at its root as section 2.4 describes.
+placement. It aims at a slew of 250 ps at the registers; with the libraries'
+own aim of 84 ps the tree was deeper and its latest register came 3.03 ns
+after the pin on the extracted layout of the release 1.3 RTL, over the
+3.0 ns limit. The shallower tree is then 0.15 to 0.2 ns faster than that of
+release 1.1, whose arrival at the port and crossing registers the chip is
+balanced to, so one sg13g2_buf_8 goes in at the root of the clk_core tree,
+behind the taps of the SRAM branches. On the extracted layout it adds about
+0.15 ns; the smallest delay cell would add 0.35 ns. clk_fr gets its own tree
+from its pin on the east edge, delayed at its root as section 2.4 describes.
 
 2.2 SRAM branches
 -----------------
@@ -108,8 +115,9 @@ pin is aimed at a lead of 0.3 ns from the middle of its flops' spread, or
 later where the 0.6 ns skew limit against the latest register asks for it.
 Where the pin would then lead some of its flops by less than 0.24 ns, or its
 flops spread over more than the lead range, their leaf buffers get delay: one
-buffer or delay cell in front of the leaf, whichever lands inside a window
-that keeps every flop 0.04 ns inside the range. Resizing the leaf buffer
+buffer or delay cell in front of the leaf, from sg13g2_buf_16 to
+sg13g2_dlygate4sd1_1, whichever lands inside a window that keeps every flop
+0.04 ns inside the range. Resizing the leaf buffer
 itself was tried and dropped, because the router's estimate gave it up to
 0.16 ns and the extraction next to nothing. The pins then move by delay
 cells removed or added, and the last step swaps one cell of the pin's chain
@@ -140,7 +148,12 @@ latency of the ctrl_axil registers on paths to and from clk_core is within
 clk_fr has no phase relation to clk_core in functional mode, but in shift mode
 the scan clock drives both pins. Delay cells therefore go in at the clk_fr root
 until the mean latency of the clk_fr registers of the two FIFOs is within
-0.05 ns of that of the clk_core registers at their other side. Without it, the
+0.025 ns of 0.12 ns past that of the clk_core registers at their other side.
+The fr_ port registers come earlier in the clk_fr tree than the FIFO
+registers, and the 0.12 ns keeps their arrival within 0.1 ns of release
+1.1's. Aimed at the core registers themselves, they came about 0.12 ns
+earlier than in release 1.1 (path report on the flow's own extraction, set
+against run 13's reports on both extractions). Without it, the
 framer registers were clocked about 1.9 ns before the core registers, which
 missed hold into the core's synchronizers by 1.04 ns in shift mode and broke
 the shift mode's port skew.
