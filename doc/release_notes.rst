@@ -2,23 +2,26 @@
 MLPPP bundle engine: release notes
 =====================================================
 
-1. Release 1.3, not cut
-=======================
+1. Release 1.3
+==============
 
-Release 1.3 of ``mlppp`` repairs three faults of release 1.2 in the RTL and
-lays the block out again with the same flow. The ports, the level
-``mlppp``, the modes ``func`` and ``shift``, the outline and the pin and
-macro placement are those of release 1.2. The function differs only at the
-repairs, and the synthesis netlist is proved equal to the RTL of release
-1.1 with the same repairs applied, both test inputs low.
+Release 1.3 of ``mlppp`` repairs four faults of release 1.2 in the RTL and
+lays the block out again with the same flow, the clock tree built anew. The
+ports, the level ``mlppp``, the modes ``func`` and ``shift``, the outline
+and the pin and macro placement are those of release 1.2. The function
+differs only at the repairs, and the synthesis netlist is proved equal to
+the RTL of release 1.1 with the same repairs applied, both test inputs low.
 
-``make release`` at 67c260b, in a fresh clone with an empty build folder,
-ended SIGNOFF FAIL with 30 checks passed and one failed (run 13). The
-sign-off's RTL check cannot read the FIFO word arrays, which its memory
-mapping leaves as memory cells without a Liberty view, so it stops before
-it compares. No release folder was written, and release 1.2 stays the last
-release. The item is listed as a 'tool:' row in ``signoff/pending``, where
-``make equiv`` and ``make equiv-layout`` stand in for it.
+Release 1.3 is commit f5bd34e. ``make release``, started at ecdaa1a in a
+fresh clone with an empty build folder, ran the flow from synthesis, the
+views, the project's checks with the three equivalence proofs and the whole
+sign-off run with the release bars. The commits up to f5bd34e, which change
+only ``runs/signoff.csv``, ``signoff/pending`` and documents, were
+fast-forwarded into the clone while its sign-off run was in progress. The
+run ended SIGNOFF PASS (31 checks passed; frozen, levels and faults not
+applicable) in 4,842 s and wrote the release folder (run 14). The sign-off's
+RTL check passed on the packed FIFO words, and ``signoff/pending`` is
+empty.
 
 1.1 Changes
 -----------
@@ -33,31 +36,51 @@ release. The item is listed as a 'tool:' row in ``signoff/pending``, where
        is made
      - A decision in the cycle after a search could take a loss step on a
        complete head packet and discard it (bench run rx_hunting)
-   * - The words of both FIFOs have no reset, and the written flags are gone
+   * - The words of both FIFOs have no reset, the written flags are gone,
+       and the words are written as packed arrays, one word per entry
      - A reset of the writing side cleared words that the reading side could
        still pop for two or three of its edges, so a beat could be built from
-       a word in the middle of its clear
+       a word in the middle of its clear. The sign-off's RTL check reads the
+       packed words, where it could not read the arrays.
    * - The core domain enters reset only after tm_tx_tready, the AXI4-Lite
        ready signals and fr_rx_ready have fallen, four to eight core cycles
        after rst_core_n falls (three before)
      - fr_rx_ready and the AXI4-Lite ready signals took transfers for one
        or two of their clock cycles after the core domain had entered reset
+   * - tx_fragmenter treats a closed write side of the egress FIFO as a FIFO
+       in reset: it offers no beat, cuts the fragment in progress and drops
+       the fragments taken
+     - With the core domain waiting for its ports, the framer side of the
+       FIFO could be reset and the write side closed one core cycle before
+       tx_fragmenter entered reset, and a beat was refused at that edge
    * - Testbench: reset_core goes on with eight core resets at random
-       phases under traffic on every port, rx_hunting sweeps the arrival of
+       phases under traffic on every port and four at phases where the
+       framer side is reset before the third core edge and the AXI4-Lite
+       side holds the entry to the fifth, rx_hunting sweeps the arrival of
        a far fragment around the step onto a complete packet, and rx_loss
        sends short packets alone through every output queue entry. The
-       block asserts that no FIFO entry changes under an open read side and
-       that no port takes a transfer in core reset.
-     - Each repair has a test that failed on the RTL of release 1.2
-   * - The SRAM clock lead plan centres each pin in its window where the
-       flops' spread leaves one
-     - One tx_buffer bank's lead ended 0.009 ns below the range
+       block asserts that no FIFO entry changes under an open read side,
+       that no port takes a transfer in core reset, and that the egress
+       FIFO refuses no beat while tx_fragmenter is out of reset, the edge at
+       which it enters reset included.
+     - Each repair has a test that failed on the RTL before it
+   * - The clock tree aims at a slew of 250 ps at the registers, one
+       sg13g2_buf_8 stands at the root of the clk_core tree, and the clk_fr
+       root balance aims 0.12 ns past the core registers
+     - With the libraries' slew aim of 84 ps the tree's latest register came
+       3.03 ns after the pin, over the 3.0 ns limit; the shallower tree was
+       then 0.15 to 0.2 ns faster than release 1.1's, whose arrival at the
+       port and crossing registers the chip is balanced to
+   * - The clock ECO may pad a leaf with sg13g2_buf_16 or sg13g2_buf_8, and
+       its lead plan centres each SRAM pin in its window where the flops'
+       spread leaves one
+     - One leaf's window was narrower than a sg13g2_buf_4's delay, and one
+       bank's lead ended below the range
    * - The last repair keeps 0.1 ns more hold on the paths from clk_axil
        into clk_core, and the 14 synchronizer first stages from clk_fr get
        the next larger delay cell
      - Sign-off's extraction read the clk_axil to clk_core hold at
-       0.134 ns at the fast corner, which would have narrowed the skew that
-       the chip may allow
+       0.134 ns at the fast corner on an earlier layout of the repaired RTL
    * - ``make equiv-release`` compares with the release 1.1 RTL with the
        repairs applied
      - The repairs change the function on purpose
@@ -65,9 +88,10 @@ release. The item is listed as a 'tool:' row in ``signoff/pending``, where
 1.2 Figures before and after
 ----------------------------
 
-The release 1.3 figures come from run 13: the release run at 67c260b (power,
-cells, area, wire, slack, drop) and the path reports and the clock check of
-the same layout. The release 1.2 figures are those of run 12.
+The release 1.3 figures come from run 14: the sign-off run with
+``--record`` at ecdaa1a (power, cells, area, wire, slack, drop), the clock
+check and ``make paths`` on the sign-off's extraction of the same layout,
+and the release run (mutants). The release 1.2 figures are those of run 12.
 
 .. list-table:: Figures of release 1.3
    :header-rows: 1
@@ -77,43 +101,43 @@ the same layout. The release 1.2 figures are those of run 12.
      - Release 1.3
    * - Power, slow corner, workload: total
      - 89.0 mW
-     - 89.6 mW
-   * - Setup slack, slow corner, functional mode
+     - 87.0 mW
+   * - Setup slack, slow corner, functional mode (data, recovery)
      - +0.318 ns
-     - +0.222 ns
+     - +0.371 ns, +0.246 ns
    * - Hold slack, fast corner, functional and shift mode
      - +0.142 ns, +0.142 ns
-     - +0.143 ns, +0.133 ns
+     - +0.139 ns, +0.139 ns
    * - clk_core insertion delay, slow corner, min / mean / max
      - 2.729 / 2.861 / 2.990 ns
-     - 2.653 / 2.815 / 2.925 ns
+     - 2.586 / 2.799 / 2.943 ns
    * - Skew over every clk_core sink, SRAM clock pins included (clock check)
      - 0.546 ns
-     - 0.543 ns
+     - 0.530 ns
    * - SRAM clock leads
      - 0.237 to 0.376 ns
-     - 0.226 to 0.393 ns
+     - 0.216 to 0.387 ns
    * - Mean arrival at tm_, fr_ and axil_ port registers, slow corner
      - 2.804, 2.832, 2.903 ns
-     - 2.800, 2.703, 2.772 ns
+     - 2.776, 2.755, 2.783 ns
    * - clk_axil may lead / lag clk_core at the pins
      - 0.1 / 0.25 ns
-     - 0.1 / 0.25 ns
+     - 0.09 / 0.25 ns
    * - clk_fr may lead / lag clk_core at the pins in shift mode
      - 0.1 / 0.2 ns
-     - 0.08 / 0.2 ns
+     - 0.1 / 0.2 ns
    * - Static drop, VDD and VSS
      - 0.19%, 0.17%
-     - 0.16%, 0.17%
+     - 0.14%, 0.16%
    * - Synthesized cells, placed cells, cell area
      - 149,218, 188,004, 3,405,562 um2
-     - 149,029, 188,837, 3,416,655 um2
+     - 148,958, 188,403, 3,385,197 um2
    * - Wire length
      - 13.51 m
-     - 13.77 m
+     - 13.81 m
    * - Mutants caught (all, control)
      - 27 of 30, 17 of 20
-     - 26 of 30, 16 of 20
+     - 28 of 30, 17 of 20
 
 The mutants are drawn from the RTL's text, so the repaired RTL has a draw
 of its own.
@@ -121,27 +145,55 @@ of its own.
 1.3 Contents
 ------------
 
-No release folder was written (section 1).
+The release folder of f5bd34e holds the files below; ``manifest.txt`` gives
+the commit, a clean tree, the verdict and these checksums.
+
+.. list-table:: Release folder of release 1.3
+   :header-rows: 1
+
+   * - File
+     - Bytes
+     - SHA-256, first 16 digits
+   * - mlppp.gds
+     - 263,339,358
+     - 972ed2915b0cc1d0
+   * - mlppp.v
+     - 26,127,749
+     - 2712ceadf0e31fad
+   * - mlppp_slow.spef, mlppp_typical.spef, mlppp_fast.spef
+     - 345,745,969, 345,745,966, 345,745,969
+     - 4228c07d99ead177, 428dc0c00af409dd, 1978951b41820938
+   * - mlppp.lef
+     - 286,282
+     - 53c90991d5b868ef
+   * - mlppp_slow.lib, mlppp_typical.lib, mlppp_fast.lib
+     - 1,542,194, 1,547,529, 1,535,805
+     - abafbaaf05c70bab, b6ec44b9a722112e, fd0c14ea8e3797a1
+   * - func.sdc, shift.sdc
+     - 207,687, 2,674,368
+     - b02140f25cdc3876, 8eeb5793f295bc13
+   * - mlppp_scan.txt
+     - 2,262
+     - acb0b1cb7f3eb4dc
+   * - integration.rst
+     - 19,442
+     - 0eb8b9fd9ee45b06
 
 1.4 Open items
 --------------
 
-- The release is not cut: the sign-off's RTL check is open (section 1).
-  Writing the FIFO words as packed arrays lets the check read them (the
-  read step was tried alone), and needs the layout and the release run
-  again.
-- clk_fr may lead clk_core at the pins by 0.08 ns in shift mode, not
-  0.1 ns as in release 1.2 (integration notes, section 3.3).
-- The insertion delay keeps 0.074 ns of margin, and two SRAM leads are
-  within 0.01 ns of the 0.4 ns limit.
-- Mutant survivors 91 and 92 have no check that stands in for a test, and
-  2 and 19 rest on reading the mutated netlist (the README gives each
-  survivor's effect). The bars are met.
+- clk_axil may lead clk_core at the pins by 0.09 ns, not 0.1 ns as in
+  release 1.2 (integration notes, section 3.2).
+- The insertion delay keeps 0.057 ns of margin.
+- The fr_ port registers spread over 0.34 ns at the slow corner
+  (integration notes, section 5).
+- Mutant 92 has no check that stands in for a test (the README
+  gives each survivor's effect). The bars are met.
 - The kit's extra DRC rules have not been run on the release 1.3 GDS.
 - The open items of release 1.2 that release 1.3 did not change stand:
-  the bench time above the 40 s note, no clock-to-output derate in the
-  timing models and 14 compare points of the RTL check on random cycles.
-  A clean-clone CI run took 28 minutes, within the 30 aimed at.
+  no clock-to-output derate in the timing models and 14 compare points of
+  the RTL check on random cycles. The bench's runs took 26.8 s in the
+  recording run of run 14, within the 40 s note.
 
 2. Release 1.2
 ==============

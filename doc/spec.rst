@@ -890,8 +890,9 @@ A_DOUT flops by 0.2 to 0.4 ns. The A_DOUT budget needs that lead: the period of
 derate and 0.30 ns of flop setup, leaves 0.44 ns for wire and skew. clk_axil
 follows the same route and is balanced to clk_core at the registers where they
 exchange data. clk_fr has a small tree in the eastern strip, delayed at its
-root to the core registers across the FIFOs, because in shift mode the scan
-clock drives all three pins and these paths then have hold checks.
+root to 0.12 ns past the core registers across the FIFOs, because in shift
+mode the scan clock drives all three pins and these paths then have hold
+checks, and so that its port registers keep the arrival of release 1.1.
 
 The block must draw at most 115 mW at the slow corner (slow_1p08V_125C) in
 functional mode, over the whole workload run of the testbench, with the

@@ -135,3 +135,12 @@ the slow corner and hold at the fast corner, in ns. Area is the core area.
      - 0
      - 0 router violations, DRC (main rules) and LVS clean; RTL check open (tool), release not cut
      - 7.79
+   * - 14 release 1.3
+     - ecdaa1a recorded, f5bd34e released
+     - Last ECO stage (9_eco), GDS, views, sign-off with the release bars
+     - +0.191 (flow); +0.371 data and +0.246 recovery in sign-off
+     - 0
+     - +0.159 (flow); +0.139 func and shift in sign-off
+     - 0
+     - 0 router violations, DRC (main rules) and LVS clean; SIGNOFF PASS, release folder at f5bd34e
+     - 7.79
