@@ -203,7 +203,9 @@ With the packet's remaining bytes R and share F::
 The first fragment of a packet carries B. Every fragment but the last is a
 multiple of 8 bytes, so every fragment starts on a word boundary of the payload.
 The trim is non-zero only when the winner's backlog is above the bundle mean,
-which happens when the less-backlogged links of the bundle are not eligible.
+which happens when the less-backlogged links of the bundle are not eligible, or
+when a link moved into the bundle still holds bytes that its former bundle
+queued (B[l] counts them until they are read, S[b] does not; section 3.6).
 
 Each bundle has a 24-bit sequence number, zero after a core reset and
 incremented by one for every fragment of the bundle.
@@ -219,9 +221,10 @@ packet. The fragments already enqueued are still sent.
 3.4 Header word and descriptor
 ------------------------------
 
-Each fragment takes a header slot. The balancer allocates slots, and
-tx_fragmenter returns a slot when it has read the header word. The header word
-is written into the slot's word of the header area.
+Each fragment takes a header slot. The balancer allocates slots, and frees a
+slot when tx_fragmenter reports its fragment done, after the fragment's last
+word has been read (section 3.6). The header word is written into the slot's
+word of the header area.
 
 .. list-table:: Header word
    :header-rows: 1
