@@ -490,7 +490,12 @@ state, and a minimum loss step that loses its cycle is taken again as soon as G 
 confirmed unchanged. The link-by-link test of the minimum rule serves one
 bundle at a time, 16 links per cycle over a four-cycle turn, so a bundle is
 tested every 64 core cycles, and a run of missing sequence numbers that only
-the minimum rule can pass is stepped over at one per test.
+the minimum rule can pass is stepped over at one per test. The steps that a
+passing test allows are held for one bundle at a time. A bundle that cannot
+step, because its head packet is complete or being sent, it is hunting with a
+fragment at H, or it is unsynchronized, yields them to the next bundle whose
+test passes, so a bundle that waits on tm_rx_ delays no other bundle's loss
+steps.
 
 A peer that gets more than 2**23 fragments ahead of H, after about 0.67 s of
 total loss at full rate, makes every later fragment look late until the

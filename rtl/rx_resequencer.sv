@@ -722,10 +722,19 @@ module rx_resequencer #(
   logic       step_discard;
   logic [5:0] step_slot;
   logic       hold_touched;
+  logic       hold_blocked;
   logic       minimum_step;
 
   assign hold_step  = hold_valid & op_valid & op_bundle == hold_bundle & op_step;
   assign hold_match = gap_q[hold_bundle] == hold_remaining;
+
+  // The holder cannot step while its head packet is complete or being sent,
+  // while it hunts with a fragment at H, or while it is unsynchronized. The
+  // next bundle whose test passes then takes the steps from it, so a bundle
+  // held up on tm_rx_ holds up no other bundle's loss steps.
+  assign hold_blocked = state[hold_bundle] == UNSYNCHRONIZED
+                      | complete_q[hold_bundle] | pending[hold_bundle] != 7'd0
+                      | (state[hold_bundle] == HUNTING & head_valid_q[hold_bundle]);
 
   assign hold_cancel = link_event
                      | (fresh[hold_bundle] & ~hold_match)
@@ -748,7 +757,7 @@ module rx_resequencer #(
       step_discard <= head_valid_q[hold_bundle];
       step_slot    <= head[hold_bundle][5:0];
       hold_touched <= changed[hold_bundle];
-      if (turn_pass & (~hold_valid | hold_cancel | hold_bundle == check_bundle)) begin
+      if (turn_pass & (~hold_valid | hold_cancel | hold_blocked | hold_bundle == check_bundle)) begin
         hold_valid     <= 1'b1;
         hold_bundle    <= check_bundle;
         hold_remaining <= check_offset;
@@ -758,10 +767,7 @@ module rx_resequencer #(
         if (hold_step) begin
           hold_remaining <= hold_remaining - 7'd1;
         end
-        step_ready <= fresh[hold_bundle] & hold_match
-                    & state[hold_bundle] != UNSYNCHRONIZED
-                    & ~complete_q[hold_bundle] & pending[hold_bundle] == 7'd0
-                    & ~(state[hold_bundle] == HUNTING & head_valid_q[hold_bundle]);
+        step_ready <= fresh[hold_bundle] & hold_match & ~hold_blocked;
       end
     end
   end

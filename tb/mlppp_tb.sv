@@ -1455,7 +1455,7 @@ module mlppp_tb;
 
     if (!(test_name inside {"workload", "registers", "reset_core", "reset_axil", "reset_fr", "rx_loss",
                             "rx_pool", "tx_drops", "tx_balance", "config", "counterexamples",
-                            "reset_ports", "rx_hunting"})) begin
+                            "reset_ports", "rx_hunting", "rx_minimum"})) begin
       fail($sformatf("unknown test %s", test_name));
       test_done = 1'b1;
     end
@@ -1487,7 +1487,8 @@ module mlppp_tb;
   initial begin @(test_start); if (test_name == "config")          begin test_config();          test_done = 1'b1; end end
   initial begin @(test_start); if (test_name == "counterexamples") begin test_counterexamples(); test_done = 1'b1; end end
   initial begin @(test_start); if (test_name == "reset_ports")     begin test_reset_ports();     test_done = 1'b1; end end
-  initial begin @(test_start); if (test_name == "rx_hunting")      begin test_rx_hunting();      test_done = 1'b1; end end
+  initial begin @(test_start); if (test_name == "rx_hunting")      begin test_rx_hunting(); test_rx_minimum(); test_done = 1'b1; end end
+  initial begin @(test_start); if (test_name == "rx_minimum")      begin test_rx_minimum();      test_done = 1'b1; end end
 
   initial begin
     longint limit_us;

@@ -1966,3 +1966,73 @@
         check_rx_counters(name, b);
     end
   endtask
+
+  // ==========================================================================
+  // Minimum rule of one bundle while another waits on tm_rx_
+  // ==========================================================================
+
+  // Bundle 0 (links 0 and 1) holds a head packet of 1,000 bytes that cannot
+  // leave while tm_rx_tready is held low, and a run of 29 missing sequence
+  // numbers behind it, so its tests pass but it cannot step. Bundle 1 (links
+  // 2 and 3) has a run of 50 missing numbers that only the minimum rule can
+  // pass. By section 4.2 of the specification bundle 1 is tested every 64
+  // core cycles and steps over one number per test, whatever bundle 0's head
+  // packet does: RX_LOST of bundle 1 must count one per 64 core cycles while
+  // tm_rx_tready stays low, within two tests.
+  localparam int MIN_HEAD_0 = 300;
+  localparam int MIN_HEAD_1 = 700;
+  localparam int MIN_RUN_0  = 29;
+  localparam int MIN_RUN_1  = 50;
+  localparam int MIN_SPAN   = 1024;
+
+  task automatic test_rx_minimum();
+    string       name;
+    logic [31:0] lost_first;
+    logic [31:0] lost_last;
+    longint      cycle_first;
+    longint      cycle_last;
+    int          expected;
+
+    name = "minimum rule beside a bundle held on tm_rx_";
+    fresh_start();
+    map_links(0, 3, 2, 0);
+    set_bundle(0, 16383, 256);
+    set_bundle(1, 16383, 256);
+    run_at(0, MIN_HEAD_0);
+    run_at(2, MIN_HEAD_1);
+    wait_rx_drained(20000, name);
+
+    tm_rx_hold = 1'b1;
+    far_one(0, MIN_HEAD_0, 1'b1, 1'b1, 1000);
+    far_one(0, MIN_HEAD_0 + MIN_RUN_0 + 1, 1'b1, 1'b1, 64);
+    far_one(1, MIN_HEAD_0 + MIN_RUN_0 + 2, 1'b1, 1'b1, 64);
+    wait_far_empty();
+    far_one(2, MIN_HEAD_1 + MIN_RUN_1, 1'b1, 1'b1, 64);
+    far_one(3, MIN_HEAD_1 + MIN_RUN_1 + 1, 1'b1, 1'b1, 64);
+    wait_far_empty();
+    core_cycles(256);
+
+    read_reg(counter_address(1, RX_LOST), lost_first);
+    cycle_first = core_cycle;
+    core_cycles(MIN_SPAN);
+    read_reg(counter_address(1, RX_LOST), lost_last);
+    cycle_last = core_cycle;
+    expected = int'((cycle_last - cycle_first) / 64);
+    if (lost_last >= 32'(MIN_RUN_1))
+      fail($sformatf("%s: bundle 1 passed its whole run before the second reading (RX_LOST %0d)",
+                     name, lost_last));
+    else if (int'(lost_last - lost_first) < expected - 2 || int'(lost_last - lost_first) > expected + 2)
+      fail($sformatf("%s: RX_LOST of bundle 1 counted %0d in %0d core cycles with tm_rx_tready low, %0d expected (one per 64 cycles)",
+                     name, lost_last - lost_first, cycle_last - cycle_first, expected));
+    else
+      note($sformatf("%s: RX_LOST of bundle 1 counted %0d in %0d core cycles", name,
+                     lost_last - lost_first, cycle_last - cycle_first));
+
+    tm_rx_hold = 1'b0;
+    wait_rx_drained(20000, name);
+    core_cycles(100);
+    expect_model(name, 0, 4, MIN_RUN_0, 0, 0);
+    expect_model(name, 1, 3, MIN_RUN_1, 0, 0);
+    check_rx_counters(name, 0);
+    check_rx_counters(name, 1);
+  endtask
