@@ -310,6 +310,11 @@ if {[info exists ::env(LEADS_FILE)] && $::env(LEADS_FILE) ne "" && [info exists 
   # The pins settle within about 20 ps of their targets, and a pad's
   # extracted delay within about 30 ps of the router's estimate.
   set ::cts(leaf_pad_margin) 0.04
+
+  # No cell moves a pin later by less than this in the router's estimate
+  # (an inserted buffer or delay cell, or a larger driver), and the
+  # extraction read one such move as 0.09 ns.
+  set ::cts(sram_later_step) 0.065
   set earliest_pin [expr {$late - $::cts(max_skew) + $tolerance}]
   set windows [dict create]
   set plan {}
@@ -320,9 +325,14 @@ if {[info exists ::env(LEADS_FILE)] && $::env(LEADS_FILE) ne "" && [info exists 
     # Where the flops' spread leaves a window for the pin, it goes to the
     # window's middle, which keeps a margin at both ends of the range
     # without pads. Otherwise it leads the latest flop by the top of the
-    # range less two tolerances, and the early flops get pads.
-    if {$lowest - $least > $highest - $most} {
-      set target [expr {($lowest - $least + $highest - $most) / 2.0}]
+    # range less two tolerances, and the early flops get pads. So does a
+    # pin whose middle lies later than it by less than the smallest later
+    # step, which would carry it past the window's far end.
+    set middle [expr {($lowest - $least + $highest - $most) / 2.0}]
+    set later [expr {$middle - [dict get $latencies $macro/A_CLK]}]
+    if {$lowest - $least > $highest - $most
+        && ($later <= 2 * $::cts(sram_trim_limit) || $later >= $::cts(sram_later_step))} {
+      set target $middle
     } else {
       set target [expr {$highest - $most + 2 * $tolerance}]
     }
