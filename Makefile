@@ -121,11 +121,11 @@ $(PLACE_DIR)/6_eco.hash: FORCE $(PLACE_DIR)/5_route.odb $(FLOW_COMMON) flow/eco.
 # clock check reads on the extracted stage before it. The second round moves
 # only the pins that the first left off centre after its reroute.
 $(PLACE_DIR)/7_clock.hash: FORCE $(PLACE_DIR)/6_eco.odb $(PLACE_DIR)/6_eco_leads.txt $(FLOW_COMMON) \
-                           flow/clock_eco.tcl flow/clocks.tcl flow/parasitics.tcl
+                           flow/clock_eco.tcl flow/clocks.tcl flow/parasitics.tcl flow/registers.tcl
 	@$(HASH)
 
 $(PLACE_DIR)/8_clock.hash: FORCE $(PLACE_DIR)/7_clock.odb $(PLACE_DIR)/7_clock_leads.txt $(FLOW_COMMON) \
-                           flow/clock_eco.tcl flow/clocks.tcl flow/parasitics.tcl
+                           flow/clock_eco.tcl flow/clocks.tcl flow/parasitics.tcl flow/registers.tcl
 	@$(HASH)
 
 # A last timing repair once the leads are set, on the corners' parasitics as
@@ -133,7 +133,7 @@ $(PLACE_DIR)/8_clock.hash: FORCE $(PLACE_DIR)/7_clock.odb $(PLACE_DIR)/7_clock_l
 $(PLACE_DIR)/9_eco.hash: FORCE $(PLACE_DIR)/8_clock.odb $(FLOW_COMMON) flow/eco.tcl flow/parasitics.tcl
 	@$(HASH)
 
-$(PLACE_DIR)/%_leads.txt: $(PLACE_DIR)/%.odb scripts/check_clocks.tcl
+$(PLACE_DIR)/%_leads.txt: $(PLACE_DIR)/%.odb scripts/check_clocks.tcl flow/registers.tcl flow/clocks.tcl
 	-KIT_DIR=$(KIT_DIR) DEF_FILE=$(PLACE_DIR)/$*.def SDC_FILE=$(SDC_FILE) LEADS_FILE=$@ \
 	  RC_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules \
 	  $(OPENROAD) scripts/check_clocks.tcl > $(PLACE_DIR)/$*_clocks.log 2>&1

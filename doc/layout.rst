@@ -113,8 +113,11 @@ the clock check fell short by 0.12 to 0.32 ns. The stage ``clock-eco`` takes a
 plan that the clock check writes from the extracted layout. Each SRAM clock
 pin is aimed at a lead of 0.3 ns from the middle of its flops' spread, or
 later where the 0.6 ns skew limit against the latest register asks for it.
-Where the pin would then lead some of its flops by less than 0.24 ns, or its
-flops spread over more than the lead range, their leaf buffers get delay: one
+Where its flops spread over more than the lead range, or that aim lies later
+than the pin by more than 0.01 ns but less than 0.065 ns, the smallest step by
+which a cell moves a pin later in the router's estimate, the pin instead leads its latest flop by
+0.35 ns. Where the pin would then lead some of its flops by less than 0.24 ns,
+their leaf buffers get delay: one
 buffer or delay cell in front of the leaf, from sg13g2_buf_16 to
 sg13g2_dlygate4sd1_1, whichever lands inside a window that keeps every flop
 0.04 ns inside the range. Resizing the leaf buffer
@@ -158,6 +161,15 @@ framer registers were clocked about 1.9 ns before the core registers, which
 missed hold into the core's synchronizers by 1.04 ns in shift mode and broke
 the shift mode's port skew.
 
+The tree stage's aim rests on the router's estimate, which can leave the fr_
+port registers off by more than the 0.1 ns that the chip allows: on the
+layout of run 15 they came 0.183 ns earlier than release
+1.1's on the extraction. The clock check therefore plans a move of the
+clk_fr root from the extracted layout, to bring the mean of the fr_ port
+registers to release 1.1's (2.778 ns at the slow corner), and the stage
+``clock-eco`` takes delay cells out at the root or puts them in, by the
+estimate's difference, until that mean is within 0.025 ns of its aim.
+
 2.5 Clock gates
 ---------------
 
@@ -198,9 +210,12 @@ that ``make test-checks`` gives it, or ``make test-views`` for the view check.
    * - ``check-clocks``
      - A clock net without parasitics, clk_core insertion delay over 3.0 ns
        or skew over 0.6 ns over every sink, SRAM clock pins included, or an
-       SRAM lead outside 0.2 to 0.4 ns, at the slow corner on the last stage
-       extracted by OpenROAD with the capacitance scaled by 1.12; it also
-       lists the gated and ungated registers and each unit's gates
+       SRAM lead outside 0.2 to 0.4 ns, or a mean clock arrival at the
+       registers facing the chip (tm_, fr_ and axil_ port registers, the
+       clk_core and clk_axil registers that exchange data) more than 0.1 ns
+       from release 1.1's, at the slow corner on the last stage extracted by
+       OpenROAD with the capacitance scaled by 1.12; it also lists the gated
+       and ungated registers and each unit's gates
    * - ``check-flow``
      - An unconstrained endpoint, a constraint that names nothing, an illegal
        macro, an unconnected supply pin, a fault of the grid, an unrouted net,

@@ -1,10 +1,11 @@
 # ==============================================================================
-# clock_eco.tcl  SRAM clock leads set from the extracted layout
+# clock_eco.tcl  SRAM clock leads and the clk_fr root set from the extracted layout
 # ==============================================================================
 
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] clocks.tcl]
 source [file join [file dirname [info script]] parasitics.tcl]
+source [file join [file dirname [info script]] registers.tcl]
 
 read_timing_views {slow fast}
 
@@ -109,6 +110,64 @@ foreach line $plan {
   }
 }
 puts "Clock ECO: $padded leaf buffers padded, $changed SRAM clock pins moved"
+
+# The clk_fr root moves as the plan asks, taken as a difference like the
+# SRAM pins: delay cells next to the port come out while the fr_ port
+# registers are later than their aim, and go in while they are earlier by
+# more than the tolerance.
+set ::cts(root_tolerance) 0.025
+
+proc shift_root_clock {port pattern shift corner} {
+  set measured [interface_registers $pattern]
+  set before [mean_arrival $measured $corner]
+  set target [expr {$before + $shift}]
+  set tolerance $::cts(root_tolerance)
+  while {[mean_arrival $measured $corner] > $target + $tolerance} {
+    set loads [get_pins -of_objects [get_nets -of_objects [get_ports $port]] -filter "direction == input"]
+    if {[llength $loads] != 1} {
+      break
+    }
+    set pad [get_cells -of_objects $loads]
+    if {![string match clock_pad* [get_full_name $pad]]} {
+      break
+    }
+    unset_dont_touch $pad
+    remove_buffers [list [get_full_name $pad]]
+    estimate_parasitics -placement
+  }
+  if {[mean_arrival $measured $corner] < $target - $tolerance} {
+    set loads [get_pins -of_objects [get_nets -of_objects [get_ports $port]] -filter "direction == input"]
+    # The pads that the tree stage put there are held as dont_touch, and
+    # a buffer goes in ahead of a cell only while it is free.
+    set held {}
+    foreach cell [get_cells -of_objects $loads] {
+      if {[string match clock_pad* [get_full_name $cell]]} {
+        lappend held $cell
+        unset_dont_touch $cell
+      }
+    }
+    pad_clock $loads $measured $target $tolerance $corner
+    foreach cell $held {
+      set_dont_touch $cell
+    }
+  }
+  set after [mean_arrival $measured $corner]
+  puts [format "Clock ECO: %s root, %s registers %.3f to %.3f ns, asked %+.3f ns" \
+    $port $pattern $before $after $shift]
+}
+
+foreach line $plan {
+  if {[lindex $line 0] ne "root"} {
+    continue
+  }
+  lassign $line - port shift
+  if {$port ne "clk_fr"} {
+    error "the plan moves the root of $port, and only clk_fr's may move"
+  }
+  if {abs($shift) > $::cts(root_tolerance)} {
+    shift_root_clock clk_fr fr_* $shift slow
+  }
+}
 
 detailed_placement
 check_placement

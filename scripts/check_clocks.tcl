@@ -1,5 +1,5 @@
 # ==============================================================================
-# check_clocks.tcl  Core clock latency, skew and SRAM leads
+# check_clocks.tcl  Core clock latency, skew, SRAM leads and the registers facing the chip
 # ==============================================================================
 
 source [file join [file dirname [info script]] .. flow settings.tcl]
@@ -118,9 +118,9 @@ result "clock net parasitics" [expr {$clock_nets > 0 && [llength $bare_nets] == 
 # ==============================================================================
 
 # Latency of a rising clock edge, midway between its early and late arrival
-proc latency {pin} {
+proc latency {pin {clock clk_core}} {
   with_output_to_variable ::arrival_text [list report_arrival -digits 4 $pin]
-  if {![regexp {\(clk_core \^\) r ([-0-9.]+):([-0-9.]+)} $::arrival_text -> early late]} {
+  if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $::arrival_text -> early late]} {
     return ""
   }
   return [expr {($early + $late) / 2.0}]
@@ -285,6 +285,47 @@ foreach macro [lsort $macros] {
 }
 
 # ==============================================================================
+# Registers facing the chip
+# ==============================================================================
+
+# The chip is balanced to the mean clock arrival at the registers that face
+# it, and each mean stays within 0.1 ns of release 1.1's at the slow corner
+# (integration notes of release 1.1, section 3.1, on the sign-off's
+# extraction). The clk_fr root is free to move, so the plan aims the fr_
+# port registers at release 1.1's mean.
+source [file join [file dirname [info script]] .. flow registers.tcl]
+source [file join [file dirname [info script]] .. flow clocks.tcl]
+set ::cts(facing_limit) 0.1
+set facing_means [dict create]
+foreach {label clock reference finder} {
+    "tm_ ports"               clk_core 2.797 {interface_registers tm_*}
+    "fr_ ports"               clk_fr   2.778 {interface_registers fr_*}
+    "axil_ ports"             clk_axil 2.801 {interface_registers axil_*}
+    "crossing, clk_core side" clk_core 2.836 {crossing_registers clk_core clk_axil}
+    "crossing, clk_axil side" clk_axil 2.795 {crossing_registers clk_axil clk_core}} {
+  if {[catch {{*}$finder} pins]} {
+    result "arrival, $label" 0 $pins
+    continue
+  }
+  set times {}
+  foreach pin $pins {
+    set time [latency $pin $clock]
+    if {$time ne ""} {
+      lappend times $time
+    }
+  }
+  if {[llength $times] == 0} {
+    result "arrival, $label" 0 "no $clock registers found"
+    continue
+  }
+  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  dict set facing_means $label [list $mean $reference]
+  result "arrival, $label" [expr {abs($mean - $reference) <= $::cts(facing_limit)}] \
+    [format "%.3f ns over %d registers, release 1.1 %.3f ns, limit %.1f ns either way" \
+       $mean [llength $times] $reference $::cts(facing_limit)]
+}
+
+# ==============================================================================
 # Lead plan for the clock ECO
 # ==============================================================================
 
@@ -373,6 +414,12 @@ if {[info exists ::env(LEADS_FILE)] && $::env(LEADS_FILE) ne "" && [info exists 
     }
     set high [expr {min($high, $late - $tolerance - $leaf_latest)}]
     lappend pads [format "pad  %-40s %8.4f %8.4f" $driver $low $high]
+  }
+
+  # The clk_fr root moves by the fr_ port registers' distance from their aim
+  if {[dict exists $facing_means "fr_ ports"]} {
+    lassign [dict get $facing_means "fr_ ports"] mean reference
+    lappend plan [format "root %-40s %8.4f" clk_fr [expr {$reference - $mean}]]
   }
 
   set channel [open $::env(LEADS_FILE) w]

@@ -4,6 +4,7 @@
 
 source [file join [file dirname [info script]] .. flow setup.tcl]
 source [file join [file dirname [info script]] .. flow parasitics.tcl]
+source [file join [file dirname [info script]] .. flow registers.tcl]
 
 set corner $::env(CORNER)
 
@@ -73,27 +74,6 @@ puts "Parasitics: $parasitics"
 # Helpers
 # ==============================================================================
 
-proc is_port {pin} {
-  expr {[string first / [get_full_name $pin]] < 0}
-}
-
-proc instance_name {pin} {
-  string range [get_full_name $pin] 0 [string last / [get_full_name $pin]]-1
-}
-
-proc clock_pin {pin} {
-  if {[is_port $pin]} {
-    return ""
-  }
-  foreach name {CLK A_CLK} {
-    set found [get_pins -quiet [instance_name $pin]/$name]
-    if {$found ne ""} {
-      return $found
-    }
-  }
-  return ""
-}
-
 # The clock domain of a register, named by the clock port that reaches it. In
 # shift mode one scan clock drives all three ports, so the port tells the
 # functional domain.
@@ -108,14 +88,6 @@ proc clock_domain {pin} {
     }
   }
   return none
-}
-
-proc is_macro {instance} {
-  [[[ord::get_db_block] findInst $instance] getMaster] isBlock
-}
-
-proc is_macro_pin {pin} {
-  expr {![is_port $pin] && [is_macro [instance_name $pin]]}
 }
 
 proc path_class {path} {
@@ -364,31 +336,8 @@ foreach clock {clk_core clk_axil clk_fr} {
 # Port and crossing registers
 # ==============================================================================
 
-# The registers that face each interface, and the clk_core and clk_axil
-# registers on the paths between the two clocks, as the chip balances them
-proc interface_registers {pattern} {
-  set found [dict create]
-  set inputs  [get_ports -quiet -filter "direction == input" $pattern]
-  set outputs [get_ports -quiet -filter "direction == output" $pattern]
-  if {$inputs ne ""} {
-    foreach pin [get_fanout -from $inputs -endpoints_only -flat] {
-      set clock [clock_pin $pin]
-      if {$clock ne "" && ![is_macro_pin $clock]} {
-        dict set found [get_full_name $clock] $clock
-      }
-    }
-  }
-  if {$outputs ne ""} {
-    foreach pin [get_fanin -to $outputs -startpoints_only -flat] {
-      set clock [clock_pin $pin]
-      if {$clock ne "" && ![is_macro_pin $clock]} {
-        dict set found [get_full_name $clock] $clock
-      }
-    }
-  }
-  return [dict values $found]
-}
-
+# The clk_core and clk_axil registers on the paths between the two clocks,
+# as the chip balances them
 proc crossing_clock_pins {from to} {
   set found [dict create]
   foreach {first second side} [list $from $to startpoint $to $from endpoint] {
