@@ -60,3 +60,17 @@ proc interface_registers {pattern} {
   }
   return [dict values $found]
 }
+
+# The clock latencies of the given register clock pins, by the latency
+# procedure of the script that reads this file; pins that the clock does not
+# reach are left out
+proc register_latencies {pins clock} {
+  set times {}
+  foreach pin $pins {
+    set time [latency $pin $clock]
+    if {$time ne ""} {
+      lappend times $time
+    }
+  }
+  return $times
+}

@@ -307,13 +307,7 @@ foreach {label clock reference finder} {
     result "arrival, $label" 0 $pins
     continue
   }
-  set times {}
-  foreach pin $pins {
-    set time [latency $pin $clock]
-    if {$time ne ""} {
-      lappend times $time
-    }
-  }
+  set times [register_latencies $pins $clock]
   if {[llength $times] == 0} {
     result "arrival, $label" 0 "no $clock registers found"
     continue

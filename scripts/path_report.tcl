@@ -361,13 +361,7 @@ foreach {label clock pins} [list \
     "axil_ ports"            clk_axil [interface_registers axil_*] \
     "crossing, clk_core side" clk_core [crossing_clock_pins clk_core clk_axil] \
     "crossing, clk_axil side" clk_axil [crossing_clock_pins clk_axil clk_core]] {
-  set times {}
-  foreach pin $pins {
-    set time [latency $pin $clock]
-    if {$time ne ""} {
-      lappend times $time
-    }
-  }
+  set times [register_latencies $pins $clock]
   if {[llength $times] == 0} {
     error "no $clock registers found for $label"
   }
