@@ -108,11 +108,12 @@ at every crossing with a pin of the same net.
 The power below was computed by sign-off on the testbench's sustained
 workload (test workload, 832 us of simulated time) in functional mode at the
 slow corner. The activity comes from a simulation without cell delays, so
-glitch power is not included. The figures are those of the release 1.3
-layout (run 14, the sign-off run that recorded the release figures, at
-commit ecdaa1a), split by cell from its power of each instance (the clock
+glitch power is not included. The figures are those of the release 1.4
+layout (run 15, the sign-off run that recorded the release figures, at
+commit 3a90f8a), split by cell from its power of each instance (the clock
 tree holds the clock buffers, the clock gates and the delay pads of the
-SRAM clocks). Release 1.2 drew 89.0 mW and release 1.1 153.7 mW.
+SRAM clocks). Release 1.3 drew 87.0 mW, release 1.2 89.0 mW and release 1.1
+153.7 mW.
 
 .. list-table:: Power at the slow corner on the workload
    :header-rows: 1
@@ -120,36 +121,36 @@ SRAM clocks). Release 1.2 drew 89.0 mW and release 1.1 153.7 mW.
    * - Part
      - Power (mW)
    * - Sequential cells
-     - 40.8
+     - 40.7
    * - Clock tree
-     - 25.8
+     - 25.5
    * - SRAMs
      - 10.6
    * - Combinational cells
-     - 9.8
-   * - Total (internal 64.7, switching 22.1, leakage 0.2)
-     - 87.0
+     - 9.7
+   * - Total (internal 64.5, switching 21.7, leakage 0.2)
+     - 86.5
 
 The limit on static drop is 3% of the supply on each rail at the slow corner
 (32.4 mV at 1.08 V), and it is shared between the block and the chip's grid,
 because their drops add. The block's own drop was computed with the chip's
 grid modelled as in the specification, section 7, and every crossing held at
 the supply. The chip's share is the rest of the limit, as the table shows.
-The worst point of VDD lies near (2,648, 666) um, at the southern SRAM
-clock branch, and that of VSS near (2,648, 1,379) um, in the clk_fr tree,
-both beside the SRAM columns.
+The worst point of VDD lies near (2,608, 409) um, in the logic south of the
+SRAM columns, and that of VSS near (2,648, 669) um, at the southern SRAM
+clock branch.
 
-.. list-table:: Static drop at the slow corner (run 14, at commit ecdaa1a)
+.. list-table:: Static drop at the slow corner (run 15, at commit 3a90f8a)
    :header-rows: 1
 
    * - Rail
      - Block
      - Left to the chip
    * - VDD
-     - 1.55 mV (0.14%)
-     - 30.9 mV (2.86%)
+     - 1.68 mV (0.16%)
+     - 30.7 mV (2.84%)
    * - VSS
-     - 1.69 mV (0.16%)
+     - 1.71 mV (0.16%)
      - 30.7 mV (2.84%)
 
 The chip must therefore lose at most 30 mV on either rail between its supply
@@ -167,8 +168,8 @@ The block has a clock tree of its own behind each clock pin. The insertion
 delay below runs from the pin to the clock pins of the block's registers,
 midway between the early and the late arrival of the 5% derates. Clock gates
 are part of the tree, and the SRAM clock pins, which lead on purpose, are not
-counted. The figures were read by ``make paths`` on the release 1.3 layout
-(run 14), with the sign-off's extraction of that layout. Their means equal
+counted. The figures were read by ``make paths`` on the release 1.4 layout
+(run 15), with the sign-off's extraction of that layout. Their means equal
 the clock arrivals that sign-off reports to within 1 ps.
 
 .. list-table:: Insertion delay from the clock pin to the registers (ns)
@@ -181,26 +182,29 @@ the clock arrivals that sign-off reports to within 1 ps.
      - Fast, min / mean / max
    * - clk_core
      - 27,077
-     - 2.586 / 2.799 / 2.943
-     - 1.735 / 1.844 / 1.943
-     - 1.242 / 1.299 / 1.383
+     - 2.610 / 2.788 / 2.932
+     - 1.705 / 1.824 / 1.926
+     - 1.188 / 1.277 / 1.360
    * - clk_axil
      - 96
-     - 2.771 / 2.782 / 2.805
-     - 1.779 / 1.787 / 1.800
-     - 1.237 / 1.244 / 1.253
+     - 2.766 / 2.769 / 2.774
+     - 1.763 / 1.768 / 1.772
+     - 1.212 / 1.218 / 1.222
    * - clk_fr
      - 3,029
-     - 2.548 / 2.843 / 2.936
-     - 1.644 / 1.844 / 1.910
-     - 1.146 / 1.287 / 1.340
+     - 2.717 / 2.921 / 3.012
+     - 1.757 / 1.901 / 1.962
+     - 1.218 / 1.319 / 1.362
 
 The chip's tree is balanced to the registers that face it. Their mean
-arrival is given below for release 1.3 and, in brackets, for release 1.1
+arrival is given below for release 1.4 and, in brackets, for release 1.1
 (run 10 layout, read in the same way in run 11). No mean moved by more than
 0.1 ns. The largest moves are those of the clk_core registers on paths with
-clk_axil at the slow corner, 0.060 ns earlier, and of the fr_ port registers
-at the fast corner, 0.059 ns later than in release 1.1.
+clk_axil at the slow corner, 0.055 ns earlier, and of the fr_ port registers
+at the fast corner, 0.054 ns later than in release 1.1. The flow moves the
+clk_fr root on the extracted layout to hold the fr_ port registers at
+release 1.1's mean at the slow corner, and the project's clock check holds
+every mean of the table within 0.1 ns of release 1.1's at that corner.
 
 .. list-table:: Mean clock arrival at the registers facing the chip (ns)
    :header-rows: 1
@@ -210,25 +214,25 @@ at the fast corner, 0.059 ns later than in release 1.1.
      - Typical
      - Fast
    * - tm_ ports (clk_core, 247)
-     - 2.776 (2.797)
-     - 1.820 (1.824)
-     - 1.283 (1.276)
+     - 2.744 (2.797)
+     - 1.805 (1.824)
+     - 1.271 (1.276)
    * - fr_ ports (clk_fr, 247)
-     - 2.755 (2.778)
-     - 1.790 (1.759)
-     - 1.256 (1.197)
+     - 2.783 (2.778)
+     - 1.804 (1.759)
+     - 1.251 (1.197)
    * - axil_ ports (clk_axil, 88)
-     - 2.783 (2.801)
-     - 1.788 (1.790)
-     - 1.244 (1.240)
+     - 2.769 (2.801)
+     - 1.768 (1.790)
+     - 1.218 (1.240)
    * - clk_core registers on paths with clk_axil (64)
-     - 2.776 (2.836)
-     - 1.816 (1.843)
-     - 1.275 (1.283)
+     - 2.781 (2.836)
+     - 1.807 (1.843)
+     - 1.266 (1.283)
    * - clk_axil registers on paths with clk_core (37)
-     - 2.793 (2.795)
-     - 1.795 (1.785)
-     - 1.249 (1.236)
+     - 2.771 (2.795)
+     - 1.770 (1.785)
+     - 1.220 (1.236)
 
 The corners are slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C, with the
 SRAMs at fast_1p32V_m55C, and the wire capacitance scaled by 1.12, 1.0 and
@@ -239,7 +243,7 @@ resistance, so the sign-off extraction is the one to balance against.
 The chip's registers that face the block are balanced to the block's
 registers, not to its clock pins. The chip's tree must therefore reach each
 clock pin of the block earlier than those registers by the mean insertion
-delay of that clock at each corner, for example by 2.799 ns for clk_core at
+delay of that clock at each corner, for example by 2.788 ns for clk_core at
 the slow corner. A tree built with the block's clock pin as a sink of zero
 delay leaves the block's registers late by that much, which takes it from
 the hold margin of every path into the block and from the setup margin of
@@ -266,19 +270,19 @@ gives the worst slack of each kind, read as in section 3.1.
      - clk_axil may lag
      - clk_axil may lead
    * - Slow
-     - 3.389 / 0.840
-     - 3.322 / 0.592
-     - 0.840
-     - 0.592
+     - 4.301 / 0.871
+     - 3.147 / 0.582
+     - 0.871
+     - 0.582
    * - Typical
-     - 4.910 / 0.524
-     - 5.126 / 0.296
-     - 0.524
-     - 0.296
+     - 5.449 / 0.528
+     - 4.920 / 0.297
+     - 0.528
+     - 0.297
    * - Fast
-     - 5.752 / 0.346
-     - 6.048 / 0.147
-     - 0.346
+     - 6.091 / 0.331
+     - 5.936 / 0.147
+     - 0.331
      - 0.147
 
 Hold bounds the skew at every corner, and the fast corner most. The rising
@@ -300,8 +304,8 @@ side named by the functional clock of their pin: a lag of clk_fr at its pin
 adds to the setup slack of the paths from clk_core registers to clk_fr
 registers and takes from their hold slack, and the other way round on the
 paths back. The table gives the worst slack of each kind in shift mode
-(``make paths`` on the release 1.3 layout with the sign-off's extraction,
-run 14).
+(``make paths`` on the release 1.4 layout with the sign-off's extraction,
+run 15).
 
 .. list-table:: Paths between clk_core and clk_fr registers in shift mode, worst slack (ns)
    :header-rows: 1
@@ -312,25 +316,25 @@ run 14).
      - clk_fr may lag
      - clk_fr may lead
    * - Slow
-     - 33.945 / 0.797
-     - 32.702 / 0.617
-     - 0.797
-     - 0.617
+     - 33.986 / 0.732
+     - 32.427 / 0.743
+     - 0.732
+     - 0.743
    * - Typical
-     - 35.950 / 0.493
-     - 35.430 / 0.336
-     - 0.493
-     - 0.336
+     - 35.987 / 0.433
+     - 35.124 / 0.457
+     - 0.433
+     - 0.457
    * - Fast
-     - 37.032 / 0.276
-     - 36.822 / 0.163
-     - 0.276
-     - 0.163
+     - 37.018 / 0.266
+     - 36.616 / 0.235
+     - 0.266
+     - 0.235
 
 At the fast corner the worst hold paths are the receive FIFO's read
-pointer into its clk_fr synchronizer (clk_core to clk_fr) and the receive
-FIFO's words into its read register (clk_fr to clk_core). Hold bounds the skew at every corner, and
-the fast corner most. In shift mode the rising edge of clk_fr must
+pointer into its clk_fr synchronizer (clk_core to clk_fr) and the transmit
+FIFO's read pointer into its clk_core synchronizer (clk_fr to clk_core).
+Hold bounds the skew at every corner, and the fast corner most. In shift mode the rising edge of clk_fr must
 therefore arrive at the block's pin no more than 0.2 ns after that of
 clk_core and no more than 0.1 ns before it, at every corner, which keeps
 at least 0.05 ns of the smallest hold slack in reserve.
@@ -414,8 +418,8 @@ scan_out are timed against that clock in functional mode, with a quarter of
 its period as budget; the scan description gives the clock of each chain.
 
 At the slow corner the port register farthest from the mean insertion
-delay of its clock is 0.104 ns from it on clk_core, 0.023 ns on clk_axil
-and 0.295 ns on clk_fr, the earliest fr_ port register (run 14, ``make
+delay of its clock is 0.079 ns from it on clk_core, 0.005 ns on clk_axil
+and 0.204 ns on clk_fr, the earliest fr_ port register (run 15, ``make
 paths`` with the sign-off's extraction). The sign-off's port budgets count
 from the mean arrival at the port registers, and its slack check passed
 on them. The resets are
@@ -427,8 +431,8 @@ have no hold requirement.
 
 The testbench measures throughput, the transmit buffer read and the latency
 from port to port in its sustained workload. The figures below are those of
-run 14 (the sign-off's bench check with ``--record`` at commit ecdaa1a),
-on the RTL and testbench of release 1.3. The workload maps 24 links to six bundles of four, sends 256-byte
+run 15 (the sign-off's bench check with ``--record`` at commit 3a90f8a), on
+the RTL and testbench of release 1.4. The workload maps 24 links to six bundles of four, sends 256-byte
 packets each way (64-byte shares), and keeps fr_tx_ready high. Throughput is
 counted in member-link bytes over a window of 78,125 framer cycles after a
 warm-up of 1,500 core cycles, with the clocks at 7.8125, 15.625 and 10 ns.
