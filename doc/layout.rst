@@ -178,7 +178,12 @@ entry flops of the receive FIFO on clk_fr through 811 clock gates
 (specification, section 6.1). The tree builder takes each gate's clock
 pin as a sink of the tree above and builds a branch of its own below the
 gate's output, so that the gate stands in place of a buffer level. A gate of
-up to eight registers drives them directly. On the release 1.2 layout the
+up to eight registers drives them directly. The kit's gates are weak, and
+the sign-off holds every register clock pin to 150 ps of slew at the typical
+corner: the clock check therefore lists each gate whose registers' slew
+passes 0.21 ns on the extracted layout at the slow corner, where the slew
+at these pins read 1.50 to 1.59 times the typical one (run 15), and the stage
+``clock-eco`` puts a sg13g2_buf_4 between that gate and its registers. On the release 1.2 layout the
 transmit FIFO gates, whose entries are the sinks farthest from the pin, are
 clocked at 2.02 to 2.13 ns and their registers at 2.84 to 2.98 ns, at the
 slow corner. The gates are fed from the upper levels of the tree, not from

@@ -111,6 +111,20 @@ foreach line $plan {
 }
 puts "Clock ECO: $padded leaf buffers padded, $changed SRAM clock pins moved"
 
+# A gate whose registers' clock slew passes the plan's aim drives them
+# through a buffer of its own.
+set buffered 0
+foreach line $plan {
+  if {[lindex $line 0] ne "gate"} {
+    continue
+  }
+  set gate [lindex $line 1]
+  set loads [get_pins -of_objects [get_nets -of_objects [get_pins $gate/GCLK]] -filter "direction == input"]
+  set_dont_touch [insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads -buffer_name clock_gate_buffer]
+  incr buffered
+}
+puts "Clock ECO: $buffered clock gates buffered"
+
 # The clk_fr root moves as the plan asks, taken as a difference like the
 # SRAM pins: delay cells next to the port come out while the fr_ port
 # registers are later than their aim, and go in while they are earlier by

@@ -197,12 +197,33 @@ proc gated_registers {net} {
   return $found
 }
 
+# A gate drives up to eight registers without a buffer, and the kit's gates
+# are weak. The sign-off holds every register clock pin to 150 ps of slew at
+# the typical corner; on the extraction of run 15 the slow corner read 1.50
+# to 1.59 times the typical slew at the gates' registers, so 0.21 ns here
+# keeps them 10 ps inside. The plan buffers each gate whose registers pass it.
+set ::cts(gate_slew_limit) 0.21
+set slow_gates {}
+
 set gated [dict create]
 set gate_sizes {}
 set units [dict create]
 foreach inst [$block getInsts] {
   if {![string match *lgcp* [[$inst getMaster] getName]]} {
     continue
+  }
+  set worst_slew 0.0
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isOutputSignal] || [[$iterm getMTerm] getName] ne "CLK"} {
+      continue
+    }
+    set pin [get_pins -quiet "[string map {\\ ""} [[$iterm getInst] getName]]/CLK"]
+    if {$pin ne ""} {
+      set worst_slew [expr {max($worst_slew, [get_property $pin slew_max])}]
+    }
+  }
+  if {$worst_slew > $::cts(gate_slew_limit)} {
+    lappend slow_gates [list [string map {\\ ""} [$inst getName]] $worst_slew]
   }
   set registers [gated_registers [[$inst findITerm GCLK] getNet]]
   lappend gate_sizes [llength $registers]
@@ -246,6 +267,8 @@ set small [llength [lsearch -all -exact -integer [lmap size $gate_sizes {expr {$
 puts [format "  %-40s %-5s %s" "clock gates" info \
   [expr {[llength $gate_sizes] ? [format "%d gates, %d to %d registers each, %d with fewer than 8" \
       [llength $gate_sizes] [tcl::mathfunc::min {*}$gate_sizes] [tcl::mathfunc::max {*}$gate_sizes] $small] : "none"}]]
+puts [format "  %-40s %-5s %s" "gates over the slew aim" info \
+  [format "%d whose registers' clock slew passes %.2f ns" [llength $slow_gates] $::cts(gate_slew_limit)]]
 foreach {label times} [list "gated registers" $gated_times "ungated registers" $ungated_times] {
   puts [format "  %-40s %-5s %s" $label info \
     [expr {[llength $times] ? [format "%d, latency %.3f to %.3f ns" [llength $times] \
@@ -408,6 +431,10 @@ if {[info exists ::env(LEADS_FILE)] && $::env(LEADS_FILE) ne "" && [info exists 
     }
     set high [expr {min($high, $late - $tolerance - $leaf_latest)}]
     lappend pads [format "pad  %-40s %8.4f %8.4f" $driver $low $high]
+  }
+
+  foreach gate $slow_gates {
+    lappend plan [format "gate %-40s %8.4f" {*}$gate]
   }
 
   # The clk_fr root moves by the fr_ port registers' distance from their aim
