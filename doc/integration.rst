@@ -110,7 +110,7 @@ workload (test workload, 832 us of simulated time) in functional mode at the
 slow corner. The activity comes from a simulation without cell delays, so
 glitch power is not included. The figures are those of the release 1.4
 layout (run 15, the sign-off run that recorded the release figures, at
-commit 3a90f8a), split by cell from its power of each instance (the clock
+commit 809e373), split by cell from its power of each instance (the clock
 tree holds the clock buffers, the clock gates and the delay pads of the
 SRAM clocks). Release 1.3 drew 87.0 mW, release 1.2 89.0 mW and release 1.1
 153.7 mW.
@@ -140,7 +140,7 @@ The worst point of VDD lies near (2,608, 409) um, in the logic south of the
 SRAM columns, and that of VSS near (2,648, 669) um, at the southern SRAM
 clock branch.
 
-.. list-table:: Static drop at the slow corner (run 15, at commit 3a90f8a)
+.. list-table:: Static drop at the slow corner (run 15, at commit 809e373)
    :header-rows: 1
 
    * - Rail
@@ -182,9 +182,9 @@ the clock arrivals that sign-off reports to within 1 ps.
      - Fast, min / mean / max
    * - clk_core
      - 27,077
-     - 2.610 / 2.788 / 2.932
-     - 1.705 / 1.824 / 1.926
-     - 1.188 / 1.277 / 1.360
+     - 2.610 / 2.790 / 2.932
+     - 1.705 / 1.825 / 1.926
+     - 1.188 / 1.278 / 1.360
    * - clk_axil
      - 96
      - 2.766 / 2.769 / 2.774
@@ -243,7 +243,7 @@ resistance, so the sign-off extraction is the one to balance against.
 The chip's registers that face the block are balanced to the block's
 registers, not to its clock pins. The chip's tree must therefore reach each
 clock pin of the block earlier than those registers by the mean insertion
-delay of that clock at each corner, for example by 2.788 ns for clk_core at
+delay of that clock at each corner, for example by 2.790 ns for clk_core at
 the slow corner. A tree built with the block's clock pin as a sink of zero
 delay leaves the block's registers late by that much, which takes it from
 the hold margin of every path into the block and from the setup margin of
@@ -275,14 +275,14 @@ gives the worst slack of each kind, read as in section 3.1.
      - 0.871
      - 0.582
    * - Typical
-     - 5.449 / 0.528
+     - 5.449 / 0.531
      - 4.920 / 0.297
-     - 0.528
+     - 0.531
      - 0.297
    * - Fast
-     - 6.091 / 0.331
+     - 6.091 / 0.337
      - 5.936 / 0.147
-     - 0.331
+     - 0.337
      - 0.147
 
 Hold bounds the skew at every corner, and the fast corner most. The rising
@@ -322,14 +322,14 @@ run 15).
      - 0.743
    * - Typical
      - 35.987 / 0.433
-     - 35.124 / 0.457
+     - 35.124 / 0.458
      - 0.433
-     - 0.457
+     - 0.458
    * - Fast
      - 37.018 / 0.266
-     - 36.616 / 0.235
+     - 36.616 / 0.236
      - 0.266
-     - 0.235
+     - 0.236
 
 At the fast corner the worst hold paths are the receive FIFO's read
 pointer into its clk_fr synchronizer (clk_core to clk_fr) and the transmit
@@ -418,7 +418,7 @@ scan_out are timed against that clock in functional mode, with a quarter of
 its period as budget; the scan description gives the clock of each chain.
 
 At the slow corner the port register farthest from the mean insertion
-delay of its clock is 0.079 ns from it on clk_core, 0.005 ns on clk_axil
+delay of its clock is 0.081 ns from it on clk_core, 0.005 ns on clk_axil
 and 0.204 ns on clk_fr, the earliest fr_ port register (run 15, ``make
 paths`` with the sign-off's extraction). The sign-off's port budgets count
 from the mean arrival at the port registers, and its slack check passed
@@ -431,7 +431,7 @@ have no hold requirement.
 
 The testbench measures throughput, the transmit buffer read and the latency
 from port to port in its sustained workload. The figures below are those of
-run 15 (the sign-off's bench check with ``--record`` at commit 3a90f8a), on
+run 15 (the sign-off's bench check with ``--record`` at commit 809e373), on
 the RTL and testbench of release 1.4. The workload maps 24 links to six bundles of four, sends 256-byte
 packets each way (64-byte shares), and keeps fr_tx_ready high. Throughput is
 counted in member-link bytes over a window of 78,125 framer cycles after a
