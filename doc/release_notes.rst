@@ -2,7 +2,197 @@
 MLPPP bundle engine: release notes
 =====================================================
 
-1. Release 1.3
+1. Release 1.4
+==============
+
+Release 1.4 of ``mlppp`` repairs one fault of release 1.3 in the RTL, the
+minimum rule's pending loss step, and lays the block out again from
+synthesis, with three changes to the clock ECO stage. The ports, the level ``mlppp``, the modes ``func`` and
+``shift``, the outline and the pin and macro placement are those of release
+1.3. The function differs only at the repair, and the synthesis netlist is
+proved equal to the RTL of release 1.1 with the repairs of both releases
+applied, both test inputs low.
+
+Release 1.4 is commit fcdb95d. ``make release``, started at 809e373 in a
+fresh clone with an empty build folder, ran the flow from synthesis, the
+views, the project's checks with the three equivalence proofs and the whole
+sign-off run with the release bars. The commits up to fcdb95d, which change
+only ``runs/signoff.csv`` and the integration notes, were fast-forwarded
+into the clone while its sign-off run was in progress. The run ended
+SIGNOFF PASS (31 checks passed; frozen, levels and faults not applicable)
+in 4,005 s and wrote the release folder (run 15). ``make signoff`` had
+ended SIGNOFF FAIL on an earlier layout of the repaired RTL, on the clock
+slew at the typical corner (run 15 gives the cause and the repair of the
+flow); it was not run again on the release layout, whose release run ran
+the same checks. ``signoff/pending`` is empty.
+
+1.1 Changes
+-----------
+
+.. list-table:: Changes of release 1.4
+   :header-rows: 1
+
+   * - Change
+     - Reason
+   * - A bundle whose test of the minimum rule passes takes the pending loss
+       steps from a bundle that cannot step: one whose head packet is
+       complete or being sent, that is hunting with a fragment at H, or that
+       is unsynchronized (specification, section 4.2)
+     - rx_resequencer keeps one pending step. A bundle whose head packet
+       waited on tm_rx_ took it at a passing test and kept it until that
+       packet had left, so back-pressure on one bundle held up the loss
+       steps of every other bundle
+   * - Testbench: the rx_hunting run goes on with rx_minimum. Bundle 0 holds
+       a head packet of 1,000 bytes behind tm_rx_tready held low, with 29
+       missing numbers behind it; bundle 1 has a run of 50 that only the
+       minimum rule can pass, and RX_LOST of bundle 1 must count one number
+       per 64 core cycles, within two tests, while tm_rx_tready stays low
+     - The repair's test; on the RTL before it RX_LOST of bundle 1 counted
+       0 in 1,036 core cycles
+   * - The clock ECO's lead plan gives a pin that would move later by more
+       than 0.01 ns but less than 0.065 ns the plan of a spread with no
+       window: it leads its latest flop by 0.35 ns and the early flops get
+       leaf pads
+     - No cell moves a pin later by less than 0.065 ns in the router's
+       estimate. Asked for 0.033 ns, the last trim took a driver swap that
+       the extraction read as about 0.09 ns, and u_rx_buffer.u_bank1's lead
+       ended at 0.170 to 0.308 ns
+   * - The clock check fails when the mean clock arrival at the tm_, fr_ or
+       axil_ port registers or at the clk_core and clk_axil crossing
+       registers is more than 0.1 ns from release 1.1's at the slow corner,
+       and the clock ECO moves the clk_fr root to hold the fr_ port
+       registers at release 1.1's mean
+     - The tree stage aims the clk_fr root by the router's estimate; on the
+       first layout of the repaired RTL the fr_ port registers came
+       0.183 ns earlier than release 1.1's on the sign-off's extraction,
+       where the chip allows 0.1 ns
+   * - The clock ECO puts a sg13g2_buf_4 between a clock gate and its
+       registers where their clock slew passes 0.21 ns on the extracted
+       layout at the slow corner (191 gates)
+     - On an earlier layout of the repaired RTL, 224 register clock pins
+       behind 28 of rx_buffer's chunk gates passed the sign-off's 150 ps at
+       the typical corner (162.6 ps), and make signoff failed
+   * - ``make equiv-release`` compares with the release 1.1 RTL with the
+       repairs of releases 1.3 and 1.4 applied
+     - The repair changes the function on purpose; with the patch of
+       release 1.3 the comparison finds 11 differing points
+
+1.2 Figures before and after
+----------------------------
+
+The release 1.4 figures come from run 15: the sign-off run with
+``--record`` at 809e373 (power, cells, area, wire, slack, drop), the clock
+check and ``make paths`` on the sign-off's extraction of the same layout,
+and the release run (mutants). The release 1.3 figures are those of run 14.
+
+.. list-table:: Figures of release 1.4
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3
+     - Release 1.4
+   * - Power, slow corner, workload: total
+     - 87.0 mW
+     - 86.5 mW
+   * - Setup slack, slow corner, functional mode (data, recovery)
+     - +0.371 ns, +0.246 ns
+     - +0.319 ns, +0.504 ns
+   * - Hold slack, fast corner, functional and shift mode
+     - +0.139 ns, +0.139 ns
+     - +0.128 ns, +0.128 ns
+   * - clk_core insertion delay, slow corner, min / mean / max
+     - 2.586 / 2.799 / 2.943 ns
+     - 2.610 / 2.790 / 2.932 ns
+   * - Skew over every clk_core sink, SRAM clock pins included (clock check)
+     - 0.530 ns
+     - 0.555 ns
+   * - SRAM clock leads
+     - 0.216 to 0.387 ns
+     - 0.233 to 0.380 ns
+   * - Mean arrival at tm_, fr_ and axil_ port registers, slow corner
+     - 2.776, 2.755, 2.783 ns
+     - 2.744, 2.783, 2.769 ns
+   * - clk_fr insertion delay, slow corner, min / mean / max
+     - 2.548 / 2.843 / 2.936 ns
+     - 2.717 / 2.921 / 3.012 ns
+   * - clk_axil may lead / lag clk_core at the pins
+     - 0.09 / 0.25 ns
+     - 0.09 / 0.25 ns
+   * - clk_fr may lead / lag clk_core at the pins in shift mode
+     - 0.1 / 0.2 ns
+     - 0.1 / 0.2 ns
+   * - Static drop, VDD and VSS
+     - 0.14%, 0.16%
+     - 0.16%, 0.16%
+   * - Synthesized cells, placed cells, cell area
+     - 148,958, 188,403, 3,385,197 um2
+     - 149,008, 186,178, 3,362,530 um2
+   * - Wire length
+     - 13.81 m
+     - 13.53 m
+   * - Largest register clock slew, typical corner (sign-off, at most
+       150 ps)
+     - under 150 ps (the check passed)
+     - 137.5 ps
+   * - Mutants caught (all, control)
+     - 28 of 30, 17 of 20
+     - 28 of 30, 17 of 20
+
+1.3 Contents
+------------
+
+The release folder of fcdb95d holds the files below; ``manifest.txt`` gives
+the commit, a clean tree, the verdict and these checksums.
+
+.. list-table:: Release folder of release 1.4
+   :header-rows: 1
+
+   * - File
+     - Bytes
+     - SHA-256, first 16 digits
+   * - mlppp.gds
+     - 259,957,148
+     - 559c8a490b7840b3
+   * - mlppp.v
+     - 25,938,073
+     - 6f5b19ecf1014d15
+   * - mlppp_slow.spef, mlppp_typical.spef, mlppp_fast.spef
+     - 339,842,928, 339,842,925, 339,842,928
+     - 65b556d9fcdfe384, c44af0f4e36af36e, 42fae97530dc0537
+   * - mlppp.lef
+     - 298,491
+     - bfbddea8acca55bd
+   * - mlppp_slow.lib, mlppp_typical.lib, mlppp_fast.lib
+     - 1,550,699, 1,562,078, 1,552,256
+     - 20a00274e6570cdb, db80442e5409a403, a746ec8c2c292df1
+   * - func.sdc, shift.sdc
+     - 207,459, 2,667,844
+     - d90704e0c5cdd450, 4952a3954b3bcc5a
+   * - mlppp_scan.txt
+     - 2,262
+     - acb0b1cb7f3eb4dc
+   * - integration.rst
+     - 19,702
+     - 343cd20ddcad8761
+
+1.4 Open items
+--------------
+
+- clk_axil may lead clk_core at the pins by 0.09 ns, not 0.1 ns as in
+  release 1.2 (integration notes, section 3.2).
+- The insertion delay keeps 0.068 ns of margin.
+- The fr_ port registers spread over 0.18 ns at the slow corner, the
+  earliest 0.204 ns before the mean insertion delay of clk_fr
+  (integration notes, section 5).
+- Mutant 92 has no check that stands in for a test (the README
+  gives each survivor's effect). The bars are met.
+- The kit's extra DRC rules have not been run on the release 1.4 GDS.
+- The open items of release 1.3 that release 1.4 did not change stand:
+  no clock-to-output derate in the timing models and 14 compare points of
+  the RTL check on random cycles. The bench's runs took 25.5 s in the
+  release run, within the 40 s note.
+
+2. Release 1.3
 ==============
 
 Release 1.3 of ``mlppp`` repairs four faults of release 1.2 in the RTL and
@@ -23,7 +213,7 @@ applicable) in 4,842 s and wrote the release folder (run 14). The sign-off's
 RTL check passed on the packed FIFO words, and ``signoff/pending`` is
 empty.
 
-1.1 Changes
+2.1 Changes
 -----------
 
 .. list-table:: Changes of release 1.3
@@ -85,7 +275,7 @@ empty.
        repairs applied
      - The repairs change the function on purpose
 
-1.2 Figures before and after
+2.2 Figures before and after
 ----------------------------
 
 The release 1.3 figures come from run 14: the sign-off run with
@@ -142,7 +332,7 @@ and the release run (mutants). The release 1.2 figures are those of run 12.
 The mutants are drawn from the RTL's text, so the repaired RTL has a draw
 of its own.
 
-1.3 Contents
+2.3 Contents
 ------------
 
 The release folder of f5bd34e holds the files below; ``manifest.txt`` gives
@@ -179,7 +369,7 @@ the commit, a clean tree, the verdict and these checksums.
      - 19,442
      - 0eb8b9fd9ee45b06
 
-1.4 Open items
+2.4 Open items
 --------------
 
 - clk_axil may lead clk_core at the pins by 0.09 ns, not 0.1 ns as in
@@ -195,7 +385,7 @@ the commit, a clean tree, the verdict and these checksums.
   the RTL check on random cycles. The bench's runs took 26.8 s in the
   recording run of run 14, within the 40 s note.
 
-2. Release 1.2
+3. Release 1.2
 ==============
 
 Release 1.2 of ``mlppp`` recovers power by gating the clock of the register
@@ -213,7 +403,7 @@ check, because the input tm_rx_tready had lost its port buffer and one
 flop output was 2 fF over its capacitance limit; commit 07e65df corrected
 the last ECO for both.
 
-2.1 Changes
+3.1 Changes
 -----------
 
 .. list-table:: Changes of release 1.2
@@ -257,7 +447,7 @@ the last ECO for both.
        power_mw at most 115
      - Target of release 1.2
 
-2.2 Figures before and after
+3.2 Figures before and after
 ----------------------------
 
 The release 1.2 figures come from run 12: the release run at 6590978
@@ -324,7 +514,7 @@ The kit's extra DRC rules were started on the GDS of the release folder,
 outside the release run, and had not finished after 3 hours 8 minutes, so
 no result is recorded.
 
-2.3 Contents
+3.3 Contents
 ------------
 
 The release folder of 6590978 holds the files below; ``manifest.txt`` gives
@@ -368,7 +558,7 @@ notes in ``doc/`` after 6590978 give the release 1.2 drop and supersede
 section 2 of the copy in the folder; the chip keeps more than 30 mV on
 either rail.
 
-2.4 Open items
+3.4 Open items
 --------------
 
 - The insertion delay has no more margin than in release 1.1 (2.990 ns
@@ -389,7 +579,7 @@ either rail.
   the bench time above the 40 s note, no clock-to-output derate in the
   timing models, and 14 compare points of the RTL check on random cycles.
 
-3. Release 1.1
+4. Release 1.1
 ==============
 
 Release 1.1 of ``mlppp`` is commit f5a647a. It corrects the hand-off of
@@ -399,7 +589,7 @@ of release 1.0. ``make signoff`` (at fe9cc45) and ``make release`` (at
 f5a647a), each in a fresh clone with an empty build folder, ended SIGNOFF
 PASS (run 10).
 
-3.1 Changes
+4.1 Changes
 -----------
 
 .. list-table:: Changes of release 1.1
@@ -440,7 +630,7 @@ PASS (run 10).
    * - The bench's delays are constants, and its register checks queue reads
      - The bench runs took about 43 s against the sign-off's 40 s note
 
-3.2 Figures before and after
+4.2 Figures before and after
 ----------------------------
 
 From the sign-off runs of run 10 on the layout of commit 7e29be0, against
@@ -500,7 +690,7 @@ The kit's extra DRC rules were run on the release 1.0 GDS only; release 1.1
 moved cells of the same outline, and its GDS was checked with the main
 rules of the sign-off run.
 
-3.3 Contents
+4.3 Contents
 ------------
 
 The manifest of the release run (commit f5a647a, clean tree, SIGNOFF PASS)
@@ -559,7 +749,7 @@ file of the release commit.
      - 17,170
      - ``3f234882a5291cce8f594a9d1b7bdce35a183bbd81e6c51a6fda68365e5d543f``
 
-3.4 Open items
+4.4 Open items
 --------------
 
 - Mutants 98 and 110 still survive the sign-off's mutant check, and the
@@ -575,7 +765,7 @@ file of the release commit.
   cycles rather than a proof; the equivalence tool proves the synthesis
   netlist equal to the RTL.
 
-4. Release 1.0
+5. Release 1.0
 ==============
 
 Release 1.0 of ``mlppp`` is commit c9e6096. Its ``make release`` run, in a
@@ -614,7 +804,7 @@ run 09 on the layout of commit 3d305df.
    * - Synthesized cells, placed cells, cell area
      - 148,133, 178,180, 3,258,860 um2
 
-4.1 Changes since the RTL freeze
+5.1 Changes since the RTL freeze
 --------------------------------
 
 Each change below follows a report, and none changes the block's function
@@ -637,7 +827,7 @@ or its cell count.
   block's storage is full, as the specification's receive rules
   (section 4.2) make it, and it passes with every seed tried.
 
-4.2 Contents
+5.2 Contents
 ------------
 
 The manifest of the release run lists these files with their SHA-256
@@ -692,7 +882,7 @@ the files that the release run wrote.
      - ``cff44a48647b41d0958e8ef20d984401e59e2c0dda642b9abb1066c2537f400e``
 
 
-4.3 Open items
+5.3 Open items
 --------------
 
 - Mutants 98 (the receive FIFO's read-side handshake stuck, which can only

@@ -144,3 +144,12 @@ the slow corner and hold at the fast corner, in ns. Area is the core area.
      - 0
      - 0 router violations, DRC (main rules) and LVS clean; SIGNOFF PASS, release folder at f5bd34e
      - 7.79
+   * - 15 release 1.4
+     - 809e373 recorded, fcdb95d released
+     - Last ECO stage (9_eco), GDS, views, sign-off with the release bars
+     - +0.305 (flow); +0.319 data and +0.504 recovery in sign-off
+     - 0
+     - +0.160 (flow); +0.128 func and shift in sign-off
+     - 0
+     - 0 router violations, DRC (main rules) and LVS clean; SIGNOFF PASS, release folder at fcdb95d
+     - 7.79
